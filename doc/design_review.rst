@@ -1,0 +1,183 @@
+========================
+Lander-FRE design review
+========================
+
+The plan was reviewed by reading, against the requirements alone, before any
+design work. A first round gave findings R1 to R13. A second round over the
+revised plan gave cases S1 to S6, all found by reading, with nothing run.
+Pipeline stages are written as stage S1 to stage S7 to keep them apart from
+these cases. Each row gives the failing case, its severity, what changed and
+what covers it. Bench runs are named as in the testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two fragments of a resident key arrive one cycle apart. Both read the
+       slot's copy in stage S3 and write it in stage S5, so the second writes a
+       stale copy. The first one's push and byte count are lost, and its
+       descriptor is never released.
+     - High
+     - Each change to a slot's copy is one read-modify-write in stage S5, in
+       request order.
+     - ``bucket_backpressure`` (2 to 8 fragments right behind the allocating
+       miss), the pipeline model
+   * - R2
+     - With lookup stalled, a request waits in stage S4 after its table read. A
+       write-back and an ager read replace the macro outputs, and stage S4
+       hands out a way of the wrong row that is still live.
+     - High
+     - Stage S4 registers the hit bits and non-key fields, and a read starts
+       only when that register will be free. A slot stays masked until earlier
+       reads of its bucket have passed way select.
+     - ``bucket_backpressure``, the pipeline model with stalls
+   * - R3
+     - The ager finds K's way expired while a fragment of K misses in stage S2.
+       The ager loads K into a second slot and the fragment takes a free way,
+       so K ends up with two slots and two ways.
+     - High
+     - Expiry requests enter stage S2 in stream order. A masked way whose key
+       matches is a hit on the slot that holds it.
+     - ``expiry``, the model's one-way property
+   * - R4
+     - The rule "ends past the total" needs a total that the entry had no room
+       for. After a first fragment of 0 to 1,480 and a last one of 3,000 to
+       4,000, a fragment of 3,504 to 4,304 fits in the 1,520 bytes outstanding
+       and is forwarded.
+     - High
+     - The entry is laid out bit by bit in 384 bits with a 16-bit total, a
+       one-pointer stack and a 7-bit stamp. A hole balanced by an overlap is
+       still not seen, and the specification states that outcome.
+     - ``overlap``
+   * - R5
+     - Appending to a forward-linked hold list rewrites the old tail's whole
+       word, three accesses on banks that the walker shares. An append in the
+       cycle that the walker reads the tail is never walked.
+     - High
+     - The list is a stack with one write per push and one read per pop. Each
+       bank has its own free list, so a push avoids the walker's bank, and
+       fragments that arrive during a walk leave directly.
+     - ``late_first``, ``workload``
+   * - R6
+     - A 43-fragment walk makes the next datagram's walk wait. Its slot goes
+       idle, is written back with five fragments held, and nothing restarts the
+       walk.
+     - Medium
+     - A slot with a walk queued or running is not idle and can't be a victim.
+       Walks run in queue order.
+     - ``late_first`` (two first fragments together, one with 40 held)
+   * - R7
+     - A transfer completes in the cycle in which the logic behind the port
+       resets. At release, credits granted to a slice that leaves reset a cycle
+       later are lost, and that slice never releases.
+     - Medium
+     - The port flops and the boundary valids and credits clear before the
+       core. Slices grant request credits after their clear, and release
+       credits reset to the merge buffer depth.
+     - ``reset_core``, ``reset_timebase``, ``reset_both``
+   * - R8
+     - The kit's SRAM models OR each write into the word, so the table clear
+       leaves X and freed ways stay valid until buckets fill. The register
+       file's model is single-port, unlike its LEF and Liberty.
+     - High
+     - The project has its own models that overwrite and have the LEF's pins,
+       and sign-off uses them as the macros' models.
+     - ``reset_core``, ``reset_both``, the four-state simulation
+   * - R9
+     - The trunk reaches the slice pins and the top's registers together at
+       about 300 ps, while slice sinks sit near 600 ps. Skew is 260 to 300 ps
+       against 120, and the paths from the slices lose about 300 ps. The top's
+       own skew report doesn't show it.
+     - High
+     - The top's sinks are balanced to the slices' mean sink arrival, with the
+       budget in the specification, section Clock tree.
+     - The flat clock script at every corner
+   * - R10
+     - Slice 0's path has 19 register hops, 20 cycles from transfer to transfer
+       and 21 with the wait for the table cycle, against 18.
+     - High
+     - One spine stage, stage S1 as the tap, and the FIFO bypass into the
+       output register give 16 cycles, counted from edge to edge.
+     - ``latency``
+   * - R11
+     - After the SRAM's 240 ps (derated), stage S4 has 458 ps at 1.36 GHz and
+       432 ps at 1.41 GHz. Compare, way select to 1,536 multiplexer inputs and
+       the multiplexer need about 550 ps, in a cone larger than the ECO may
+       touch.
+     - High
+     - Stage S4 registers the four hit bits and the non-key bits. Way select
+       and the multiplexer run in stage S5.
+     - Placed timing of stages S4 and S5 at SS
+   * - R12
+     - The 170 by 60 um band along the spine edge keeps 7,391 um2 after the
+       four 256x64 macros. The window and port registers need about 4,800 um2,
+       65% of it at 16 slots and 96% at 24.
+     - Medium
+     - The 256x64 macros move to the lower ends of the channels, the window may
+       spill into the lower channels, and the floorplan script reports the
+       density of each region.
+     - The placement density map
+   * - R13
+     - At 1.1 to 1.5 W/mm2 a top-level drop of 1.3% to 2.7% is usual with bump
+       feed, against the top's share of 1%.
+     - Medium
+     - No change. The block is fed over its M8 and M9 pins, so the top's share
+       covers only M9 down to the slice pins and its own cells. A miss is met
+       by strengthening the grid.
+     - The IR-drop runs at both levels
+   * - S1
+     - A slot is written back or reused while a fragment that hit it is between
+       stages S2 and S5. The fragment's update then lands on a slot that holds
+       another entry.
+     - High
+     - Each slot counts the requests between stages S2 and S5 that hit it. It
+       isn't written back or reused while the count is non-zero or a walk of it
+       is queued or running.
+     - ``window_victim``, an RTL assertion
+   * - S2
+     - Steady misses into one slice leave the ager no idle even cycle. A full
+       table never recovers, and after 128 units the stamps wrap and old
+       entries look young.
+     - High
+     - The ager has one even cycle in 16 reserved, and its expiry requests
+       enter stage S2 ahead of the input FIFO. The timeout is clamped to 120,
+       so a sweep (8,192 cycles, 6.0 us) fits before the wrap.
+     - ``expiry``
+   * - S3
+     - The synchronised reset asserts asynchronously, so its edge reaches the
+       parser and lookup through ``in_ready`` and ``out_valid`` at any point in
+       the cycle.
+     - High
+     - Assertion is synchronised too. The port flops clear first and the core
+       one cycle later, and the minimum reset length covers this chain.
+     - ``reset_core``, ``reset_both``, the crossing check of sign-off
+   * - S4
+     - The top's IR-drop analysis has no load for the slices, so it passes with
+       the slices drawing nothing.
+     - Medium
+     - The top's analysis gives each ``fre_slice`` instance the power of the
+       slice's own sign-off run, which the sign-off command takes by default
+       for a hardened block. A missing figure fails the check.
+     - The IR-drop runs at both levels
+   * - S5
+     - A first fragment, 129 copies of one middle fragment and the last one add
+       up to zero in a 17-bit count, so the datagram completes and is
+       forwarded.
+     - High
+     - The entry is poisoned when the bytes received would exceed 65,535 before
+       the last fragment, judged on the unwrapped sum.
+     - ``overlap``
+   * - S6
+     - The plan has no budgets for the slice ports, so a slice could close
+       against constraints that the top can't meet at every position.
+     - Medium
+     - Budgets of 55% and 5% on inputs and 50% and 0 on outputs, in both
+       levels' constraints and the slice limits. The specification derives why
+       they close at all four positions.
+     - The flat timing script, sign-off timing at both levels

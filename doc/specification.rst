@@ -1,0 +1,1186 @@
+========================
+Lander-FRE specification
+========================
+
+Lander-FRE holds non-first IP fragments until the first fragment of their
+datagram has supplied the L4 ports, and then releases them to conntrack lookup
+with the ports attached. There is one engine on the chip. It takes descriptors
+from the parser on a 416-bit valid/ready stream and hands each fragment to
+lookup on a second stream of the same layout, either at once or after holding
+it. Configuration packets travel in-band on the ingress stream.
+
+The block ``fre_top`` is built in ASAP7 from four identical slice partitions
+(``fre_slice``, instances ``u_slice0`` in the west to ``u_slice3`` in the east)
+and a top. The top hashes each key, steers the descriptor to one slice and
+merges the releases of all slices into one stream. Each slice keeps a fragment
+table of 256 buckets by 4 ways, a hold store of 1,024 descriptors, a pending
+window of in-flight keys in flops, a walker that releases held lists and an
+ager that drops stale ones.
+
+Figures that no run has measured yet are marked as estimates. Figures that
+depend on the kit's SRAM views are estimates as well, because those views are
+typical only.
+
+Targets
+=======
+
+These are the specification's limits. Sign-off checks them at both levels,
+and the project's scripts measure the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Limit
+   * - Core clock
+     - 1.36 GHz for the base revision and 1.41 GHz for the ECO revision
+   * - Corners
+     - SS (0.63 V, 100 C) for setup and hold, TT and FF for hold, all with
+       5% OCV
+   * - Uncertainty
+     - 3% of the period for setup and 8 ps for hold
+   * - Block I/O
+     - Input delay 45% of the period on ``in_*``, output delay 40% on
+       ``out_*``
+   * - Clock tree
+     - Insertion delay at most 640 ps to any sink and skew at most 120 ps over
+       the sinks of both levels, at every corner
+   * - Vt mix
+     - SLVT at most 25% of cells
+   * - Utilisation
+     - 56% in the slices, channels between slices at most 12 um
+   * - Static IR drop
+     - 3% a rail in total, split into 2% inside a slice and 1% at the top
+   * - Latency
+     - At most 18 cycles pass-through without contention
+   * - Throughput
+     - One descriptor a cycle into the block
+   * - Size
+     - ``PENDING_SLOTS`` planned at 16, accepted from 4 to 24
+   * - Test
+     - Full scan and clock gating, chains of at most 1,000 flops
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - ``clk`` period
+     - 735.29 ps (1.36 GHz)
+     - 709.22 ps (1.41 GHz)
+   * - Setup uncertainty
+     - 22.06 ps
+     - 22.06 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - Input delay at ``in_*`` (45%)
+     - 330.9 ps
+     - 319.1 ps
+   * - Output delay at ``out_*`` (40%)
+     - 294.1 ps
+     - 283.7 ps
+   * - ``tb_clk`` period, and both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+
+The ECO revision keeps the base's setup uncertainty, because both revisions
+sign off against the same locked limits. That is 3.1% of the faster period.
+
+There are two modes. In ``func`` the core runs on ``clk`` and the timebase on
+``tb_clk``, with ``scan_en`` and ``scan_mode`` low. In ``shift`` both clocks
+run at 100 MHz and ``scan_en`` and ``scan_mode`` are high.
+
+``tb_clk`` is the chip's 100 MHz timebase and is asynchronous to ``clk``.
+Three signals arrive asynchronously at a domain: the timebase flag at the core,
+and the two resets at their own domains. Each is one bit and passes a two-flop
+synchroniser, and there is no multi-bit crossing. The paths into the
+synchronisers are bounded by one core period
+(735.3 ps, clock latency ignored) and have no hold check.
+
+Top
+===
+
+Ingress
+-------
+
+A descriptor passes three registers on its way to a slice:
+
+#. The skid register at the west edge drives ``in_ready`` from a flop.
+#. The decode stage recognises configuration packets, computes the steering
+   hash and waits until the target slice has a request credit.
+#. The spine stage at the middle of the spine drives ``req_data`` to all four
+   slices and one ``req_valid`` to each. The S1 register of each slice taps
+   it.
+
+A configuration packet waits in decode until all four slices have a credit and
+is then sent to all four in the same cycle. Its ``unit_log2`` takes effect in
+decode, where the top derives ``time_now``.
+
+Steering hash
+-------------
+
+The hash is a CRC-10 with the polynomial x^10 + x^9 + x^5 + x^4 + x + 1, an
+initial value of 0, no reflection and no final XOR. It runs over the 297 key
+bits from the most significant (``ipv6``) to the least (``protocol[0]``)::
+
+   for each key bit b, from bit 296 down to bit 0:
+       feedback = crc[9] ^ b
+       crc      = {crc[8:0], 1'b0}
+       if (feedback) crc = crc ^ 10'h233
+
+``hash[9:8]`` selects the slice and ``hash[7:0]`` the bucket. You can check an
+implementation against these keys (IPv4 addresses and identification are
+zero-extended, as the parser sends them):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 10 10 10
+
+   * - Key
+     - Hash
+     - Slice
+     - Bucket
+   * - All zero
+     - 0x000
+     - 0
+     - 0
+   * - IPv4, 192.0.2.1 to 198.51.100.7, identification 0x1234, protocol 17
+     - 0x0d5
+     - 0
+     - 213
+   * - IPv6, 2001:db8::1 to 2001:db8::2, identification 0x89abcdef,
+       next header 6
+     - 0x230
+     - 2
+     - 48
+   * - Protocol 1, all other bits zero
+     - 0x233
+     - 2
+     - 51
+
+Egress
+------
+
+Releases are merged by a chain of four merge stages along the spine, one in
+front of each slice. Stage s takes one descriptor a cycle from the buffer of
+its slice (4 entries) or from stage s-1, and serves the two in the ratio
+s to 1 when both have data. Stage 0 has only its slice. Under full load each
+slice therefore gets a quarter of the output. A stage that has data from one
+side only takes it every cycle.
+
+Stage 3 feeds the release FIFO at the east end, 128 entries of 512 bits in
+eight ``fakeregfile_128x64`` macros, of which 416 bits are used. The FIFO feeds
+the output register that drives ``out_valid`` and ``out_data``. When the FIFO
+is empty, stage 3 loads the output register directly, so the FIFO adds no cycle
+to the pass-through.
+
+Between the top and each slice both directions use valid and credit, so no
+ready signal crosses the spine combinationally. The interface document
+describes the credit counts.
+
+Timebase
+--------
+
+A prescaler in the ``tb_clk`` domain counts 0 to 99 and toggles a flag at each
+wrap, once a microsecond. The core synchronises the flag with ``fre_sync``
+and counts each change into ``time_us``, a 22-bit register. It registers
+``time_now = (time_us >> unit_log2)[6:0]`` and sends it to the slices. At the
+longest unit (``unit_log2`` = 15) the seven bits of ``time_now`` are the top
+bits of ``time_us``. ``time_now`` therefore wraps cleanly at 128 units for
+all units.
+
+Slice
+=====
+
+A slice accepts one request a cycle into its pipeline and starts a table
+operation every second cycle. Its state lives in three places: the fragment
+table in twelve ``fakeram_256x128`` macros, the hold store in four
+``fakeram_256x64`` macros and the pending window in flops.
+
+Pending window
+--------------
+
+The window has ``PENDING_SLOTS`` slots. A slot owns one table entry from the
+miss that loads it until it writes the entry back. While a slot is resident,
+the table row is stale for its way, and all requests of that key park on the
+slot and are handled against the slot's copy. The slot writes back when it has
+been idle for a fixed number of cycles, when the window needs a victim, or when
+its entry is freed. Slots retire in any order. This is the same-key filter and
+out-of-order release described in the hwtLib documentation, package
+hwtLib.amba.axi_comp.lsu, class FifoOutOfOrderReadFiltered.
+
+Each slot counts the requests that hit it between S2 and S5. A slot is pinned
+while that count is non-zero or while a walk of its list is queued or running.
+A pinned slot is not idle, can't be a victim, and is not written back or
+reused.
+
+Fragment table
+--------------
+
+Way w of a bucket lies in macros 3w, 3w+1 and 3w+2, one 128-bit word in each,
+and no two ways share a macro. Because the macros have no write mask, a
+write-back writes all three words of the way. A parity flop gives reads the
+even cycles and write-backs the odd ones, which keeps a read and a write off the
+same macro.
+The macro outputs are valid for one cycle only.
+
+Hold store and walker
+---------------------
+
+The hold store keeps 1,024 descriptors of 64 bits in four banks of 256. Each
+bank keeps a free list. The held fragments of an entry form a stack. A push
+writes one word that links to the previous top, and the bottom word links to
+itself, which ends the walk, since a 10-bit link has no null code. A push goes
+to a bank that the walker is not reading in that cycle. When only the walker's
+bank has a free word, the push takes it and the walker waits a cycle.
+
+One walker per slice pops at most one word a cycle and writes it to the release
+queue. Walks are served in the order they were queued. When a walk is queued,
+it takes the list top, the release code and the ports, and the entry's
+``held`` flag is cleared. The walk then runs from that copy, whatever later
+happens to the entry.
+
+Ager
+----
+
+The ager sweeps buckets 0 to 255 in turn, one table read per granted even
+cycle. It is granted all idle even cycles and at least one even cycle in 16,
+whatever the load. A row read gives it the non-key fields of the four ways, from
+which it finds the expired ones. S4 registers no keys, so the ager then reads
+the row again for the key of each expired way, and sends that way's expiry
+request into S2 ahead of the input FIFO. The rule itself is given under Ageing
+below.
+
+Slice pipeline cycle by cycle
+-----------------------------
+
+The table counts edges from the one at which ``in_*`` transfers (edge 0), for a
+miss in slice 0 that waits for its table cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - Skid
+     - The top's skid register takes the descriptor.
+   * - 1
+     - Decode
+     - Hash, slice select and configuration decode. The descriptor waits
+       here for a request credit.
+   * - 2
+     - Spine
+     - The spine register drives ``req_valid`` and ``req_data``.
+   * - 3
+     - S1
+     - The slice's input register captures the request. If the input FIFO
+       (8 entries) is empty and S2 is free, the request goes on directly,
+       otherwise it queues. An expiry request from the ager enters S2 ahead
+       of the FIFO.
+   * - 4
+     - S2
+     - The full key is compared with all resident slots. A hit or the
+       allocated slot is registered as a one-hot select, so the next request
+       sees it, and that slot's in-flight count is raised. A configuration
+       request updates ``timeout``, ``ager_enable`` and
+       ``overlap_enable`` here.
+   * - 5
+     - Wait
+     - A miss whose table read would fall on an odd cycle waits one cycle.
+       Requests behind it wait too, to keep the S2 order at S5.
+   * - 6
+     - S3
+     - On an even edge the twelve table macros take the bucket address. A
+       hit on a resident slot reads nothing. The ager reads in even cycles
+       that no miss takes, and in its reserved one. A read starts only
+       when S4's register will be free.
+   * - 7
+     - S4
+     - Four full-key compares run on the macro outputs. The four hit bits
+       and the 87 non-key bits of each way are registered.
+   * - 8
+     - S5
+     - Way select, with the ways of resident slots masked, then one
+       read-modify-write of the slot's copy: bytes outstanding, overlap
+       check, completion, and the hold or release decision. The in-flight
+       count is lowered.
+   * - 9
+     - S6
+     - Hold-store push, walk queueing or release-queue write. The walker pops
+       in parallel.
+   * - 10
+     - S7
+     - The release register at the spine edge drives ``rel_valid`` and
+       ``rel_data`` while the slice holds a release credit.
+   * - 11 to 14
+     - Merge 0 to 3
+     - One merge stage a cycle, from slice 0 to the east end.
+   * - 15
+     - Output
+     - The output register drives ``out_valid``. The transfer on ``out_*``
+       happens at edge 16.
+
+Write-backs use the odd cycles between reads. When the release queue is full,
+S5 and S6 stall with the walker, and the front of the pipeline stops behind
+them. Nothing is lost, because each stage holds its request until the next
+one takes it.
+
+Formats
+=======
+
+Descriptor
+----------
+
+The ingress and egress streams share one layout (``fre_desc_t``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Content
+   * - ``kind``
+     - 415:414
+     - 0 fragment, 1 configuration, 2 and 3 reserved
+   * - ``key.ipv6``
+     - 413
+     - 1 for an IPv6 key
+   * - ``key.source``
+     - 412:285
+     - Source address, IPv4 zero-extended
+   * - ``key.destination``
+     - 284:157
+     - Destination address, IPv4 zero-extended
+   * - ``key.ident``
+     - 156:125
+     - Fragment identification, 16 bits used for IPv4
+   * - ``key.protocol``
+     - 124:117
+     - Protocol or next header
+   * - ``handle``
+     - 116:93
+     - Buffer handle
+   * - ``offset``
+     - 92:80
+     - Fragment offset in units of 8 bytes
+   * - ``length``
+     - 79:64
+     - Payload bytes
+   * - ``mf``
+     - 63
+     - More fragments
+   * - ``ports``
+     - 62:31
+     - L4 ports, valid on first fragments at ingress and on forwarded
+       releases at egress
+   * - ``code``
+     - 30:27
+     - Release code at egress: 0 forwarded, 1 dropped by timeout, 2 dropped
+       by overlap, 3 no entry
+   * - ``reserved``
+     - 26:0
+     - Zero at egress
+
+The 297 key bits (413:117) are compared as one opaque value, in which the
+``ipv6`` bit keeps IPv4 and IPv6 keys apart. A fragment is first when
+``offset`` is 0 and last when ``mf`` is 0. A descriptor can be both. Its end
+is ``offset * 8 + length``, an unsigned value of up to 131,063. At ingress
+``code`` and ``reserved`` are ignored.
+
+Configuration
+-------------
+
+A configuration packet (``kind`` 1) carries its settings in ``key.source``
+(``fre_config_t``). All other fields of the packet are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 12 40
+
+   * - Field
+     - Source bits
+     - Descriptor bits
+     - Reset
+     - Meaning
+   * - ``timeout``
+     - 6:0
+     - 291:285
+     - 30
+     - Age limit in units. 0 reads as 1 and values above 120 read as 120.
+   * - ``unit_log2``
+     - 11:8
+     - 296:293
+     - 10
+     - The unit is 2^unit_log2 microseconds (1.024 ms at reset).
+   * - ``ager_enable``
+     - 12
+     - 297
+     - 1
+     - Entries expire only while it is 1.
+   * - ``overlap_enable``
+     - 13
+     - 298
+     - 1
+     - The overlap check poisons entries only while it is 1.
+
+Source bits 7 and 127:14 are ignored. A packet is handled in stream order, so
+descriptors accepted after it see the new settings and those accepted before
+it the old ones. It produces no release.
+
+Table entry
+-----------
+
+An entry (``fre_entry_t``) is exactly 384 bits. Way w stores bits 383:256 in
+macro 3w, bits 255:128 in macro 3w+1 and bits 127:0 in macro 3w+2. A cleared
+row reads as zero, which is an invalid entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Field
+     - Bits
+     - Macro
+     - Content
+   * - ``valid``
+     - 383
+     - 3w
+     - Entry in use
+   * - ``key.ipv6``
+     - 382
+     - 3w
+     -
+   * - ``key.source[127:2]``
+     - 381:256
+     - 3w
+     -
+   * - ``key.source[1:0]``
+     - 255:254
+     - 3w+1
+     -
+   * - ``key.destination[127:2]``
+     - 253:128
+     - 3w+1
+     -
+   * - ``key.destination[1:0]``
+     - 127:126
+     - 3w+2
+     -
+   * - ``key.ident``
+     - 125:94
+     - 3w+2
+     -
+   * - ``key.protocol``
+     - 93:86
+     - 3w+2
+     -
+   * - ``ports``
+     - 85:54
+     - 3w+2
+     - Ports of the first fragment, zero until it is seen
+   * - ``first_seen``
+     - 53
+     - 3w+2
+     - The first fragment has been applied and the ports are known
+   * - ``last_seen``
+     - 52
+     - 3w+2
+     - The last fragment has been applied and ``total`` is valid
+   * - ``poison``
+     - 51
+     - 3w+2
+     - The overlap check has failed
+   * - ``top``
+     - 50:41
+     - 3w+2
+     - Hold-store address of the newest held fragment
+   * - ``held``
+     - 40
+     - 3w+2
+     - The hold list is not empty
+   * - ``outstanding``
+     - 39:23
+     - 3w+2
+     - Bytes outstanding, signed
+   * - ``total``
+     - 22:7
+     - 3w+2
+     - Datagram length, the end of the last fragment
+   * - ``stamp``
+     - 6:0
+     - 3w+2
+     - ``time_now`` when the entry was created, never refreshed
+
+The 87 non-key bits that S4 registers for each way are ``valid`` and bits 85:0.
+The key is not registered, because a way that hits holds the request's key.
+
+Hold-store word
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Content
+   * - ``handle``
+     - 63:40
+     - As received
+   * - ``offset``
+     - 39:27
+     - As received
+   * - ``length``
+     - 26:11
+     - As received
+   * - ``mf``
+     - 10
+     - As received
+   * - ``next``
+     - 9:0
+     - Address of the word below, ``{bank[1:0], index[7:0]}``. The bottom
+       word holds its own address.
+
+A held fragment leaves with the key of its entry, ``kind`` 0, the fields of its
+word, and the code and ports of its walk.
+
+Entry update and outcomes
+=========================
+
+Within a slice, requests are applied in their S2 order. Let F be a fragment of
+key K and E the entry of K, in the window or the table.
+
+When K has no valid entry, the slice allocates a free way of the bucket. If
+the bucket has no free way, F leaves at once with code 3 and all fields as
+received. The same holds when F would have to be held (it is not first) and
+the hold store has no free word, and then no entry is created. A new entry
+starts with ``valid`` set, the key, ``stamp`` set to ``time_now`` and all
+other fields zero. F is then applied to it as below.
+
+#. If E is poisoned, F leaves with code 2 and E's ports. E is not changed.
+#. The slice computes the new byte count without wrapping (19 bits signed are
+   enough)::
+
+      new = outstanding + (F last ? end : 0) - length
+
+   While ``overlap_enable`` is set, F poisons E when any of these holds:
+
+   a. F is first and E has seen the first fragment.
+   b. F is last and E has seen the last fragment.
+   c. F ends past 65,535.
+   d. E has seen the last fragment and F ends past ``total``. After a first
+      fragment of bytes 0 to 1,480 and a last one of 3,000 to 4,000, a
+      fragment of 3,504 to 4,304 poisons the entry by this rule.
+   e. The total is known (E has seen the last fragment, or F is last) and
+      ``new`` is below 0. This catches a last fragment whose total is below
+      the bytes already received, and bytes received beyond the total.
+   f. The total is not known and ``new`` is below -65,535, which means more
+      than 65,535 bytes have been received before the last fragment. After a
+      first fragment of 1,024 bytes, the 63rd copy of a second 1,024-byte
+      fragment takes the count to -65,536 and poisons the entry.
+
+   On poison E's ``poison`` flag is set and nothing else is updated. F leaves
+   with code 2, carrying its own ports if it is first and E's ports otherwise.
+   If E holds fragments, a walk releases them all with code 2 and E's ports.
+   E stays until it ages out.
+#. Otherwise ``outstanding`` takes ``new``, ``first_seen`` and ``last_seen``
+   are set by a first and a last fragment, ``total`` takes F's end if F is
+   last, and ``ports`` takes F's ports if F is first.
+
+   * A first fragment leaves with code 0 and its own ports. If E holds
+     fragments, a walk releases them with code 0 and F's ports.
+   * A non-first fragment after the first leaves with code 0 and E's ports.
+   * A non-first fragment before the first is pushed on E's hold list. If no
+     hold word is free, F leaves with code 3 and all fields as received,
+     and E keeps its state from before F.
+#. When ``first_seen`` and ``last_seen`` are set and ``outstanding`` is 0
+   after the update, E completes and is freed in the same update. Its held
+   fragments are walked first as in rule 3, and the slot stays until the walk
+   has ended.
+#. A fragment that arrives while its entry is being walked is handled by the
+   same rules. It leaves directly, since the first fragment or the poison is
+   already set, and is not added to the list under walk.
+
+A request that hits a slot whose entry has been freed, before the slot has
+written back, starts a new entry in that slot and its way. A walk that is still
+running goes on from the copy it took when it was queued.
+
+With ``overlap_enable`` clear, no rule poisons an entry. ``outstanding`` then
+keeps the low 17 bits of ``new`` and ``total`` the low 16 bits of F's end, and
+completion tests the stored value. A datagram whose count has wrapped can thus
+complete early, or never complete and age out.
+
+Apart from a first fragment that poisons its entry, codes 1 and 2 carry E's
+ports, which are zero while the first fragment hasn't been seen. Since an entry
+holds fragments only before its first fragment, a timeout release always
+carries zero ports. Code 3 carries all fields as
+received, the ports included.
+
+Reserved kinds 2 and 3 are steered like fragments, leave through their slice
+at once with code 3 and all other fields as received, and touch no state.
+
+Within a datagram the first fragment leaves before every fragment held for it.
+All other order is free: between datagrams, between slices, among held
+fragments (a walk releases them newest first), and between a walk and later
+fragments of its key.
+
+Balanced hole and overlap
+-------------------------
+
+The check counts bytes. It can't see a hole that an overlap of the same size
+balances. For example, a datagram of 5,920 bytes in four pieces of 1,480 bytes
+completes when the first, the second twice and the last arrive, and the third
+never does. The entry completes, all its fragments are forwarded with code 0,
+and lookup's own checks must catch the datagram. This holds whether the repeated
+fragment comes before or after the last one.
+
+Ageing
+======
+
+An entry is expired when ``ager_enable`` is set and
+``(time_now - stamp) mod 128 >= timeout``. Only the ager expires entries. A
+fragment that meets an entry that is expired but not yet swept is applied to it
+normally.
+
+An expiry request meets the window compare in S2 like any request. It finds the
+slot if K is resident and is loaded into a slot otherwise. It does not
+allocate a way. In S5 it acts only when the entry it meets is valid and still
+expired, since the entry may have completed or been replaced after the row was
+read. It then frees the entry and, if the entry holds fragments, queues a walk
+that releases them with code 1. An expiry request produces no release of its
+own. Ways held by resident slots are swept like any other.
+
+Whenever the age rule changes (a new ``timeout``, ``unit_log2`` or
+``ager_enable``), existing stamps are judged by the new rule. A change of unit
+moves ``time_now`` at once, so the age of an existing entry jumps. Each entry
+then expires no later than one timeout, in the new unit, plus one sweep after
+the change. ``unit_log2`` takes effect for the whole block when the packet
+passes the top's decode stage, so fragments still queued in a slice may be
+stamped in the new unit.
+
+With ``ager_enable`` clear nothing expires. Held fragments then stay until
+their first fragment arrives, their entry is poisoned or the core is reset, and
+entries that never complete keep their ways.
+
+Hazards
+=======
+
+Each row gives a case in which requests meet and what the design does.
+
+Window
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A request right behind its own key
+     - It hits the slot allocated one cycle before and sees its update,
+       because each change to a slot's copy is one read-modify-write in S5,
+       in request order.
+   * - A miss on a bucket whose way a resident slot holds
+     - Ways of resident slots are masked as occupied at way select. A masked
+       way whose key matches is a hit on the slot that holds it.
+   * - A read of a bucket after one of its slots wrote back
+     - The slot stays masked until its write-back has reached the RAM and
+       every read of its bucket started before the write-back has passed way
+       select.
+   * - A slot chosen for write-back while a request that hit it is between
+       S2 and S5, or while its walk is queued
+     - The slot is pinned and keeps its copy until the count is zero and the
+       walk has ended.
+   * - A miss when no slot can be a victim
+     - The miss waits in S2. The input FIFO fills and request credits stop.
+       The wait ends as pinned slots drain.
+   * - An expiry request and a fragment of the same key
+     - They apply in S2 order.
+
+Table
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A read and a write-back on one macro
+     - Never in one cycle. Reads use even cycles and write-backs odd ones.
+   * - Backpressure between a table read and its capture
+     - A read starts only when S4's register will be free. The macro
+       outputs are then captured in the cycle after the read.
+   * - A fifth key on a bucket with four valid entries
+     - The fragment leaves with code 3.
+   * - A new key on a bucket while one of its ways is being freed
+     - The way is free for another key once the freeing slot's write-back
+       has reached the table. A request that arrives before may leave with
+       code 3. Either outcome is correct.
+   * - The table after reset
+     - The slice writes zero to all 256 rows before it grants request
+       credits.
+
+Ager and expiry
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Steady misses leave no idle even cycle
+     - The ager still gets one even cycle in 16, and its expiry requests pass
+       the input FIFO, so a full table recovers.
+   * - An entry ages past the 7-bit stamp
+     - The timeout is clamped to 120 and a sweep fits before the wrap, within
+       the limits given under Sizes and margins. An entry found too late
+       looks young and expires one wrap (128 units) later, still with
+       code 1.
+   * - The swept way belongs to a resident slot
+     - The expiry request hits the slot and is judged against the slot's
+       copy.
+   * - The entry is freed, completed or renewed between the read and S5
+     - The expiry request does nothing.
+   * - The expiry request misses the window and the way no longer holds K
+     - The request does nothing and allocates nothing.
+
+Walker and hold store
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A fragment arrives while its entry's list is walked
+     - It leaves directly and is not pushed on that list.
+   * - Two lists to walk, one of them long
+     - Walks run in queue order. A slot with a walk queued or running is
+       pinned and keeps its walk.
+   * - A push and a pop on one bank
+     - The push takes a free word in another bank. If only the walker's bank
+       has one, the push takes it and the pop waits a cycle.
+   * - The hold store is full
+     - A fragment that would be held leaves with code 3 and the entry is not
+       changed.
+   * - The release queue is full
+     - The walker and S5 stall. Nothing is lost.
+
+Merge chain and release FIFO
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Several slices release in one cycle
+     - Stage s takes from the chain and its slice in the ratio s to 1.
+       Order between slices is free.
+   * - Lookup holds ``out_ready`` low
+     - The release FIFO fills, then the merge stages and their buffers, then
+       each slice's release queue, S5, and the input FIFO. The top stops
+       sending requests, decode waits and ``in_ready`` falls. Nothing is
+       lost.
+   * - The release FIFO is empty
+     - Stage 3 loads the output register directly.
+   * - The top leaves reset before the slices
+     - The top's buffers are empty and each slice's release credits reset to
+       the buffer depth. The two counts agree.
+
+Resets
+======
+
+Each reset has its own synchroniser, in which both assertion and release are
+synchronous. No asynchronous edge reaches a flop that drives a port. Core
+logic uses synchronous reset because ASAP7 scan flops have no asynchronous
+reset. With ``scan_mode`` high both synchronisers are bypassed.
+
+The core reset runs through a chain of registers. Counted from the first
+``clk`` edge that samples ``rst_n`` low (edge R):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - R+1
+     - The synchroniser output (``rst_port_n``) falls.
+   * - R+2
+     - The port flops clear: ``in_ready``, ``out_valid``, and the top's
+       ``req_valid`` and ``rel_credit``. ``rst_core_n`` falls.
+   * - R+3
+     - The rest of the top resets. The top's register for each slice drives
+       the slice's ``rst_n`` low.
+   * - R+5
+     - The slice logic resets, one edge after the slice's input flop has
+       captured ``rst_n``.
+
+Release follows the same chain, so the port flops leave reset one cycle before
+the top's core and the slices two cycles after it. ``in_ready`` can rise one
+cycle before the core runs, and the first transfer lands on the first edge at
+which the core runs. The top's skid and decode then accept descriptors and
+hold them until the slices grant credits. After its reset each slice clears
+its 256 table rows, one a cycle, and its free lists, and then grants 8 request
+credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Clears all core state. Held fragments and entries are lost and nothing
+       is released for them. The configuration returns to its reset values and
+       ``time_us`` to zero. The timebase keeps running.
+   * - ``tb_rst_n`` alone
+     - Stops the flag, so ageing pauses for as long as the reset lasts. If the
+       flag was high, the core sees one extra change when it clears, and the
+       part of a microsecond counted so far is lost. The streams go on.
+   * - Both
+     - Each takes the effect above. The order and overlap of the two are
+       free.
+
+Minimum lengths
+---------------
+
+You must hold ``rst_n`` low for at least 4 ``clk`` cycles while ``clk``
+runs. The need is 3 clean samples at the synchroniser. The slices reset two
+cycles after the top's core, so the top must still be in reset on the third
+edge, when it captures the last outputs that a slice drove before its reset. A
+shorter reset would let an old release or request credit into the freshly reset
+top. An asynchronous low of 4 cycles spans four edges, and at most one of them
+can be lost to metastability, which leaves 3 clean samples. The stages after the
+synchroniser are plain registers and pass the pulse on at full length.
+
+You must hold ``tb_rst_n`` low for at least 4 ``tb_clk`` cycles while
+``tb_clk`` runs. The prescaler and the flag need one clean sample, which 2
+cycles always hold. The same 4 cycles as for the core give a margin of 2.
+
+When both are applied, each needs only its minimum. No order between the two
+is needed, because the flag's synchroniser and ``time_us`` are core
+registers.
+
+Floorplan
+=========
+
+The block is a 2:1 rectangle with the four slices in a row along the north
+edge, 10 um channels between them, and a spine along the south. The parser is
+on the west, lookup on the east, and the clock and timebase on the south. All
+four slices are one master placed R0, with the spine edge to the south.
+
+Inside a slice the four ways are columns of three ``fakeram_256x128`` from the
+north edge down. The macros' pins are on their west edge, so ways 0 and 2 are
+mirrored (MY) and ways 1 and 3 are not. Each pair faces a logic channel of
+about 50 um that holds the pair's way compares and its address and write-data
+registers. The four ``fakeram_256x64`` stand at the lower ends of the channels,
+near the walker and the release path. The window and the input and release
+registers sit in the band along the spine edge. At more than 16 slots the
+window may spill into the lower channels.
+
+The slice's ports are on M3 and M5 along the spine edge, over its middle part,
+with the clock pin in the middle. At the top, ``in_*`` pins are on the west
+edge within the spine's height, ``out_*`` on the east edge, and the clocks,
+resets and scan pins on the south edge. The release FIFO macros stand in one
+row at the east end of the spine with their pins toward the output stage.
+
+Slices route on M1 to M6 and have their supply pins on M6. The top routes on
+M1 to M7 and adds its grid on M7 to M9, of which M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The clock enters on the south edge near the middle. The top's tree is a
+balanced trunk along the spine to the four slice clock pins. The budget at SS
+is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Segment
+     - Budget
+   * - Clock port to each slice pin
+     - 280 ps at most, the four pins within 30 ps
+   * - Slice pin to its sinks
+     - 300 ps mean, 60 ps spread
+   * - Clock port to the top's registers and macros
+     - Balanced to the mean sink arrival of the slices (about 580 ps), within
+       30 ps
+
+With the four pins between 250 and 280 ps, each slice's sinks lie within
+30 ps of its pin plus 300 ps, so all slice sinks arrive between 520 and
+610 ps. The mean of the slices lies between 550 and 580 ps, so the top's sinks
+stay inside the same range. The budget therefore gives at most 610 ps of
+insertion (30 ps under the limit) and 90 ps of skew (30 ps under). Because the
+top's skew report counts only its registers, the flat clock script measures
+insertion and skew over both levels.
+
+Power grid and IR drop
+----------------------
+
+The 3% a rail is split because the drops of the two levels add. The block is
+fed over its M8 and M9 pins, so the top's 1% covers the path from M9 down to
+the slices' M6 pins and to the top's cells. A slice gets 2%, because it feeds
+its cells from M6 through the thin lower layers. Analysis uses 3 mW per
+``fakeram_256x128``, 2 mW per ``fakeram_256x64`` and 1.5 mW per
+``fakeregfile_128x64``. The top's analysis gives each ``fre_slice`` instance
+the power of the slice's own sign-off run, and fails when that figure is
+missing. A miss is met by strengthening the grid.
+
+Sizes and margins
+=================
+
+Slice outline
+-------------
+
+At 16 slots a slice is estimated at 60,000 cells, about 9,000 um2 with the
+clock tree. The twelve ``fakeram_256x128`` (16.72 by 84 um) take 16,854 um2
+and the four ``fakeram_256x64`` (16.72 by 42 um) 2,809 um2. Cells and macros
+need 28,663 um2 together, or 51,180 um2 of core at 56%.
+
+The height is set by the way columns, three macros high (252 um), plus a band
+of 60 um along the spine edge, which gives 312 um. The width for 51,180 um2
+would be 164 um. The four columns and two 50 um channels need
+4 x 16.72 + 2 x 50 = 167 um, so the slice is 170 by 312 um (53,040 um2). That
+puts the utilisation at 54%, or 55% with tap cells, just under the target
+because the macro columns and channels set the width.
+
+The window and the port registers take about 4,800 um2 at 16 slots, 47% of the
+band's 10,200 um2. At 24 slots they would take about 7,100 um2 (70%), above
+the target, which is why the window may spill into the lower channels.
+
+Block outline
+-------------
+
+Four slices and three 10 um channels take 4 x 170 + 3 x 10 = 710 um, and a
+2 um clearance at the west and east edges makes 714 um. The spine is 43 um
+high, set by pins and wires rather than cells. Its height holds the 418
+``in_*`` pins on alternate M4 tracks (447 places) and gives about 1,560
+horizontal M4 and M6 tracks for the roughly 800 bus wires along it. The top's
+30,000 cells (about 4,500 um2) and eight FIFO macros (2,247 um2) fill about
+22% of it. With a 2 um clearance at the north edge, the block is
+312 + 43 + 2 = 357 um high and 714 um wide.
+
+A slice has 828 ports. Split over M3 and M5 at a pitch of 0.144 um (four M3 or
+three M5 tracks), they need about 60 um of edge and are spread over its middle
+100 um.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Registers
+     - Cycles
+   * - Skid, decode, spine
+     - 3
+   * - S1 to S7
+     - 7
+   * - Wait for the even table cycle
+     - 1
+   * - Merge stages, four for slice 0
+     - 4
+   * - Output register
+     - 1
+   * - Total, from the ``in_*`` transfer edge to the ``out_*`` transfer edge
+     - 16
+
+Slice s passes 4 - s merge stages, so its worst pass-through is 16 - s cycles.
+Slice 0 leaves 2 cycles of margin to the limit of 18.
+
+SRAM read budget
+----------------
+
+The S4 path starts at the table macros' clock and ends at the S4 capture
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - 1.36 GHz
+     - 1.41 GHz
+   * - Period
+     - 735.3 ps
+     - 709.2 ps
+   * - Setup uncertainty
+     - -22.1 ps
+     - -22.1 ps
+   * - Macro clock to output, 218 ps with the 10% derate
+     - -239.8 ps
+     - -239.8 ps
+   * - Capture flop setup (estimate)
+     - -15 ps
+     - -15 ps
+   * - Left for logic and wire
+     - 458 ps
+     - 432 ps
+
+The old S4, with way select fanning out to 1,536 multiplexer inputs and the
+entry multiplexer, needed about 550 ps, and its cone of about 2,800 cells was
+larger than the ECO may touch (4% of 60,000). S4 now holds only the four key
+compares and the capture of the non-key bits. Way select and the multiplexer
+run in S5 from registers.
+
+Ager sweep
+----------
+
+A sweep reads 256 rows. At worst the ager gets one even cycle in 16, one read
+in 32 cycles, so a sweep that finds nothing expired takes at most
+256 x 32 = 8,192 cycles, 6.02 us at 1.36 GHz. With the shortest unit of 1 us,
+at most 6 unit boundaries pass during such a sweep. An entry whose age reaches
+a timeout of at most 120 is found at an age of at most 126, before the 7-bit
+stamp wraps at 128. The remaining unit covers the tick that a timebase reset
+can add and the few cycles of the crossing.
+
+Each expired way costs one more read for its key. The bound holds while a sweep
+lasts less than 7 units. At full load and a 1 us unit, that allows
+41 expired ways in a sweep (9,520 cycles, 297 reads). From a unit of 8 us
+(``unit_log2`` = 3) it holds even when all 1,024 ways expire in one sweep
+(1,280 reads, 40,960 cycles, 30 us). The reset unit of 1.024 ms is far above
+either.
+
+Bytes outstanding
+-----------------
+
+``outstanding`` holds the total, once known, minus the bytes received. Before
+the last fragment it is minus the bytes received, and rule f keeps it at or
+above -65,535. After the last fragment rules c and e keep it between 0 and
+65,535. It therefore fits in 17 signed bits (-65,536 to 65,535). The unchecked
+sum ``new`` can reach -131,070 or 196,598 and is computed in 19 bits.
+
+Scan capacity
+-------------
+
+A slice has 16 chains of at most 1,000 flops, room for 16,000 flops. The
+estimate at 16 slots is close to that: about 6,500 flops in the window, 3,100
+in the input FIFO, 1,000 in the free lists and some 5,000 in the pipeline
+registers and the release queue. The top's seven ``clk`` chains hold 7,000
+flops, while the top is estimated at about 10,000, of which the merge buffers
+take 6,200. Both figures must be checked after the first synthesis, and the
+top needs more chains if the estimate holds.
+
+Slice port budgets
+==================
+
+Every slice input (``req_valid``, ``req_data``, ``rel_credit``,
+``time_now``, ``rst_n``, ``scan_en``, ``scan_in``) is captured by a flop,
+and every output (``req_credit``, ``rel_valid``, ``rel_data``,
+``scan_out``) is driven by one. The budgets are relative to the mean clock
+arrival at the slice's registers and are the same in both levels'
+constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Direction
+     - Maximum
+     - Minimum
+   * - Inputs
+     - 55% of the period (404.4 ps)
+     - 5% (36.8 ps)
+   * - Outputs
+     - 50% (367.6 ps)
+     - 0
+
+Because no path crosses the boundary without a flop, the slice's part of every
+port path is the same at all four positions. Only the top's part changes, and
+only for ``req_*``. The spine stage sits at the block's middle, about 270 um
+from the pins of slices 0 and 3 and 90 um from those of slices 1 and 2. The
+other inputs come from registers placed in front of each slice, or run at
+10 ns in ``shift``. The worst case is therefore ``req_*`` at slice 0 or 3
+(estimates at SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Top's side, launch at the spine stage
+     - Delay
+   * - Spine register clock to output
+     - 50 ps
+   * - 270 um buffered on M5 and M6 at about 0.5 ps/um
+     - 135 ps
+   * - 5% OCV on the path
+     - 9 ps
+   * - Top register up to 30 ps late against the slices' mean
+     - 30 ps
+   * - Total against 404.4 ps
+     - 224 ps
+
+The slice must capture within the remaining 45% less the setup uncertainty,
+330.9 - 22.1 = 309 ps. Its S1 flops sit in the band along the spine edge,
+within about 100 um of the pins. Wire and one buffer (about 65 ps), the flop's
+setup (15 ps) and a capture clock up to 30 ps early against the mean give about
+110 ps. The outputs come from the S7 and credit flops in the same band, with
+about 145 ps to the pin against the 345.6 ps left after the top's 50%. The top
+captures them in the merge buffers right in front of the slice. The margins
+stay above 150 ps at 1.41 GHz.
+
+For hold, the top guarantees 36.8 ps after the mean edge. The slice's S1 flops
+need their hold time, the 8 ps uncertainty and up to 30 ps of late clock, and
+the pin-to-flop wire supplies the rest. The top pads its short paths to
+slices 1 and 2 and its capture of the slices' outputs, where the budget
+promises nothing beyond the slice's clock to output.
+
+Test
+====
+
+Both domains are fully scanned. Chains hold at most 1,000 flops and one clock
+each, and no chain ends on the first stage of a synchroniser. The reset
+synchronisers' flops are not on chains. Each slice has 16 chains, which go to
+the top's scan ports. The top adds seven ``clk`` chains and one ``tb_clk``
+chain. Most data registers sit behind clock gates, whose test enable is
+``scan_en``. The interface document gives the chain numbering.
+
+A Murphi model of the slice pipeline, at two slots, one bucket of two ways and
+three hold words, checks that each accepted descriptor leaves once, the first
+fragment's precedence, one way per key and freedom from deadlock. You run it
+with ``make model``, outside CI.
+
+Revisions
+=========
+
+The base revision signs off at 1.36 GHz and ships in any case. The ECO
+revision reaches 1.41 GHz in at most three timing ECO rounds on the routed
+database. The RTL, netlist function, floorplan, pins, macros, power grid and
+clock tree structure are frozen, and tree cells may only be resized within the
+insertion limit. Sizing, Vt swaps, buffering and moves may touch at most 4% of
+the instances of the slice master and of the top, over all rounds. Each round
+is proved equivalent to the frozen netlist and signed off with the same
+limits. To leave the ECO room, the base keeps its SLVT share near 15%.
+
+Open points
+===========
+
+* Below a unit of 8 us, many expiries in one sweep under full load can delay
+  an entry past the stamp's wrap (see Ager sweep). Its held fragments then
+  leave one wrap later.
+* The scan capacity of the top and of a slice depends on the first synthesis.
+* The credit loop between a slice and its merge buffer (4 entries) may be
+  longer than 4 cycles. One slice alone may then release at less than one a
+  cycle. It doesn't limit full load, where each slice gets a quarter.
+* The cycle-by-cycle pipeline above follows the plan. The RTL may move work
+  between stages, as long as the latency and the rules hold.

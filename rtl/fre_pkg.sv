@@ -12,8 +12,8 @@ package fre_pkg;
   localparam int REQ_W = 393;
 
   // scan chains
-  localparam int SLICE_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int SLICE_SCAN_CHAINS = 24;
+  localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_CHAINS = 4 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // descriptor kinds

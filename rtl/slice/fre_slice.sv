@@ -1,0 +1,851 @@
+// Fragment slice
+module fre_slice
+  import fre_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req_valid,
+  input  fre_req_t    req_data,
+  output logic        req_credit,
+  output logic        rel_valid,
+  output fre_rel_t    rel_data,
+  input  logic        rel_credit,
+  input  logic [6:0]  time_now,
+  input  logic        scan_en,
+  input  logic [SLICE_SCAN_CHAINS-1:0] scan_in,
+  output logic [SLICE_SCAN_CHAINS-1:0] scan_out
+);
+
+  localparam int RELEASE_DEPTH = 8;
+  localparam int WALK_DEPTH = 8;
+
+  typedef enum logic [1:0] {
+    OP_FRAGMENT,
+    OP_EXPIRY,
+    OP_PASS
+  } op_t;
+
+  // tie off the chains, which are stitched in layout
+  assign scan_out = '0;
+
+  // register the inputs
+  logic       rst_local_n;
+  logic       credit_in;
+  logic [6:0] time_q;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+    time_q <= time_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      credit_in <= 1'b0;
+    end else begin
+      credit_in <= rel_credit;
+    end
+  end
+
+  // count cycle parity and clear the table
+  logic       odd;
+  logic       even;
+  logic       clearing;
+  logic [7:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      odd <= 1'b0;
+      clearing <= 1'b1;
+      clear_row <= '0;
+    end else begin
+      odd <= !odd;
+      if (clearing) begin
+        clear_row <= clear_row + 8'd1;
+        if (clear_row == 8'd255) begin
+          clearing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign even = !odd;
+
+  // declare signals used ahead of their stage
+  logic               r2_valid;
+  logic               r2_advance;
+  logic               r3_valid;
+  logic               r3_loader;
+  logic               expiry_valid;
+  logic               expiry_taken;
+  logic [7:0]         ager_bucket;
+  fre_key_t           expiry_key;
+  logic               victim_needed;
+
+  // hold the head of the queue in S1
+
+  fre_req_t expiry_req;
+  logic     head_valid;
+  logic     head_expiry;
+  fre_req_t head_data;
+  logic     accept;
+
+  always_comb begin
+    expiry_req = '0;
+    expiry_req.key = expiry_key;
+    expiry_req.bucket = ager_bucket;
+  end
+
+  fre_input_fifo u_fifo (
+    .clk          (clk),
+    .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
+    .ready        (!clearing),
+    .req_valid    (req_valid),
+    .req_data     (req_data),
+    .expiry_valid (expiry_valid),
+    .expiry_data  (expiry_req),
+    .expiry_taken (expiry_taken),
+    .head_valid   (head_valid),
+    .head_expiry  (head_expiry),
+    .head_data    (head_data),
+    .accept       (accept),
+    .credit       (req_credit)
+  );
+
+  // compare the head against the window in S2
+
+  logic head_config;
+  logic head_pass;
+  logic head_lookup;
+  logic r2_free;
+  logic take_lookup;
+
+  assign head_config = head_valid && !head_expiry && head_data.kind == KIND_CONFIG;
+  assign head_pass = head_valid && !head_expiry && head_data.kind[1];
+  assign head_lookup = head_valid && (head_expiry || head_data.kind == KIND_FRAGMENT);
+
+  // Acceptance does not wait for the window compare. A miss that finds no
+  // free slot waits in R2 and takes the next slot that frees.
+  assign r2_free = !r2_valid || r2_advance;
+  assign accept = head_config || ((head_pass || head_lookup) && r2_free);
+  assign take_lookup = head_lookup && r2_free;
+
+  // apply settings in stream order at S2
+  fre_config_t config_word;
+  logic [6:0]  timeout;
+  logic        ager_enable;
+  logic        overlap_enable;
+
+  assign config_word = fre_config_t'(head_data.key.source);
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      timeout <= TIMEOUT_RESET;
+      ager_enable <= 1'b1;
+      overlap_enable <= 1'b1;
+    end else if (head_config) begin
+      if (config_word.timeout == 7'd0) begin
+        timeout <= 7'd1;
+      end else if (config_word.timeout > TIMEOUT_MAX) begin
+        timeout <= TIMEOUT_MAX;
+      end else begin
+        timeout <= config_word.timeout;
+      end
+      ager_enable <= config_word.ager_enable;
+      overlap_enable <= config_word.overlap_enable;
+    end
+  end
+
+  logic [PENDING_SLOTS-1:0] lookup_match;
+  logic                     lookup_free;
+  logic [SLOT_W-1:0]        free_slot;
+
+  // keep a slot free for the next miss
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      victim_needed <= 1'b0;
+    end else begin
+      victim_needed <= !lookup_free;
+    end
+  end
+
+  // The compare result is registered as a one-hot match vector, and R2
+  // works out hit, slot and readiness from it in the next cycle.
+  op_t                      r2_op;
+  logic                     r2_overlap;
+  fre_req_t                 r2_req;
+  logic                     r2_new;
+  logic [PENDING_SLOTS-1:0] r2_match;
+  logic                     r2_claimed;
+  logic                     r2_late;
+  logic                     r2_late_new;
+  logic                     r2_lost;
+  logic [SLOT_W-1:0]        r2_free_slot;
+  logic [PENDING_SLOTS-1:0] window_released_slots;
+
+  logic                     r2_any_match;
+  logic [SLOT_W-1:0]        r2_hit_slot;
+  logic                     r2_hit;
+  logic                     slot_lost;
+  logic                     r2_hit_now;
+  logic                     r2_owned;
+  logic                     r2_ready;
+  logic                     r2_loader;
+  logic [SLOT_W-1:0]        r2_slot;
+  logic                     key_write;
+  logic                     key_capture;
+  logic [PENDING_SLOTS-1:0] attach;
+  logic                     take_late;
+
+  always_comb begin
+    r2_hit_slot = '0;
+    for (int s = 0; s < PENDING_SLOTS; s++) begin
+      if (r2_match[s]) begin
+        r2_hit_slot = r2_hit_slot | SLOT_W'(s);
+      end
+    end
+  end
+
+  // A hit on the slot that was released at the end of the last cycle
+  // becomes a miss and waits here for a slot of its own.
+  assign r2_any_match = |r2_match;
+  assign r2_hit = r2_any_match && !r2_lost;
+  assign slot_lost = r2_valid && r2_hit && |(r2_match & window_released_slots);
+  assign r2_hit_now = r2_hit && !slot_lost;
+  assign r2_owned = (r2_claimed && !r2_any_match) || r2_late;
+  assign r2_ready = (r2_op == OP_PASS) || r2_hit_now || r2_owned;
+  assign r2_loader = (r2_op != OP_PASS) && !r2_hit;
+  assign r2_slot = r2_hit_now ? r2_hit_slot : r2_free_slot;
+  assign take_late = r2_valid && !r2_ready && lookup_free;
+  assign key_write = (r2_new && r2_claimed && !r2_any_match) || r2_late_new;
+  assign key_capture = (r2_new && r2_claimed) || r2_late_new;
+
+  always_comb begin
+    for (int s = 0; s < PENDING_SLOTS; s++) begin
+      attach[s] = (r2_new && !slot_lost && (r2_match[s] || (r2_claimed && !r2_any_match && r2_free_slot == SLOT_W'(s))))
+                  || (r2_late_new && r2_free_slot == SLOT_W'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      r2_valid <= 1'b0;
+      r2_new <= 1'b0;
+      r2_match <= '0;
+      r2_claimed <= 1'b0;
+      r2_late <= 1'b0;
+      r2_late_new <= 1'b0;
+      r2_lost <= 1'b0;
+    end else begin
+      r2_new <= take_lookup;
+      r2_late_new <= take_late;
+      if (r2_free) begin
+        r2_valid <= head_pass || head_lookup;
+        r2_match <= take_lookup ? lookup_match : '0;
+        r2_claimed <= take_lookup && lookup_free;
+        r2_late <= 1'b0;
+        r2_lost <= 1'b0;
+      end else begin
+        r2_late <= r2_late || take_late;
+        r2_lost <= r2_lost || slot_lost;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r2_free || take_late) begin
+      r2_free_slot <= free_slot;
+    end
+  end
+
+  // R2 takes a plain load enable, which arrives too late for a clock gate
+  always_ff @(posedge clk) begin
+    if (r2_free) begin
+      r2_op <= head_expiry ? OP_EXPIRY : (head_pass ? OP_PASS : OP_FRAGMENT);
+      r2_overlap <= overlap_enable;
+      r2_req <= head_data;
+    end
+  end
+
+  // admit into S3
+
+  logic [3:0] release_pending;
+  logic [3:0] walk_reserved;
+  logic       walk_unused;
+  logic       walk_taken;
+  logic       walker_wants;
+  logic       ager_wants;
+  logic       ager_force;
+  logic       ager_key_read;
+  logic [1:0] ager_way;
+  logic       r2_needs_release;
+  logic       r2_needs_walk;
+  logic       space_ok;
+  logic       loader_go;
+  logic       other_go;
+  logic       ager_go;
+  logic       table_read;
+  logic [7:0] read_bucket;
+
+  // Reserve a release place and a walk-queue place before S3, so nothing
+  // after S2 ever stalls and S4's register is always free for a read.
+  assign r2_needs_release = (r2_op != OP_EXPIRY);
+  assign r2_needs_walk = (r2_op != OP_PASS);
+  assign space_ok = (!r2_needs_release || (release_pending + 4'(walker_wants)) < 4'(RELEASE_DEPTH))
+                    && (!r2_needs_walk || walk_reserved < 4'(WALK_DEPTH));
+
+  // A miss reads on an even cycle and then holds S5 for two cycles, so
+  // nothing enters S3 on the odd cycle behind it.
+  assign loader_go = even && r2_valid && r2_ready && r2_loader && space_ok && !ager_force;
+  assign other_go = r2_valid && r2_ready && !r2_loader && space_ok && !(odd && r3_valid && r3_loader);
+  assign r2_advance = loader_go || other_go;
+  assign ager_go = even && ager_wants && !loader_go;
+  assign table_read = loader_go || ager_go;
+  assign read_bucket = loader_go ? r2_req.bucket : ager_bucket;
+
+  // register S3
+
+  op_t               r3_op;
+  logic [SLOT_W-1:0] r3_slot;
+  logic              r3_overlap;
+  fre_req_t          r3_req;
+  logic              r3_ager_scan;
+  logic              r3_ager_key;
+  logic [1:0]        r3_ager_way;
+  logic [7:0]        r3_table_bucket;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      r3_valid <= 1'b0;
+      r3_loader <= 1'b0;
+      r3_ager_scan <= 1'b0;
+      r3_ager_key <= 1'b0;
+    end else begin
+      r3_valid <= r2_advance;
+      r3_loader <= loader_go;
+      r3_ager_scan <= ager_go && !ager_key_read;
+      r3_ager_key <= ager_go && ager_key_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_ager_way <= ager_way;
+    r3_table_bucket <= read_bucket;
+  end
+
+  logic r3_gclk;
+
+  fre_clock_gate u_r3_gate (
+    .clk         (clk),
+    .enable      (r2_advance),
+    .test_enable (scan_en),
+    .gclk        (r3_gclk)
+  );
+
+  always_ff @(posedge r3_gclk) begin
+    r3_op <= r2_op;
+    r3_slot <= r2_slot;
+    r3_overlap <= r2_overlap;
+    r3_req <= r2_req;
+  end
+
+  // compare and capture in S4
+
+  logic [3:0]       table_hit;
+  logic [3:0][86:0] table_fields;
+  logic             table_key_valid;
+  logic             window_has_way;
+  logic [86:0]      window_fields;
+  logic [3:0]       window_mask;
+  logic [PENDING_SLOTS-1:0] window_bucket_match;
+  logic [3:0]       reclaim_ways;
+
+  // do the fragment arithmetic ahead of S5
+  logic               r3_first;
+  logic               r3_last;
+  logic [16:0]        r3_end;
+  logic signed [18:0] r3_delta;
+
+  assign r3_first = (r3_req.offset == 13'd0);
+  assign r3_last = !r3_req.mf;
+  assign r3_end = {1'b0, r3_req.offset, 3'b000} + {1'b0, r3_req.length};
+  assign r3_delta = $signed({2'b00, r3_last ? r3_end : 17'd0}) - $signed({3'b000, r3_req.length});
+
+  // register S5
+
+  logic               r4_valid;
+  logic               r4_load_phase;
+  logic               r4_ager_scan;
+  logic [3:0]         r4_mask;
+  logic [PENDING_SLOTS-1:0] r4_bucket_match;
+  op_t                r4_op;
+  logic [SLOT_W-1:0]  r4_slot;
+  logic               r4_overlap;
+  fre_req_t           r4_req;
+  logic [87:0]        r4_view;
+  logic               r4_first;
+  logic               r4_last;
+  logic [16:0]        r4_end;
+  logic signed [18:0] r4_delta;
+  logic signed [18:0] r4_settle;
+  logic signed [18:0] r4_limit;
+  logic               r4_stay;
+  logic               r4_writes;
+
+  assign r4_stay = r4_valid && r4_load_phase;
+  assign r4_writes = r4_valid && (r4_op != OP_PASS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      r4_valid <= 1'b0;
+      r4_load_phase <= 1'b0;
+      r4_ager_scan <= 1'b0;
+    end else begin
+      r4_valid <= r3_valid || r4_stay;
+      r4_load_phase <= r3_valid && r3_loader;
+      r4_ager_scan <= r3_ager_scan;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r4_mask <= window_mask;
+    r4_bucket_match <= window_bucket_match;
+  end
+
+  logic r4_gclk;
+
+  fre_clock_gate u_r4_gate (
+    .clk         (clk),
+    .enable      (r3_valid),
+    .test_enable (scan_en),
+    .gclk        (r4_gclk)
+  );
+
+  always_ff @(posedge r4_gclk) begin
+    r4_op <= r3_op;
+    r4_slot <= r3_slot;
+    r4_overlap <= r3_overlap;
+    r4_req <= r3_req;
+    r4_first <= r3_first;
+    r4_last <= r3_last;
+    r4_end <= r3_end;
+    r4_delta <= r3_delta;
+    r4_settle <= -r3_delta;
+    r4_limit <= -19'sd65535 - r3_delta;
+  end
+
+  // Take the slot view in S4, or the copy that S5 is writing to the same
+  // slot in this cycle, so that S5 starts from a register.
+  logic        view_forward;
+  logic [87:0] written_view;
+  logic        view_gclk;
+
+  assign view_forward = r4_stay || (r4_writes && r4_slot == r3_slot);
+
+  fre_clock_gate u_view_gate (
+    .clk         (clk),
+    .enable      (r3_valid || r4_stay),
+    .test_enable (scan_en),
+    .gclk        (view_gclk)
+  );
+
+  always_ff @(posedge view_gclk) begin
+    r4_view <= view_forward ? written_view : {window_has_way, window_fields};
+  end
+
+  // load and update in S5
+
+  logic load_phase;
+  logic apply_phase;
+  logic apply_lookup;
+
+  assign load_phase = r4_valid && r4_load_phase;
+  assign apply_phase = r4_valid && !r4_load_phase;
+  assign apply_lookup = apply_phase && (r4_op != OP_PASS);
+
+  // select a way on a miss, with ways of resident slots masked
+  logic [3:0]  take_hit;
+  logic [3:0]  free_way;
+  logic        load_has_way;
+  logic [1:0]  load_way;
+  logic        load_reclaim;
+  logic [86:0] load_fields;
+
+  always_comb begin
+    take_hit = table_hit & ~r4_mask;
+    for (int w = 0; w < 4; w++) begin
+      free_way[w] = !table_fields[w][86] && !r4_mask[w];
+    end
+    load_has_way = (|take_hit) || (|free_way) || (|reclaim_ways);
+    load_reclaim = !(|take_hit) && !(|free_way) && (|reclaim_ways);
+    load_way = '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (reclaim_ways[w]) begin
+        load_way = 2'(w);
+      end
+    end
+    for (int w = 3; w >= 0; w--) begin
+      if (free_way[w]) begin
+        load_way = 2'(w);
+      end
+    end
+    if (|take_hit) begin
+      load_way = '0;
+      for (int w = 0; w < 4; w++) begin
+        if (take_hit[w]) begin
+          load_way = load_way | 2'(w);
+        end
+      end
+    end
+    load_fields = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (take_hit[w]) begin
+        load_fields = load_fields | table_fields[w];
+      end
+    end
+  end
+
+  // read, modify and write the slot copy
+  logic        hold_available;
+  logic [9:0]  hold_link;
+  logic [86:0] next_fields;
+  logic        release_valid;
+  logic [3:0]  release_code;
+  logic [31:0] release_ports;
+  logic        hold;
+  logic [9:0]  hold_next;
+  logic        walk;
+  logic [3:0]  walk_code;
+  logic [31:0] walk_ports;
+  logic [9:0]  walk_top;
+
+  fre_entry_update u_update (
+    .fields         (r4_view[86:0]),
+    .has_way        (r4_view[87]),
+    .expiry         (r4_op == OP_EXPIRY),
+    .first          (r4_first),
+    .last           (r4_last),
+    .frag_end       (r4_end),
+    .delta          (r4_delta),
+    .settle         (r4_settle),
+    .limit          (r4_limit),
+    .frag_ports     (r4_req.ports),
+    .overlap_enable (r4_overlap),
+    .ager_enable    (ager_enable),
+    .timeout        (timeout),
+    .time_now       (time_q),
+    .hold_available (hold_available),
+    .hold_link      (hold_link),
+    .next_fields    (next_fields),
+    .release_valid  (release_valid),
+    .release_code   (release_code),
+    .release_ports  (release_ports),
+    .hold           (hold),
+    .hold_next      (hold_next),
+    .walk           (walk),
+    .walk_code      (walk_code),
+    .walk_ports     (walk_ports),
+    .walk_top       (walk_top)
+  );
+
+  logic        slot_write;
+  logic [86:0] write_fields;
+  logic        hold_take;
+
+  assign slot_write = load_phase || apply_lookup;
+  assign write_fields = load_phase ? load_fields : next_fields;
+  assign hold_take = apply_lookup && hold;
+
+  // queue a walk a cycle later, off the S5 path
+  logic              walk_push;
+  logic [SLOT_W-1:0] walk_slot;
+  logic [9:0]        walk_push_top;
+  logic [3:0]        walk_push_code;
+  logic [31:0]       walk_push_ports;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      walk_push <= 1'b0;
+    end else begin
+      walk_push <= apply_lookup && walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_slot <= r4_slot;
+    walk_push_top <= walk_top;
+    walk_push_code <= walk_code;
+    walk_push_ports <= walk_ports;
+  end
+
+  assign written_view = {load_phase ? load_has_way : r4_view[87], write_fields};
+
+  // register S6
+
+  logic       r5_valid;
+  logic       r5_release;
+  fre_rel_t   r5_rel;
+  logic       r5_push;
+  logic [9:0] r5_push_link;
+  fre_hold_t  r5_push_word;
+  logic       r5_load;
+
+  assign r5_load = apply_phase && (r4_op != OP_EXPIRY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      r5_valid <= 1'b0;
+      r5_release <= 1'b0;
+      r5_push <= 1'b0;
+    end else begin
+      r5_valid <= r5_load;
+      r5_release <= r5_load && ((r4_op == OP_PASS) || release_valid);
+      r5_push <= hold_take;
+    end
+  end
+
+  logic r5_gclk;
+
+  fre_clock_gate u_r5_gate (
+    .clk         (clk),
+    .enable      (r5_load),
+    .test_enable (scan_en),
+    .gclk        (r5_gclk)
+  );
+
+  always_ff @(posedge r5_gclk) begin
+    r5_rel.kind <= r4_req.kind;
+    r5_rel.key <= r4_req.key;
+    r5_rel.handle <= r4_req.handle;
+    r5_rel.offset <= r4_req.offset;
+    r5_rel.length <= r4_req.length;
+    r5_rel.mf <= r4_req.mf;
+    r5_rel.ports <= (r4_op == OP_PASS) ? r4_req.ports : release_ports;
+    r5_rel.code <= (r4_op == OP_PASS) ? CODE_NO_ENTRY : release_code;
+    r5_push_link <= hold_link;
+    r5_push_word <= '{
+      handle: r4_req.handle,
+      offset: r4_req.offset,
+      length: r4_req.length,
+      mf:     r4_req.mf,
+      next:   hold_next
+    };
+  end
+
+  // connect the units
+
+  logic              wb_write;
+  logic [7:0]        wb_bucket;
+  logic [1:0]        wb_way;
+  fre_entry_t        wb_entry;
+  logic [SLOT_W-1:0] walker_slot;
+  fre_key_t          walker_key;
+  logic              walker_done;
+  logic              walker_done_q;
+  logic [SLOT_W-1:0] walker_done_slot;
+  logic              walker_release_valid_next;
+  logic              walker_started;
+  logic              walker_read;
+  logic [9:0]        walker_link;
+  fre_hold_t         walker_word;
+  logic              walker_release_valid;
+  fre_rel_t          walker_release;
+  logic              sent;
+
+  fre_window u_window (
+    .clk            (clk),
+    .rst_n          (rst_local_n),
+    .scan_en        (scan_en),
+    .odd            (odd),
+    .enable         (!clearing),
+    .lookup_key     (head_data.key),
+    .lookup_match   (lookup_match),
+    .lookup_free    (lookup_free),
+    .free_slot      (free_slot),
+    .take           (take_lookup),
+    .take_late      (take_late),
+    .attach         (attach),
+    .key_write      (key_write),
+    .key_capture    (key_capture),
+    .key_write_slot (r2_free_slot),
+    .key_write_key  (r2_req.key),
+    .key_write_bucket (r2_req.bucket),
+    .view_slot      (r3_slot),
+    .view_has_way   (window_has_way),
+    .view_fields    (window_fields),
+    .mask_bucket    (r3_table_bucket),
+    .mask           (window_mask),
+    .bucket_match   (window_bucket_match),
+    .reclaim_match  (r4_bucket_match),
+    .reclaim_ways   (reclaim_ways),
+    .write          (slot_write),
+    .write_slot     (r4_slot),
+    .write_fields   (write_fields),
+    .load           (load_phase),
+    .load_has_way   (load_has_way),
+    .load_way       (load_way),
+    .load_reclaim   (load_reclaim),
+    .applied        (apply_lookup),
+    .walk_push      (walk_push),
+    .walk_push_slot (walk_slot),
+    .walk_done      (walker_done_q),
+    .walk_done_slot (walker_done_slot),
+    .walk_slot      (walker_slot),
+    .walk_key       (walker_key),
+    .victim_needed  (victim_needed),
+    .released_slots (window_released_slots),
+    .wb_write       (wb_write),
+    .wb_bucket      (wb_bucket),
+    .wb_way         (wb_way),
+    .wb_entry       (wb_entry)
+  );
+
+  fre_table u_table (
+    .clk          (clk),
+    .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
+    .clear        (clearing),
+    .clear_row    (clear_row),
+    .read         (table_read),
+    .read_bucket  (read_bucket),
+    .write        (wb_write),
+    .write_bucket (wb_bucket),
+    .write_way    (wb_way),
+    .write_entry  (wb_entry),
+    .compare      ((r3_valid && r3_loader) || r3_ager_scan),
+    .compare_key  (r3_req.key),
+    .hit          (table_hit),
+    .fields       (table_fields),
+    .key_capture  (r3_ager_key),
+    .key_way      (r3_ager_way),
+    .key_valid    (table_key_valid),
+    .key          (expiry_key)
+  );
+
+  fre_ager u_ager (
+    .clk          (clk),
+    .rst_n        (rst_local_n),
+    .enable       (!clearing),
+    .odd          (odd),
+    .wants        (ager_wants),
+    .force_grant  (ager_force),
+    .bucket       (ager_bucket),
+    .key_read     (ager_key_read),
+    .way          (ager_way),
+    .grant        (ager_go),
+    .scan_valid   (r4_ager_scan),
+    .fields       (table_fields),
+    .mask         (r4_mask),
+    .time_now     (time_q),
+    .timeout      (timeout),
+    .ager_enable  (ager_enable),
+    .key_valid    (table_key_valid),
+    .expiry_valid (expiry_valid),
+    .expiry_accept(expiry_taken)
+  );
+
+  fre_hold_store u_hold (
+    .clk        (clk),
+    .rst_n      (rst_local_n),
+    .avoid_bank (walker_link[9:8]),
+    .available  (hold_available),
+    .link       (hold_link),
+    .take       (hold_take),
+    .push       (r5_push),
+    .push_link  (r5_push_link),
+    .push_word  (r5_push_word),
+    .read       (walker_read),
+    .read_link  (walker_link),
+    .release_word (walker_release_valid_next),
+    .read_word  (walker_word)
+  );
+
+  fre_walker #(
+    .DEPTH (WALK_DEPTH)
+  ) u_walker (
+    .clk           (clk),
+    .rst_n         (rst_local_n),
+    .scan_en       (scan_en),
+    .push          (walk_push),
+    .push_slot     (walk_slot),
+    .push_top      (walk_push_top),
+    .push_code     (walk_push_code),
+    .push_ports    (walk_push_ports),
+    .started       (walker_started),
+    .read          (walker_read),
+    .read_link     (walker_link),
+    .read_word     (walker_word),
+    .push_busy     (r5_push),
+    .push_bank     (r5_push_link[9:8]),
+    .space         (release_pending < 4'(RELEASE_DEPTH)),
+    .wants         (walker_wants),
+    .slot          (walker_slot),
+    .slot_key      (walker_key),
+    .done          (walker_done),
+    .reading       (walker_release_valid_next),
+    .release_valid (walker_release_valid),
+    .release_data  (walker_release)
+  );
+
+  fre_release_queue #(
+    .DEPTH (RELEASE_DEPTH)
+  ) u_release (
+    .clk          (clk),
+    .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
+    .first_valid  (r5_valid && r5_release),
+    .first_data   (r5_rel),
+    .second_valid (walker_release_valid),
+    .second_data  (walker_release),
+    .credit       (credit_in),
+    .sent         (sent),
+    .rel_valid    (rel_valid),
+    .rel_data     (rel_data)
+  );
+
+  // end a walk in the window a cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      walker_done_q <= 1'b0;
+    end else begin
+      walker_done_q <= walker_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walker_done_slot <= walker_slot;
+  end
+
+  // Count the releases that may still need a queue place: requests past S2,
+  // walker pops in flight and queued releases.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      release_pending <= '0;
+      walk_reserved <= '0;
+      walk_unused <= 1'b0;
+      walk_taken <= 1'b0;
+    end else begin
+      release_pending <= release_pending
+                         + 4'(r2_advance && r2_needs_release)
+                         + 4'(walker_read)
+                         - 4'(r5_valid && !r5_release)
+                         - 4'(sent);
+      walk_unused <= apply_lookup && !walk;
+      walk_taken <= walker_started;
+      walk_reserved <= walk_reserved
+                       + 4'(r2_advance && r2_needs_walk)
+                       - 4'(walk_unused)
+                       - 4'(walk_taken);
+    end
+  end
+
+  // check the pipeline invariants
+  assert property (@(posedge clk) disable iff (!rst_local_n) !(r3_valid && r4_stay));
+  assert property (@(posedge clk) disable iff (!rst_local_n) load_phase |-> !(|(table_hit & r4_mask)));
+  assert property (@(posedge clk) disable iff (!rst_local_n) table_read |-> even);
+  assert property (@(posedge clk) disable iff (!rst_local_n) apply_lookup && !r4_view[86] |-> r4_view[85:0] == '0);
+  assert property (@(posedge clk) disable iff (!rst_local_n) wb_write |-> odd);
+  assert property (@(posedge clk) disable iff (!rst_local_n) release_pending <= 4'(RELEASE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_local_n) walk_reserved <= 4'(WALK_DEPTH));
+
+endmodule

@@ -1,0 +1,37 @@
+include = "signoff/fre_slice.limits.toml"
+design = "designs/fre_slice.json"
+
+[files]
+synth = "build/fre_slice/synth/fre_slice.v"
+def = "build/fre_slice/final/fre_slice.def"
+gds = "build/fre_slice/final/fre_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fre_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fre_slice.shift.sdc"]
+
+# Spine interface budgets, against the mean clock arrival at the slice registers
+[[timing.port]]
+name = "*"
+input_pct = [5, 55]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low"

@@ -1,0 +1,105 @@
+# Layout flow
+
+FLOW_DIR ?= flow
+FLOW_BUILD ?= build
+FLOW_HOOKS ?= tools/hooks
+OPENROAD ?= openroad
+
+# inputs of each level
+fre_slice_NETLIST ?= $(FLOW_BUILD)/fre_slice/synth/fre_slice.v
+fre_slice_SDC ?= constraints/fre_slice.func.sdc
+fre_top_NETLIST ?= $(FLOW_BUILD)/fre_top/synth/fre_top.v
+fre_top_SDC ?= constraints/fre_top.func.sdc
+SLICE_VIEWS ?= $(FLOW_BUILD)/fre_slice/views
+SLICE_VIEW_CORNERS := ss tt ff
+SLICE_VIEW_STAGE ?= place
+fre_slice_IMAGE_WIDTH := 1200
+fre_top_IMAGE_WIDTH := 3000
+
+# files that every stage of a level reads
+flow_common = $(wildcard $(FLOW_DIR)/lib/*.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+fre_slice_floorplan_INPUTS = $(fre_slice_NETLIST) $(fre_slice_SDC) $(wildcard constraints/fre_slice.sdc)
+fre_top_floorplan_INPUTS = $(fre_top_NETLIST) $(fre_top_SDC) $(wildcard constraints/fre_top.sdc) \
+  $(SLICE_VIEWS)/fre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).lib)
+
+# environment of a level's scripts
+flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) \
+  FLOW_SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS)
+
+# Each stage keeps a hash of its inputs, which takes in the previous stage's
+# hash, and reruns only when that hash changes.
+define layout_stage
+$(FLOW_BUILD)/$(1)/$(2)/inputs.sha256: $(3) $$($(1)_$(2)_INPUTS) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out FORCE,$$^) $(FLOW_DIR)/$(1)/$(2).tcl $(call flow_common,$(1)); \
+	   echo "$(PNR_CMD)"; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(FLOW_BUILD)/$(1)/$(2)/$(1).odb: $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256 | $(if $(3),$(dir $(3))$(1).odb)
+	@echo "layout: $(1) $(2)"
+	@cd $(CURDIR) && $(call flow_env,$(1)) $(PNR_CMD) $(FLOW_DIR)/$(1)/$(2).tcl \
+	  > $(FLOW_BUILD)/$(1)/$(2)/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(2)/$(2).log; exit 1; }
+	@grep -E '^(flow|floorplan|timing|utilisation|density|scan|congestion|views):' $(FLOW_BUILD)/$(1)/$(2)/$(2).log || true
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(1).odb
+endef
+
+# stage chain of each level
+$(foreach level,fre_slice fre_top,\
+  $(eval $(call layout_stage,$(level),floorplan,))\
+  $(eval $(call layout_stage,$(level),pdn,$(FLOW_BUILD)/$(level)/floorplan/inputs.sha256))\
+  $(eval $(call layout_stage,$(level),place,$(FLOW_BUILD)/$(level)/pdn/inputs.sha256))\
+  $(eval $(call layout_stage,$(level),cts,$(FLOW_BUILD)/$(level)/place/inputs.sha256)))
+
+# picture and floorplan check of a placed level
+define placed_level
+$(FLOW_BUILD)/$(1)/place/layout.png: $(FLOW_BUILD)/$(1)/place/$(1).odb $(FLOW_DIR)/lib/picture.tcl
+	@echo "layout: picture of $(1)"
+	@cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/$(1)/place/$(1).def FLOW_IMAGE=$$@ \
+	  FLOW_IMAGE_WIDTH=$($(1)_IMAGE_WIDTH) $(call flow_env,$(1)) $(OPENROAD) -no_init -no_splash -exit \
+	  $(FLOW_DIR)/lib/picture.tcl > $(FLOW_BUILD)/$(1)/place/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/place/picture.log; exit 1; }
+
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/place/$(1).odb
+	@echo "layout: floorplan check of $(1)"
+	@cd $(CURDIR) && $(call flow_env,$(1)) FLOW_CHECK_INPUT=$(FLOW_BUILD)/$(1)/place/$(1).odb \
+	  $(PNR_CMD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/place/check_floorplan.log 2>&1; \
+	  status=$$$$?; grep '^check:' $(FLOW_BUILD)/$(1)/place/check_floorplan.log; exit $$$$status
+endef
+$(foreach level,fre_slice fre_top,$(eval $(call placed_level,$(level))))
+
+# abstract and timing views of the slice, one session for each corner
+$(SLICE_VIEWS)/fre_slice_%.lib: $(FLOW_BUILD)/fre_slice/$(SLICE_VIEW_STAGE)/fre_slice.odb $(FLOW_DIR)/fre_slice/views.tcl
+	@mkdir -p $(@D)
+	@echo "layout: fre_slice view $*"
+	@cd $(CURDIR) && $(call flow_env,fre_slice) FLOW_CORNER=$* FLOW_VIEWS=$(SLICE_VIEWS) \
+	  FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) $(PNR_CMD) $(FLOW_DIR)/fre_slice/views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(SLICE_VIEWS)/fre_slice.lef: $(SLICE_VIEWS)/fre_slice_ss.lib
+
+.PHONY: layout-fre_slice layout-fre_top layout
+layout-fre_slice: place-fre_slice $(FLOW_BUILD)/fre_slice/place/layout.png \
+  $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).lib)
+layout-fre_top: place-fre_top $(FLOW_BUILD)/fre_top/place/layout.png
+layout: layout-fre_slice layout-fre_top
+
+# the floorplan check must fail on a slice with a turned way macro
+.PHONY: test-check-floorplan
+test-check-floorplan: $(FLOW_BUILD)/fre_slice/place/fre_slice.odb
+	@mkdir -p $(FLOW_BUILD)/fre_slice/tests
+	@tests/cases/floorplan_turned_way/turn_way.sh $(FLOW_BUILD)/fre_slice/place/fre_slice.def \
+	  $(FLOW_BUILD)/fre_slice/tests/turned_way.def
+	@if $(call flow_env,fre_slice) FLOW_CHECK_INPUT=$(FLOW_BUILD)/fre_slice/tests/turned_way.def \
+	  $(PNR_CMD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/fre_slice/tests/turned_way.log 2>&1; then \
+	  echo "test: the check passed a turned way macro"; exit 1; \
+	fi
+	@grep -E '^check: (FAIL|[0-9])' $(FLOW_BUILD)/fre_slice/tests/turned_way.log
+	@grep -q '^check: FAIL way orientation' $(FLOW_BUILD)/fre_slice/tests/turned_way.log \
+	  || { echo "test: the check failed, but not on the way rule"; exit 1; }
+	@echo "test: the check failed on the turned way macro, as it must"
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,115 @@
+# Slice settings
+
+set design fre_slice
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set block_lefs {}
+set block_views {ss {} ff {} tt {}}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# floorplan
+set target_utilisation 0.56
+set utilisation_band {0.52 0.60}
+set band_min_height 40.0
+set macro_halo 1.5
+set core_margin 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+
+# The slice width follows from the top: slices in a row with channels of
+# top_channel between them, and a spine of top_spine below.
+set top_channel 10.0
+set top_spine 60.0
+
+# Cells grow by about a tenth from the scan netlist to routing (tree, repair
+# and hold buffers), so the outline is sized for that area, not the netlist's.
+set growth_allowance 1.10
+
+# pins
+set pin_layers {M3 M5}
+set pin_span {0.2 0.8}
+
+# power grid
+set strap_pitch 5.4
+
+# placement
+set place_density 0.60
+
+# clock tree
+# The clock is estimated on M5, whose resistance is a third of the
+# platform's default clock wire. The budget from the slice clock pin to its
+# sinks is 300 ps mean with a 60 ps spread.
+set clock_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Options that only one tool takes, such as a bound on skew, come from its cts hook.
+set clock_tree_options {}
+set hold_margin 10
+
+# routing
+set min_layer M2
+set min_clock_layer M4
+set max_layer M6
+
+# scan
+set reset_ports {}
+set scan_chain_ports {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set scan_chain_limit 1000
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# Regions of the slice, found from the placed macros: the band along the
+# spine edge, and each logic channel in its lower part (beside the hold
+# store) and its upper part
+proc slice_regions {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set left [microns [$core xMin]]
+  set right [microns [$core xMax]]
+  set bottom [microns [$core yMin]]
+  set height [microns [$core yMax]]
+  set table [table_macros fakeram_256x128]
+  set band_top $height
+  dict for {way words} $table {
+    dict for {word inst} $words {
+      set band_top [expr {min($band_top, [microns [[$inst getBBox] yMin]])}]
+    }
+  }
+  set regions [dict create band [list $left $bottom $right $band_top]]
+  set hold_top $band_top
+  foreach inst [insts_of_master fakeram_256x64] {
+    set hold_top [expr {max($hold_top, [microns [[$inst getBBox] yMax]])}]
+  }
+  foreach channel {0 1} {
+    set west [dict get $table [expr {2 * $channel}] 0]
+    set east [dict get $table [expr {2 * $channel + 1}] 0]
+    set x0 [microns [[$west getBBox] xMax]]
+    set x1 [microns [[$east getBBox] xMin]]
+    dict set regions channel${channel}_lower [list $x0 $band_top $x1 $hold_top]
+    dict set regions channel${channel}_upper [list $x0 $hold_top $x1 $height]
+  }
+  return $regions
+}
+
+# Orientation of each macro: way columns face their channel, and in each
+# channel the lower hold bank faces west and the upper one east
+proc macro_orientations {} {
+  set expected {}
+  dict for {way words} [table_macros fakeram_256x128] {
+    dict for {word inst} $words {
+      dict set expected [$inst getName] [expr {$way % 2 == 0 ? "MY" : "R0"}]
+    }
+  }
+  set banks [sort_by_index [insts_of_master fakeram_256x64] bank]
+  foreach bank {0 1 2 3} {
+    dict set expected [[lindex $banks $bank] getName] [expr {$bank % 2 == 0 ? "R0" : "MY"}]
+  }
+  return $expected
+}
+
+# Pin rules: port pattern, edge, layers and the stretch of the edge in microns
+proc pin_rules {} {
+  set width [microns [[[ord::get_db_block] getDieArea] xMax]]
+  set span_start [expr {[lindex $::pin_span 0] * $width}]
+  set span_end [expr {[lindex $::pin_span 1] * $width}]
+  return [list [list * bottom $::pin_layers $span_start $span_end]]
+}

@@ -1,0 +1,120 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+run_hook floorplan
+
+# read the design
+read_layout_libraries
+read_libraries
+read_verilog $netlist_file
+link_design $design
+apply_design_settings
+
+# swap flops for scan flops
+swap_scan_flops $reset_ports
+
+# size the outline from the slice
+# Four slices and three channels set the width; the 2:1 aspect then sets the
+# height, and what is left below the slices is the spine.
+set slice_master [[ord::get_db] findMaster fre_slice]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set width [expr {4 * $slice_width + 3 * $slice_channel + 2 * $edge_margin}]
+set row_height 0.27
+set height [expr {ceil($width / $aspect_ratio / $row_height) * $row_height}]
+lassign [placed_areas] cell_area macro_area
+puts [format "floorplan: slices %.3f x %.3f um, die %.3f x %.3f um, cells %.0f um2 after the scan swap" \
+  $slice_width $slice_height $width $height $cell_area]
+
+# make the die, rows and tracks
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+apply_routing_layers
+
+# place the slices in a row along the north edge
+# A slice's origin sits on a grid that all its pin layers and its rows
+# share, so that its pins land on the top's tracks.
+set slice_x_grid 0.432
+set slice_y_grid 4.32
+set slice_y [expr {ceil(($height - $edge_margin - $slice_height) / $slice_y_grid) * $slice_y_grid}]
+if {$slice_y + $slice_height > $height - $core_margin} {
+  set slice_y [expr {$slice_y - $slice_y_grid}]
+}
+set slices [slice_insts]
+if {[llength $slices] != 4} {
+  error "floorplan: [llength $slices] slices, 4 expected"
+}
+set index 0
+foreach inst $slices {
+  set x [snap [expr {$edge_margin + $index * ($slice_width + $slice_channel)}] $slice_x_grid]
+  place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
+  puts "floorplan: slice $index [$inst getName] at $x $slice_y"
+  incr index
+}
+set channel [expr {[microns [[[lindex $slices 1] getBBox] xMin]] - [microns [[[lindex $slices 0] getBBox] xMax]]}]
+puts [format "floorplan: spine %.2f um, channels %.2f um" [spine_top] $channel]
+
+# place the release FIFO in one row at the east end of the spine
+# The macros are mirrored so that their pins, on the west edge of the
+# master, face east toward the output stage.
+set fifo [sort_by_index [insts_of_master fakeregfile_128x64] bank]
+set fifo_width 8.36
+set track_pitch 0.048
+set fifo_y [expr {ceil($core_margin / $track_pitch) * $track_pitch}]
+set fifo_east [expr {$width - $core_margin - $output_stage_width}]
+set count [llength $fifo]
+set index 0
+foreach inst $fifo {
+  set x [snap [expr {$fifo_east - ($count - $index) * $fifo_width - ($count - 1 - $index) * $fifo_gap}] 0.054]
+  place_macro -macro_name [$inst getName] -location [list $x $fifo_y] -orientation MY
+  puts "floorplan: fifo macro $index [$inst getName] at $x $fifo_y MY"
+  incr index
+}
+
+# place the clock pin near the middle of the south edge
+set middle [snap [expr {$width / 2}] $track_pitch]
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
+
+# place the parser stream on the west edge and the lookup stream on the east, within the spine
+set spine_top [spine_top]
+set_io_pin_constraint -pin_names [ports_matching in_*] -region left:$core_margin-$spine_top
+set_io_pin_constraint -pin_names [ports_matching in_data*] -group -order
+set_io_pin_constraint -pin_names [ports_matching out_*] -region right:$core_margin-$spine_top
+set_io_pin_constraint -pin_names [ports_matching out_data*] -group -order
+
+# place each slice's scan ports under the slice
+# Chain k of slice s is scan port 16 s + k and is a wire down to the slice.
+set index 0
+foreach inst $slices {
+  set box [$inst getBBox]
+  set start [expr {[microns [$box xMin]] + 0.35 * $slice_width}]
+  set end [expr {[microns [$box xMin]] + 0.65 * $slice_width}]
+  set ports {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set port [expr {16 * $index + $chain}]
+    lappend ports "scan_in\[$port\]" "scan_out\[$port\]"
+  }
+  set_io_pin_constraint -pin_names $ports -region bottom:$start-$end
+  incr index
+}
+
+# place the clocks, resets and the top's own chains around the clock pin
+set control_ports [ports_except {clk in_* out_* scan_in* scan_out*}]
+for {set port 64} {$port < 72} {incr port} {
+  lappend control_ports "scan_in\[$port\]" "scan_out\[$port\]"
+}
+set_io_pin_constraint -pin_names $control_ports -region bottom:[expr {$middle - 30}]-[expr {$middle + 30}]
+place_pins -hor_layers $stream_layers -ver_layers $south_layers
+
+# insert taps, cutting rows around the slices and the FIFO
+# Rows narrower than row_min_width get no tap and are dropped, which
+# clears the channels between the slices.
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo -row_min_width $row_min_width
+
+set reports [report_dir floorplan]
+report_utilisation $reports
+save_stage floorplan

@@ -1,0 +1,104 @@
+# Stage reports
+
+# Setup timing at the slow corner, after placement
+proc report_setup_timing {dir} {
+  estimate_parasitics -placement
+  report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew capacitance fanout} \
+    -digits 1 > $dir/setup_ss.rpt
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts "timing: ss setup WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps"
+  return [list $wns $tns]
+}
+
+# Congestion from a global route that may overflow
+proc report_congestion {dir} {
+  tee -variable route_log [list global_route -allow_congestion -verbose]
+  set file [open $dir/congestion.rpt w]
+  puts $file $route_log
+  close $file
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s} $line]} {
+      puts "congestion: $line"
+    }
+  }
+}
+
+# Area of placed standard cells and taps, and of macros, in square microns
+proc placed_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# Utilisation as the sign-off counts it: cells, taps and macros over the core
+proc report_utilisation {dir} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  lassign [placed_areas] cells macros
+  set utilisation [expr {($cells + $macros) / $core_area}]
+  set file [open $dir/utilisation.rpt w]
+  puts $file [format "core %.1f um2, cells and taps %.1f um2, macros %.1f um2, utilisation %.1f%%" \
+    $core_area $cells $macros [expr {100 * $utilisation}]]
+  close $file
+  puts [format "utilisation: %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
+    [expr {100 * $utilisation}] $cells $macros $core_area]
+  return $utilisation
+}
+
+# Overlap of two boxes {x0 y0 x1 y1} in square microns
+proc box_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  if {$dx <= 0 || $dy <= 0} {
+    return 0.0
+  }
+  return [expr {$dx * $dy}]
+}
+
+# Cell density of named regions, a dict of boxes in microns; macros and their halo count as used
+proc report_region_density {dir regions halo} {
+  set blocked {}
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    set corners [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    if {[[$inst getMaster] isBlock]} {
+      lassign $corners x0 y0 x1 y1
+      lappend blocked [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    } elseif {![[$inst getMaster] isFiller]} {
+      lappend cells $corners
+    }
+  }
+  set file [open $dir/region_density.rpt w]
+  puts $file [format "%-16s %10s %10s %10s %8s" region area_um2 free_um2 cells_um2 density]
+  dict for {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set free $area
+    foreach macro $blocked {
+      set free [expr {$free - [box_overlap $box $macro]}]
+    }
+    set used 0.0
+    foreach cell $cells {
+      set used [expr {$used + [box_overlap $box $cell]}]
+    }
+    set density [expr {$free > 0 ? $used / $free : 0.0}]
+    set line [format "%-16s %10.0f %10.0f %10.0f %7.1f%%" $name $area $free $used [expr {100 * $density}]]
+    puts $file $line
+    puts "density: $line"
+  }
+  close $file
+}
+

@@ -136,13 +136,7 @@ signoff:
 
 # checks of every landing
 ci:
-	$(MAKE) check-config
-	$(MAKE) check-design
-	$(MAKE) synth
-	$(MAKE) layout
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) $(addprefix check-floorplan-,$(LEVELS))
+	scripts/ci.sh
 
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/equiv)

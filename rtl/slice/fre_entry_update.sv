@@ -11,7 +11,7 @@ module fre_entry_update
   input  logic         first,
   input  logic         last,
   input  logic [16:0]  frag_end,
-  input  logic [18:0]  delta,
+  input  logic [16:0]  delta,
   input  logic [18:0]  settle,
   input  logic [18:0]  limit,
   input  logic [31:0]  frag_ports,
@@ -67,7 +67,7 @@ module fre_entry_update
   end
 
   // check the overlap rules
-  assign remaining = base.outstanding + delta[16:0];
+  assign remaining = base.outstanding + delta;
   assign total_known = base.last_seen | last;
 
   // Compare the outstanding bytes against -delta and -65,535 - delta, both

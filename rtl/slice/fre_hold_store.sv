@@ -5,6 +5,10 @@ module fre_hold_store
   input  logic        clk,
   input  logic        rst_n,
 
+  // free list set-up after reset, one word of each bank a cycle
+  input  logic        clear,
+  input  logic [7:0]  clear_row,
+
   // word allocation in S5
   input  logic [1:0]  avoid_bank,
   output logic        available,
@@ -24,101 +28,124 @@ module fre_hold_store
 );
 
   logic [3:0][255:0] free_map;
-  logic [3:0][7:0]   first_free;
-  logic [3:0][7:0]   last_free;
-  logic [3:0]        bank_free;
-  logic              taken;
-  logic [9:0]        taken_link;
-  logic              taken_before;
-  logic [9:0]        taken_before_link;
+  logic [3:0]        offer_valid;
+  logic [3:0][7:0]   offer_index;
+  logic [3:0][15:0]  offer_row;
+  logic [3:0][15:0]  offer_column;
+  logic [3:0][15:0]  freed_row;
+  logic [3:0][15:0]  freed_column;
+  logic [1:0]        bank;
   logic [1:0]        read_bank;
   logic [3:0][63:0]  rdata;
 
-  function automatic logic [7:0] find_first(input logic [255:0] map);
-    find_first = '0;
-    for (int i = 255; i >= 0; i--) begin
-      if (map[i]) begin
-        find_first = 8'(i);
-      end
-    end
+  function automatic logic [15:0] one_hot(input logic [3:0] value);
+    one_hot = '0;
+    one_hot[value] = 1'b1;
   endfunction
 
-  function automatic logic [7:0] find_last(input logic [255:0] map);
-    find_last = '0;
-    for (int i = 0; i < 256; i++) begin
-      if (map[i]) begin
-        find_last = 8'(i);
-      end
-    end
+  function automatic logic [1:0] lowest_of_4(input logic [3:0] bits);
+    lowest_of_4[1] = !bits[0] && !bits[1];
+    lowest_of_4[0] = !bits[0] && (bits[1] || !bits[2]);
   endfunction
 
-  // Update the free bitmaps. A popped word is freed while its data is out,
-  // and a take claims its word a cycle late to keep S5 off the bitmap
-  // enables.
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+    logic [3:0]      quad_free;
+    logic [3:0][1:0] quad_lowest;
+    logic [1:0]      quad;
+    for (int q = 0; q < 4; q++) begin
+      quad_free[q] = |bits[4*q +: 4];
+      quad_lowest[q] = lowest_of_4(bits[4*q +: 4]);
+    end
+    quad = lowest_of_4(quad_free);
+    lowest_of_16 = {quad, quad_lowest[quad]};
+  endfunction
+
+  // Register the frees as row and column strobes, so that no single net
+  // reaches all 1,024 bitmap flops. The clear after reset frees every word
+  // in turn, which is why the bitmap itself needs no reset. A popped word
+  // returns to the bitmap two edges after its data is out.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_map <= '1;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        for (int i = 0; i < 256; i++) begin
-          if (taken && taken_link == {2'(k), 8'(i)}) begin
-            free_map[k][i] <= 1'b0;
-          end else if (release_word && read_link == {2'(k), 8'(i)}) begin
-            free_map[k][i] <= 1'b1;
-          end
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n) begin
+        freed_row[k] <= '0;
+      end else if (clear) begin
+        freed_row[k] <= one_hot(clear_row[7:4]);
+      end else begin
+        freed_row[k] <= (release_word && read_link[9:8] == 2'(k)) ? one_hot(read_link[7:4]) : '0;
+      end
+      freed_column[k] <= one_hot(clear ? clear_row[3:0] : read_link[3:0]);
+    end
+  end
+
+  // Strike the word on offer from the bitmap, one edge after it is offered.
+  // It stays reserved until a push takes it, so a take never has to reach
+  // the bitmap.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 256; i++) begin
+        if (offer_row[k][i / 16] && offer_column[k][i % 16]) begin
+          free_map[k][i] <= 1'b0;
+        end else if (freed_row[k][i / 16] && freed_column[k][i % 16]) begin
+          free_map[k][i] <= 1'b1;
         end
       end
     end
   end
 
-  // Keep the lowest and the highest free word of each bank. They come from
-  // a bitmap that lacks the last two takes, so those are struck out below.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_free <= '0;
-      taken <= 1'b0;
-      taken_link <= '0;
-      taken_before <= 1'b0;
-      taken_before_link <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        bank_free[k] <= |free_map[k];
-      end
-      taken <= take;
-      taken_link <= link;
-      taken_before <= taken;
-      taken_before_link <= taken_link;
-    end
-  end
+  // Offer the lowest free word of each bank, apart from the one on offer,
+  // which the bitmap may still show as free.
+  for (genvar k = 0; k < 4; k++) begin : g_offer
+    logic [255:0]     candidates;
+    logic [15:0]      group_free;
+    logic [15:0][3:0] group_lowest;
+    logic [3:0]       group;
+    logic             next_valid;
+    logic [7:0]       next_index;
+    logic             renew;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      first_free[k] <= find_first(free_map[k]);
-      last_free[k] <= find_last(free_map[k]);
+    always_comb begin
+      for (int i = 0; i < 256; i++) begin
+        candidates[i] = free_map[k][i] && !(offer_row[k][i / 16] && offer_column[k][i % 16]);
+      end
+      for (int g = 0; g < 16; g++) begin
+        group_free[g] = |candidates[16*g +: 16];
+        group_lowest[g] = lowest_of_16(candidates[16*g +: 16]);
+      end
+    end
+
+    assign group = lowest_of_16(group_free);
+    assign next_valid = |group_free;
+    assign next_index = {group, group_lowest[group]};
+    assign renew = !offer_valid[k] || (take && bank == 2'(k));
+
+    // offer nothing until the clear has freed every word
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        offer_valid[k] <= 1'b0;
+        offer_row[k] <= '0;
+      end else if (renew) begin
+        offer_valid[k] <= next_valid;
+        offer_row[k] <= next_valid ? one_hot(next_index[7:4]) : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (renew) begin
+        offer_index[k] <= next_index;
+        offer_column[k] <= one_hot(next_index[3:0]);
+      end
     end
   end
 
   // pick a bank, away from the walker if possible
-  logic [3:0]      first_ok;
-  logic [3:0]      last_ok;
-  logic [3:0]      bank_ok;
-  logic [3:0]      preferred;
-  logic [3:0][7:0] index;
-  logic [1:0]      bank;
+  logic [3:0] preferred;
+
+  assign preferred = offer_valid & ~(4'b0001 << avoid_bank);
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      first_ok[k] = bank_free[k] && !(taken && taken_link == {2'(k), first_free[k]})
-                    && !(taken_before && taken_before_link == {2'(k), first_free[k]});
-      last_ok[k] = bank_free[k] && !(taken && taken_link == {2'(k), last_free[k]})
-                   && !(taken_before && taken_before_link == {2'(k), last_free[k]});
-      bank_ok[k] = first_ok[k] | last_ok[k];
-      index[k] = first_ok[k] ? first_free[k] : last_free[k];
-      preferred[k] = bank_ok[k] && (avoid_bank != 2'(k));
-    end
     bank = '0;
     for (int k = 3; k >= 0; k--) begin
-      if (bank_ok[k]) begin
+      if (offer_valid[k]) begin
         bank = 2'(k);
       end
     end
@@ -129,8 +156,8 @@ module fre_hold_store
     end
   end
 
-  assign available = |bank_ok;
-  assign link = {bank, index[bank]};
+  assign available = |offer_valid;
+  assign link = {bank, offer_index[bank]};
 
   // drive the banks
   for (genvar k = 0; k < 4; k++) begin : g_bank
@@ -167,5 +194,8 @@ module fre_hold_store
 
   // check that a take finds a free word
   assert property (@(posedge clk) disable iff (!rst_n) take |-> available);
+
+  // check that a popped word was in use
+  assert property (@(posedge clk) disable iff (!rst_n) release_word |-> !free_map[read_link[9:8]][read_link[7:0]]);
 
 endmodule

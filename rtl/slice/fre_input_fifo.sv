@@ -84,10 +84,15 @@ module fre_input_fifo
 
   // The port is written into the free entry whenever the head may be busy,
   // and the write pointer moves only for a request that the head did not
-  // take. This keeps the port's valid out of the clock gate enables.
+  // take. This keeps the port's valid out of the clock gate enables. While
+  // an expiry request holds the head, all 8 entries can be in use and the
+  // write pointer then points at the oldest one, so a full store is never
+  // written.
+  logic store_full;
   logic store_capture;
 
-  assign store_capture = head_valid || !store_empty || expiry_valid;
+  assign store_full = (count == (PTR_W+1)'(DEPTH));
+  assign store_capture = (head_valid || !store_empty || expiry_valid) && !store_full;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_store
     logic     store_gclk;
@@ -126,6 +131,6 @@ module fre_input_fifo
   end
 
   // check for more requests than credits
-  assert property (@(posedge clk) disable iff (!rst_n) !(to_store && count == (PTR_W+1)'(DEPTH) && !from_store));
+  assert property (@(posedge clk) disable iff (!rst_n) !(to_store && store_full));
 
 endmodule

@@ -40,8 +40,10 @@ module fre_release_queue
   logic     push_second;
   fre_rel_t send_data;
 
+  // A returning credit is spent in the cycle it arrives, which keeps the
+  // loop through the top's capture register at 4 cycles.
   assign queue_valid = (count != '0);
-  assign sent = (credits != 3'd0) && (queue_valid || first_valid || second_valid);
+  assign sent = (credits != 3'd0 || credit) && (queue_valid || first_valid || second_valid);
   assign take_queue = sent && queue_valid;
   assign take_first = sent && !queue_valid && first_valid;
   assign take_second = sent && !queue_valid && !first_valid && second_valid;

@@ -25,17 +25,39 @@ module fre_slice
     OP_PASS
   } op_t;
 
+  // request past S2, where the bucket has gone to the table address
+  typedef struct packed {
+    logic [1:0]  kind;
+    fre_key_t    key;
+    logic [23:0] handle;
+    logic [12:0] offset;
+    logic [15:0] length;
+    logic        mf;
+    logic [31:0] ports;
+  } request_t;
+
   // tie off the chains, which are stitched in layout
   assign scan_out = '0;
 
   // register the inputs
   logic       rst_local_n;
+  logic       rst_queue_n;
+  logic       rst_window_n;
+  logic       rst_store_n;
   logic       credit_in;
   logic [6:0] time_q;
 
   always_ff @(posedge clk) begin
-    rst_local_n <= rst_n;
     time_q <= time_now;
+  end
+
+  // Capture the reset once for each group of units. The copies share the
+  // load that one flop would drive and leave reset at the same edge.
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+    rst_queue_n <= rst_n;
+    rst_window_n <= rst_n;
+    rst_store_n <= rst_n;
   end
 
   always_ff @(posedge clk) begin
@@ -97,7 +119,7 @@ module fre_slice
 
   fre_input_fifo u_fifo (
     .clk          (clk),
-    .rst_n        (rst_local_n),
+    .rst_n        (rst_queue_n),
     .scan_en      (scan_en),
     .ready        (!clearing),
     .req_valid    (req_valid),
@@ -308,7 +330,7 @@ module fre_slice
   op_t               r3_op;
   logic [SLOT_W-1:0] r3_slot;
   logic              r3_overlap;
-  fre_req_t          r3_req;
+  request_t          r3_req;
   logic              r3_ager_scan;
   logic              r3_ager_key;
   logic [1:0]        r3_ager_way;
@@ -346,7 +368,15 @@ module fre_slice
     r3_op <= r2_op;
     r3_slot <= r2_slot;
     r3_overlap <= r2_overlap;
-    r3_req <= r2_req;
+    r3_req <= '{
+      kind:   r2_req.kind,
+      key:    r2_req.key,
+      handle: r2_req.handle,
+      offset: r2_req.offset,
+      length: r2_req.length,
+      mf:     r2_req.mf,
+      ports:  r2_req.ports
+    };
   end
 
   // compare and capture in S4
@@ -381,12 +411,12 @@ module fre_slice
   op_t                r4_op;
   logic [SLOT_W-1:0]  r4_slot;
   logic               r4_overlap;
-  fre_req_t           r4_req;
+  request_t           r4_req;
   logic [87:0]        r4_view;
   logic               r4_first;
   logic               r4_last;
   logic [16:0]        r4_end;
-  logic signed [18:0] r4_delta;
+  logic [16:0]        r4_delta;
   logic signed [18:0] r4_settle;
   logic signed [18:0] r4_limit;
   logic               r4_stay;
@@ -429,7 +459,7 @@ module fre_slice
     r4_first <= r3_first;
     r4_last <= r3_last;
     r4_end <= r3_end;
-    r4_delta <= r3_delta;
+    r4_delta <= r3_delta[16:0];
     r4_settle <= -r3_delta;
     r4_limit <= -19'sd65535 - r3_delta;
   end
@@ -654,7 +684,7 @@ module fre_slice
 
   fre_window u_window (
     .clk            (clk),
-    .rst_n          (rst_local_n),
+    .rst_n          (rst_window_n),
     .scan_en        (scan_en),
     .odd            (odd),
     .enable         (!clearing),
@@ -702,7 +732,7 @@ module fre_slice
 
   fre_table u_table (
     .clk          (clk),
-    .rst_n        (rst_local_n),
+    .rst_n        (rst_store_n),
     .scan_en      (scan_en),
     .clear        (clearing),
     .clear_row    (clear_row),
@@ -724,7 +754,7 @@ module fre_slice
 
   fre_ager u_ager (
     .clk          (clk),
-    .rst_n        (rst_local_n),
+    .rst_n        (rst_store_n),
     .enable       (!clearing),
     .odd          (odd),
     .wants        (ager_wants),
@@ -746,7 +776,9 @@ module fre_slice
 
   fre_hold_store u_hold (
     .clk        (clk),
-    .rst_n      (rst_local_n),
+    .rst_n      (rst_store_n),
+    .clear      (clearing),
+    .clear_row  (clear_row),
     .avoid_bank (walker_link[9:8]),
     .available  (hold_available),
     .link       (hold_link),
@@ -764,7 +796,7 @@ module fre_slice
     .DEPTH (WALK_DEPTH)
   ) u_walker (
     .clk           (clk),
-    .rst_n         (rst_local_n),
+    .rst_n         (rst_store_n),
     .scan_en       (scan_en),
     .push          (walk_push),
     .push_slot     (walk_slot),
@@ -791,7 +823,7 @@ module fre_slice
     .DEPTH (RELEASE_DEPTH)
   ) u_release (
     .clk          (clk),
-    .rst_n        (rst_local_n),
+    .rst_n        (rst_queue_n),
     .scan_en      (scan_en),
     .first_valid  (r5_valid && r5_release),
     .first_data   (r5_rel),

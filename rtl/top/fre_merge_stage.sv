@@ -19,7 +19,7 @@ module fre_merge_stage
   input  fre_rel_t chain_data,
   output logic     chain_ready,
 
-  // chain to the east
+  // chain to the east, straight from this stage's registers
   output logic     merge_valid,
   output fre_rel_t merge_data,
   input  logic     merge_ready
@@ -27,31 +27,50 @@ module fre_merge_stage
 
   localparam int DEPTH = 4;
 
+  logic       captured_valid;
+  fre_rel_t   captured_data;
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] buffer_count;
   fre_rel_t   buffer_data [DEPTH];
+  logic       buffer_empty;
   logic       slice_available;
-  logic       buffer_first;
-  logic       port_first;
+  fre_rel_t   slice_head;
   logic       chain_available;
   fre_rel_t   chain_head;
   logic       slice_turn;
-  logic       stage_free;
   logic       pick_slice;
   logic       pick_chain;
-  logic       bypass;
   logic       push;
   logic       pop;
 
-  // Slice buffer
+  // Slice side
 
-  assign slice_available = buffer_count != 3'd0 || rel_valid;
+  // Capture the slice's outputs before any logic, so that no path runs from
+  // inside the slice into the arbitration.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      captured_valid <= 1'b0;
+    end else begin
+      captured_valid <= rel_valid;
+    end
+  end
 
-  // pass a release straight through when the buffer is empty
-  assign bypass = pick_slice && buffer_count == 3'd0;
-  assign pop = pick_slice && buffer_count != 3'd0;
-  assign push = rel_valid && !bypass;
+  fre_gated_register #(.WIDTH($bits(fre_rel_t))) u_captured_data (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (rel_valid),
+    .d       (rel_data),
+    .q       (captured_data)
+  );
+
+  // Queue a captured release that is not sent on at once. The credits keep
+  // the capture register and the buffer together at 4 releases at most.
+  assign buffer_empty = (buffer_count == 3'd0);
+  assign slice_available = !buffer_empty || captured_valid;
+  assign slice_head = buffer_empty ? captured_data : buffer_data[read_pointer];
+  assign pop = pick_slice && !buffer_empty;
+  assign push = captured_valid && !(pick_slice && buffer_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -70,7 +89,7 @@ module fre_merge_stage
       .clk     (clk),
       .scan_en (scan_en),
       .load    (push && write_pointer == 2'(i)),
-      .d       (rel_data),
+      .d       (captured_data),
       .q       (buffer_data[i])
     );
   end
@@ -79,7 +98,7 @@ module fre_merge_stage
   assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) !(push && buffer_count == 3'(DEPTH)))
     else $error("release from the slice with a full buffer");
 
-  // return one credit for each release that leaves the buffer
+  // return one credit for each release that leaves for the chain
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
       rel_credit <= 1'b0;
@@ -88,7 +107,7 @@ module fre_merge_stage
     end
   end
 
-  // Chain input and arbitration
+  // Chain side
 
   if (STAGE == 0) begin : g_first
 
@@ -104,27 +123,44 @@ module fre_merge_stage
 
     localparam int SHARE_W = $clog2(STAGE + 1);
 
+    logic               head_valid;
     logic               skid_valid;
     fre_rel_t           skid_data;
+    logic               take;
+    logic               head_load;
     logic [SHARE_W-1:0] share_count;
 
-    // hold one chain release while the stage serves its slice
+    // Register the chain in a head and a skid entry. The west stage sends
+    // only while the skid is empty, so chain_ready comes from a flop.
     assign chain_ready = !skid_valid;
-    assign chain_available = skid_valid || chain_valid;
-    assign chain_head = skid_valid ? skid_data : chain_data;
+    assign take = chain_valid && !skid_valid;
+    assign head_load = !head_valid || pick_chain;
+    assign chain_available = head_valid;
 
     always_ff @(posedge clk) begin
       if (!rst_core_n) begin
+        head_valid <= 1'b0;
         skid_valid <= 1'b0;
       end else begin
-        skid_valid <= chain_available && !pick_chain;
+        if (head_load) begin
+          head_valid <= skid_valid || take;
+        end
+        skid_valid <= skid_valid ? !head_load : (take && !head_load);
       end
     end
+
+    fre_gated_register #(.WIDTH($bits(fre_rel_t))) u_head_data (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (head_load && (skid_valid || take)),
+      .d       (skid_valid ? skid_data : chain_data),
+      .q       (chain_head)
+    );
 
     fre_gated_register #(.WIDTH($bits(fre_rel_t))) u_skid_data (
       .clk     (clk),
       .scan_en (scan_en),
-      .load    (!skid_valid && chain_valid && !pick_chain),
+      .load    (take && !head_load),
       .d       (chain_data),
       .q       (skid_data)
     );
@@ -142,33 +178,17 @@ module fre_merge_stage
       end
     end
 
+    assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) skid_valid |-> head_valid);
+
   end
 
-  // Output register
+  // Selection
 
-  assign stage_free = !merge_valid || merge_ready;
-  assign pick_slice = stage_free && slice_available && slice_turn;
-  assign pick_chain = stage_free && chain_available && !pick_slice;
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      merge_valid <= 1'b0;
-    end else if (stage_free) begin
-      merge_valid <= pick_slice || pick_chain;
-    end
-  end
-
-  // Select rel_valid last, because it comes from the slice late in the cycle
-  // and fans out to every bit of the output register.
-  assign buffer_first = slice_turn && buffer_count != 3'd0;
-  assign port_first = slice_turn && buffer_count == 3'd0 && rel_valid;
-
-  fre_gated_register #(.WIDTH($bits(fre_rel_t))) u_merge_data (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .load    (pick_slice || pick_chain),
-    .d       (buffer_first ? buffer_data[read_pointer] : port_first ? rel_data : chain_head),
-    .q       (merge_data)
-  );
+  // The east stage or the release FIFO takes the selected release in this
+  // cycle, so the merge is one multiplexer between registers.
+  assign pick_slice = merge_ready && slice_available && slice_turn;
+  assign pick_chain = merge_ready && chain_available && !pick_slice;
+  assign merge_valid = pick_slice || pick_chain;
+  assign merge_data = pick_slice ? slice_head : chain_head;
 
 endmodule

@@ -23,20 +23,27 @@ module fre_release_fifo
   localparam int ROW_W = 64 * BANKS;
 
   logic [7:0]       stored_count;
+  logic             stored_empty;
+  logic             stored_full;
   logic [6:0]       write_address;
   logic [6:0]       read_address;
   logic             read_pending;
   logic             in_fire;
+  logic [2:0]       committed;
+  logic             room;
   logic             bypass;
   logic             write_enable;
   logic             read_enable;
-  logic             out_keep;
-  logic [1:0]       pair_left;
+  logic             arrive;
+  fre_rel_t         arrive_data;
+  logic             out_free;
   logic             out_load;
   fre_rel_t         out_next;
-  logic             prefetch_valid;
-  logic             prefetch_load;
-  fre_rel_t         prefetch_data;
+  logic [1:0]       spare_count;
+  logic             spare_head;
+  logic             spare_push;
+  logic             spare_pop;
+  fre_rel_t         spare_data [2];
   logic [ROW_W-1:0] write_row;
   logic [ROW_W-1:0] read_row;
   fre_rel_t         read_data;
@@ -44,32 +51,48 @@ module fre_release_fifo
 
   // Macro queue
 
-  assign in_ready = stored_count != 8'(ENTRIES);
+  assign in_ready = !stored_full;
   assign in_fire = in_valid && in_ready;
 
-  // count what stays in the output and prefetch registers this cycle
-  assign out_keep = out_valid && !out_ready;
-  assign pair_left = 2'(out_keep) + 2'(prefetch_valid);
+  // Count the releases already bound for the output register and its two
+  // spares, as if lookup took nothing in this cycle. Reads and the bypass
+  // then never wait for out_ready, which keeps out_ready off the macro
+  // counters.
+  assign room = committed < 3'd3;
 
   // skip the macros while they and the read stage are empty
-  assign bypass = in_fire && stored_count == 8'd0 && !read_pending && pair_left != 2'd2;
+  assign bypass = in_fire && stored_empty && !read_pending && room;
   assign write_enable = in_fire && !bypass;
+  assign read_enable = !stored_empty && room;
 
-  // The regfile returns data one cycle after the read, and the data must be
-  // stored in that cycle. Read only when a register will be free for it.
-  assign read_enable = stored_count != 8'd0 && 2'(pair_left + 2'(read_pending)) <= 2'd1;
-
+  // keep empty and full as flops, since both steer the next cycle at once
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       stored_count <= '0;
+      stored_empty <= 1'b1;
+      stored_full <= 1'b0;
+    end else if (write_enable && !read_enable) begin
+      stored_count <= stored_count + 8'd1;
+      stored_empty <= 1'b0;
+      stored_full <= stored_count == 8'(ENTRIES - 1);
+    end else if (read_enable && !write_enable) begin
+      stored_count <= stored_count - 8'd1;
+      stored_empty <= stored_count == 8'd1;
+      stored_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
       write_address <= '0;
       read_address <= '0;
       read_pending <= 1'b0;
+      committed <= '0;
     end else begin
-      stored_count <= stored_count + 8'(write_enable) - 8'(read_enable);
       write_address <= write_address + 7'(write_enable);
       read_address <= read_address + 7'(read_enable);
       read_pending <= read_enable;
+      committed <= committed + 3'(read_enable) + 3'(bypass) - 3'(out_valid && out_ready);
     end
   end
 
@@ -92,26 +115,22 @@ module fre_release_fifo
   assign read_data = read_row[$bits(fre_rel_t)-1:0];
   assign unused_row = ^read_row[ROW_W-1:$bits(fre_rel_t)];
 
-  // Output and prefetch registers
+  // Output register and spares
 
-  // fill the output register with the oldest release
-  assign out_load = !out_keep && (prefetch_valid || read_pending || bypass);
+  // take the macro data or the bypassed release, oldest first
+  assign arrive = read_pending || bypass;
+  assign arrive_data = read_pending ? read_data : in_data;
 
-  always_comb begin
-    if (prefetch_valid) begin
-      out_next = prefetch_data;
-    end else if (read_pending) begin
-      out_next = read_data;
-    end else begin
-      out_next = in_data;
-    end
-  end
+  // fill the output register from the spares, else from the arrival
+  assign out_free = !out_valid || out_ready;
+  assign out_load = out_free && (spare_count != 2'd0 || arrive);
+  assign out_next = (spare_count != 2'd0) ? spare_data[spare_head] : arrive_data;
 
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
       out_valid <= 1'b0;
-    end else begin
-      out_valid <= out_keep || prefetch_valid || read_pending || bypass;
+    end else if (out_free) begin
+      out_valid <= spare_count != 2'd0 || arrive;
     end
   end
 
@@ -123,23 +142,33 @@ module fre_release_fifo
     .q       (out_data)
   );
 
-  // fill the prefetch register when exactly one release is ahead
-  assign prefetch_load = (out_keep != prefetch_valid) && (read_pending || bypass);
+  // park an arrival that the output register can't take
+  assign spare_pop = out_free && spare_count != 2'd0;
+  assign spare_push = arrive && !(out_free && spare_count == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      prefetch_valid <= 1'b0;
+      spare_count <= '0;
+      spare_head <= 1'b0;
     end else begin
-      prefetch_valid <= (out_keep && prefetch_valid) || prefetch_load;
+      spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
+      spare_head <= spare_head ^ spare_pop;
     end
   end
 
-  fre_gated_register #(.WIDTH($bits(fre_rel_t))) u_prefetch_data (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .load    (prefetch_load),
-    .d       (read_pending ? read_data : in_data),
-    .q       (prefetch_data)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_spare
+    fre_gated_register #(.WIDTH($bits(fre_rel_t))) u_data (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (spare_push && (spare_head ^ spare_count[0]) == 1'(i)),
+      .d       (arrive_data),
+      .q       (spare_data[i])
+    );
+  end
+
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) !(spare_push && !spare_pop && spare_count == 2'd2))
+    else $error("release FIFO spares overrun");
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) committed == 3'(out_valid) + 3'(spare_count) + 3'(read_pending))
+    else $error("release FIFO count of committed releases is off");
 
 endmodule

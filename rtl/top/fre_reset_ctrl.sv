@@ -1,14 +1,16 @@
 // Reset control
-module fre_reset_ctrl (
-  input  logic       clk,
-  input  logic       tb_clk,
-  input  logic       rst_n,
-  input  logic       tb_rst_n,
-  input  logic       scan_mode,
-  output logic       rst_port_n,
-  output logic       rst_core_n,
-  output logic [3:0] rst_slice_n,
-  output logic       tb_rst_sync_n
+module fre_reset_ctrl #(
+  parameter int CORE_COPIES = 1
+) (
+  input  logic                   clk,
+  input  logic                   tb_clk,
+  input  logic                   rst_n,
+  input  logic                   tb_rst_n,
+  input  logic                   scan_mode,
+  output logic                   rst_port_n,
+  output logic [CORE_COPIES-1:0] rst_core_n,
+  output logic [3:0]             rst_slice_n,
+  output logic                   tb_rst_sync_n
 );
 
   // synchronise the core reset
@@ -19,14 +21,19 @@ module fre_reset_ctrl (
     .rst_out_n (rst_port_n)
   );
 
-  // release the core one cycle after the port flops
+  // Release the core one cycle after the port flops. Each unit has its own
+  // copy of the core reset, placed with the unit, so that no single flop
+  // drives the whole spine.
+  logic [3:0] rst_slice_early_n;
+
   always_ff @(posedge clk) begin
-    rst_core_n <= rst_port_n;
+    rst_core_n <= {CORE_COPIES{rst_port_n}};
+    rst_slice_early_n <= {4{rst_port_n}};
   end
 
   // release each slice one cycle after the core
   always_ff @(posedge clk) begin
-    rst_slice_n <= {4{rst_core_n}};
+    rst_slice_n <= rst_slice_early_n;
   end
 
   // synchronise the timebase reset

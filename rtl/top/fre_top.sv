@@ -24,9 +24,17 @@ module fre_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  logic       rst_port_n;
-  logic       rst_core_n;
-  logic [3:0] rst_slice_n;
+  // core reset copies, one per unit
+  localparam int RESET_INGRESS = 0;
+  localparam int RESET_SPINE = 1;
+  localparam int RESET_MERGE = 2;
+  localparam int RESET_EGRESS = 6;
+  localparam int RESET_TIME = 7;
+  localparam int RESET_COPIES = 8;
+
+  logic                    rst_port_n;
+  logic [RESET_COPIES-1:0] rst_core_n;
+  logic [3:0]              rst_slice_n;
   logic       tb_rst_sync_n;
   logic [3:0] unit_log2;
   logic [6:0] time_now;
@@ -53,7 +61,9 @@ module fre_top
 
   // Resets and time
 
-  fre_reset_ctrl u_reset_ctrl (
+  fre_reset_ctrl #(
+    .CORE_COPIES (RESET_COPIES)
+  ) u_reset_ctrl (
     .clk           (clk),
     .tb_clk        (tb_clk),
     .rst_n         (rst_n),
@@ -67,7 +77,7 @@ module fre_top
 
   fre_timebase u_timebase (
     .clk           (clk),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_core_n[RESET_TIME]),
     .tb_clk        (tb_clk),
     .tb_rst_sync_n (tb_rst_sync_n),
     .unit_log2     (unit_log2),
@@ -79,7 +89,7 @@ module fre_top
   fre_ingress u_ingress (
     .clk            (clk),
     .rst_port_n     (rst_port_n),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (rst_core_n[RESET_INGRESS]),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
@@ -95,7 +105,7 @@ module fre_top
   fre_spine u_spine (
     .clk            (clk),
     .rst_port_n     (rst_port_n),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (rst_core_n[RESET_SPINE]),
     .scan_en        (scan_en),
     .decode_valid   (decode_valid),
     .decode_request (decode_request),
@@ -180,7 +190,7 @@ module fre_top
   fre_merge_stage #(.STAGE(0)) u_merge0 (
     .clk         (clk),
     .rst_port_n  (rst_port_n),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (rst_core_n[RESET_MERGE + 0]),
     .scan_en     (scan_en),
     .rel_valid   (rel_valid[0]),
     .rel_data    (rel_data[0]),
@@ -196,7 +206,7 @@ module fre_top
   fre_merge_stage #(.STAGE(1)) u_merge1 (
     .clk         (clk),
     .rst_port_n  (rst_port_n),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (rst_core_n[RESET_MERGE + 1]),
     .scan_en     (scan_en),
     .rel_valid   (rel_valid[1]),
     .rel_data    (rel_data[1]),
@@ -212,7 +222,7 @@ module fre_top
   fre_merge_stage #(.STAGE(2)) u_merge2 (
     .clk         (clk),
     .rst_port_n  (rst_port_n),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (rst_core_n[RESET_MERGE + 2]),
     .scan_en     (scan_en),
     .rel_valid   (rel_valid[2]),
     .rel_data    (rel_data[2]),
@@ -228,7 +238,7 @@ module fre_top
   fre_merge_stage #(.STAGE(3)) u_merge3 (
     .clk         (clk),
     .rst_port_n  (rst_port_n),
-    .rst_core_n  (rst_core_n),
+    .rst_core_n  (rst_core_n[RESET_MERGE + 3]),
     .scan_en     (scan_en),
     .rel_valid   (rel_valid[3]),
     .rel_data    (rel_data[3]),
@@ -246,7 +256,7 @@ module fre_top
   fre_release_fifo u_release_fifo (
     .clk        (clk),
     .rst_port_n (rst_port_n),
-    .rst_core_n (rst_core_n),
+    .rst_core_n (rst_core_n[RESET_EGRESS]),
     .scan_en    (scan_en),
     .in_valid   (merge_valid[3]),
     .in_data    (merge_data[3]),

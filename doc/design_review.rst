@@ -26,7 +26,7 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
      - High
      - Each change to a slot's copy is one read-modify-write in stage S5, in
        request order.
-     - ``bucket_backpressure`` (2 to 8 fragments right behind the allocating
+     - ``same_bucket`` (2 to 8 fragments right behind the allocating
        miss), the pipeline model
    * - R2
      - With lookup stalled, a request waits in stage S4 after its table read. A
@@ -36,7 +36,7 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
      - Stage S4 registers the hit bits and non-key fields, and a read starts
        only when that register will be free. A slot stays masked until earlier
        reads of its bucket have passed way select.
-     - ``bucket_backpressure``, the pipeline model with stalls
+     - ``same_bucket``, the pipeline model with stalls
    * - R3
      - The ager finds K's way expired while a fragment of K misses in stage S2.
        The ager loads K into a second slot and the fragment takes a free way,
@@ -44,7 +44,7 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
      - High
      - Expiry requests enter stage S2 in stream order. A masked way whose key
        matches is a hit on the slot that holds it.
-     - ``expiry``, the model's one-way property
+     - ``ageing``, the model's one-way property
    * - R4
      - The rule "ends past the total" needs a total that the entry had no room
        for. After a first fragment of 0 to 1,480 and a last one of 3,000 to
@@ -61,7 +61,7 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
        cycle that the walker reads the tail is never walked.
      - High
      - The list is a stack with one write per push and one read per pop. Each
-       bank has its own free list, so a push avoids the walker's bank, and
+       bank offers its own free word, so a push avoids the walker's bank, and
        fragments that arrive during a walk leave directly.
      - ``late_first``, ``workload``
    * - R6
@@ -80,7 +80,7 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
      - The port flops and the boundary valids and credits clear before the
        core. Slices grant request credits after their clear, and release
        credits reset to the merge buffer depth.
-     - ``reset_core``, ``reset_timebase``, ``reset_both``
+     - ``core_reset``, ``timebase_reset``, ``both_resets``
    * - R8
      - The kit's SRAM models OR each write into the word, so the table clear
        leaves X and freed ways stay valid until buckets fill. The register
@@ -88,7 +88,7 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
      - High
      - The project has its own models that overwrite and have the LEF's pins,
        and sign-off uses them as the macros' models.
-     - ``reset_core``, ``reset_both``, the four-state simulation
+     - ``core_reset``, ``both_resets``, the four-state simulation
    * - R9
      - The trunk reaches the slice pins and the top's registers together at
        about 300 ps, while slice sinks sit near 600 ps. Skew is 260 to 300 ps
@@ -139,7 +139,7 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
      - Each slot counts the requests between stages S2 and S5 that hit it. It
        isn't written back or reused while the count is non-zero or a walk of it
        is queued or running.
-     - ``window_victim``, an RTL assertion
+     - ``victim``, an RTL assertion
    * - S2
      - Steady misses into one slice leave the ager no idle even cycle. A full
        table never recovers, and after 128 units the stamps wrap and old
@@ -147,8 +147,10 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
      - High
      - The ager has one even cycle in 16 reserved, and its expiry requests
        enter stage S2 ahead of the input FIFO. The timeout is clamped to 120,
-       so a sweep (8,192 cycles, 6.0 us) fits before the wrap.
-     - ``expiry``
+       so a sweep (8,192 cycles, 6.0 us) fits before the wrap. The bound
+       leaves out a key whose steady traffic keeps its window slot, which the
+       ager skips until the slot writes back.
+     - ``ageing``
    * - S3
      - The synchronised reset asserts asynchronously, so its edge reaches the
        parser and lookup through ``in_ready`` and ``out_valid`` at any point in
@@ -156,7 +158,7 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
      - High
      - Assertion is synchronised too. The port flops clear first and the core
        one cycle later, and the minimum reset length covers this chain.
-     - ``reset_core``, ``reset_both``, the crossing check of sign-off
+     - ``core_reset``, ``both_resets``, the crossing check of sign-off
    * - S4
      - The top's IR-drop analysis has no load for the slices, so it passes with
        the slices drawing nothing.

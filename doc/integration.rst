@@ -2,7 +2,7 @@
 Lander-FRE integration notes
 =============================
 
-Lander-FRE (``fre_top``) is one hard block, about 714 by 357 um, that sits
+Lander-FRE (``fre_top``) is one hard block, 768.4 by 384.2 um, that sits
 between the parser on its west edge and conntrack lookup on its east edge. Its
 clocks, resets and scan pins are on the south edge. These notes give what you
 must provide around it and what the project hands over. The ports are listed in
@@ -117,10 +117,10 @@ Scan
      - 1
      - Both at 100 MHz
 
-The block has 72 chains of at most 1,000 flops, each on one clock. Chains 0 to
-63 are the slices' (chain c of slice s is number 16 s + c), 64 to 70 the top's
-``clk`` chains and 71 its ``tb_clk`` chain. With ``scan_mode`` high the reset
-synchronisers are bypassed, so ``rst_n`` and ``tb_rst_n`` reset the core
+The block has 112 chains of at most 1,000 flops, each on one clock. Chains 0
+to 95 are the slices' (chain c of slice s is number 24 s + c), 96 to 110 the
+top's ``clk`` chains and 111 its ``tb_clk`` chain. With ``scan_mode`` high the
+reset synchronisers are bypassed, so ``rst_n`` and ``tb_rst_n`` reset the core
 directly at the next clock edge. The synchronisers' own flops are not on any
 chain. The chains pass through the kit's scan flops, whose output inverts, so
 take the order and polarity of each chain from the hand-off netlist.

@@ -97,13 +97,13 @@ Top-level ports
      - Test mode, bypasses the reset synchronisers
    * - ``scan_in``
      - in
-     - 72
+     - 112
      - chain's clock
      -
      - Scan chain inputs, numbered as in Scan below
    * - ``scan_out``
      - out
-     - 72
+     - 112
      - chain's clock
      - 0 in RTL
      - Scan chain outputs, stitched in layout
@@ -172,7 +172,7 @@ Outcomes
      - 3
      - As received
      - At once
-   * - Fragment that would be held, hold store full
+   * - Fragment that would be held, no hold-store word free
      - 3
      - As received
      - At once, and its entry is not changed
@@ -199,11 +199,13 @@ An entry expires once ``(time_now - stamp) mod 128`` reaches the timeout. Since
 ``stamp`` is the unit count at creation, the entry's age reaches the timeout
 between ``timeout - 1`` and ``timeout`` units after it was created, while the
 timebase runs. The ager then finds it within one sweep (specification, section
-Sizes and margins), and its held fragments leave after their walk. With lookup
-ready, a fragment accepted while its entry's age is two or more units below the
-timeout is applied to the entry. A later one may meet the entry or find it
-gone, and both outcomes are correct. A fragment that finds no entry starts a
-new one.
+Sizes and margins), and its held fragments leave after their walk. Note that
+the ager skips an entry whose key holds a window slot. A key that receives a
+fragment at least once every 63 cycles can keep its slot, and its entry is then
+not swept until that traffic pauses. With lookup ready, a fragment accepted
+while its entry's age is two or more units below the timeout is applied to the
+entry. A later one may meet the entry or find it gone, and both outcomes are
+correct. A fragment that finds no entry starts a new one.
 
 Configuration
 =============
@@ -218,9 +220,14 @@ stream order:
   ``timeout``, ``ager_enable`` and ``overlap_enable``, and those accepted
   after it under the new ones.
 * A new ``unit_log2`` applies to the whole block from the cycle the packet
-  leaves the top's decode stage.
+  leaves the top's decode stage. The other settings apply a few cycles later,
+  when the packet reaches each slice. In between, an entry's age can read
+  older or younger than it is. Entries that exist during a unit change may
+  therefore expire early or late, once, and the specification leaves that
+  outcome open.
 * After a change of the age rule, each existing entry expires no later than one
-  timeout, in the new unit, plus one sweep.
+  timeout, in the new unit, plus one sweep, with the same caveat for a key
+  that keeps its slot as in Ageing above.
 
 A core reset returns the configuration to its reset values, so you must send
 the packet again after each core reset.
@@ -247,6 +254,11 @@ Where requests meet
      - A way belongs to one key at a time. Nothing is visible at the ports.
    * - One hold-store bank
      - Nothing is visible at the ports.
+   * - The last free hold-store words
+     - A fragment is refused with code 3 only when no word is free. A word
+       that the walker has just popped may count as taken for a few cycles,
+       so a fragment that would be held in those cycles may leave with code 3
+       or be held. Both outcomes are correct.
    * - The walker
      - Held fragments of one entry leave in any order. A fragment that arrives
        while its entry's list is walked leaves directly, and the order between
@@ -272,28 +284,38 @@ and nothing else in the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 16 24 22 22
 
    * - Slice
      - Merge stages
      - Miss that waits for its table cycle
-     - Hit, or miss on its table cycle
+     - Miss on its table cycle
+     - Window hit, or reserved kind
    * - 0
      - 4
      - 16
      - 15
+     - 14
    * - 1
      - 3
      - 15
      - 14
+     - 13
    * - 2
      - 2
      - 14
      - 13
+     - 12
    * - 3
      - 1
      - 13
      - 12
+     - 11
+
+A miss is a fragment whose key holds no window slot, so the slice reads the
+table for it. A miss waits for its table cycle when its read would fall on an
+odd cycle. The specification's limit of 18 cycles is a maximum, which the
+worst case of slice 0 meets with 2 cycles to spare.
 
 The block accepts one descriptor a cycle while lookup takes one a cycle and the
 keys spread over the slices. A slice takes one request a cycle into its
@@ -319,7 +341,8 @@ Counted from the first edge that samples ``rst_n`` high (edge D):
   edge D+3. The top then holds a few descriptors until the slices grant
   credits.
 * Each slice grants credits at least 256 cycles after edge D+5, when it has
-  cleared its table, so full-rate traffic starts about 265 cycles after edge D.
+  cleared its table and freed its hold-store words, so full-rate traffic
+  starts about 265 cycles after edge D.
 * Nothing accepted before the reset leaves after it.
 
 A timebase reset changes nothing at the ports, apart from pausing the ageing.
@@ -379,7 +402,7 @@ input is captured by a flop and every output is driven by one.
      - in
      - 1
      -
-     - One merge buffer place freed
+     - One release credit returned
    * - ``time_now``
      - in
      - 7
@@ -392,12 +415,12 @@ input is captured by a flop and every output is driven by one.
      - Scan shift enable
    * - ``scan_in``
      - in
-     - 16
+     - 24
      -
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 24
      - 0 in RTL
      - Scan chain outputs
 
@@ -486,14 +509,18 @@ The top raises a slice's ``req_valid`` only while that counter is above 0. A
 configuration packet uses one credit of each slice. After its table clear, a
 slice sends 8 pulses, one for each entry of its input FIFO, and then one each
 time a request leaves the FIFO. The counter, the requests in flight and the
-FIFO's entries therefore always add up to 8.
+FIFO's entries (its S1 head included) therefore always add up to 8.
 
-Release credits. Each slice keeps a counter that resets to 4, the depth of its
-merge buffer in the top. It falls by one for each release it sends and rises by
-one for each ``rel_credit`` pulse. The slice raises ``rel_valid`` only while
-the counter is above 0. The top sends a pulse each time an entry leaves that
-slice's merge buffer. The counter, the releases in flight, the buffer's
-entries and the pulses in flight always add up to 4.
+Release credits. Each slice keeps a counter that resets to 4, the number of
+releases that the top's capture register and merge buffer for the slice hold
+together. It falls by one for each release it sends and rises by one for each
+``rel_credit`` pulse. The slice raises ``rel_valid`` only while it holds a
+credit. It may spend a pulse in the cycle after the edge that samples it, so
+``rel_valid`` can rise at the next edge even when the counter was 0. The top
+sends a pulse each time a release of that slice leaves for the chain. The
+counter, the releases in flight, the releases held in the top and the pulses
+in flight always add up to 4. The loop takes 4 cycles, so one slice alone can
+release one descriptor a cycle.
 
 The top leaves reset one cycle before the slices. Its request counters are
 then 0 and its merge buffers empty, which matches the slices' state when they
@@ -502,7 +529,7 @@ leave reset.
 Scan
 ====
 
-The scan ports of ``fre_top`` are 72 bits wide. Chain k is:
+The scan ports of ``fre_top`` are 112 bits wide. Chain k is:
 
 .. list-table::
    :header-rows: 1
@@ -510,11 +537,11 @@ The scan ports of ``fre_top`` are 72 bits wide. Chain k is:
 
    * - k
      - Chain
-   * - 0 to 63
-     - Chain c of slice s, with k = 16 s + c
-   * - 64 to 70
+   * - 0 to 95
+     - Chain c of slice s, with k = 24 s + c
+   * - 96 to 110
      - The top's ``clk`` chains
-   * - 71
+   * - 111
      - The top's ``tb_clk`` chain
 
 A slice's ``scan_in[c]`` and ``scan_out[c]`` carry its chain c. Each chain has

@@ -19,7 +19,9 @@ ager that drops stale ones.
 
 Figures that no run has measured yet are marked as estimates. Figures that
 depend on the kit's SRAM views are estimates as well, because those views are
-typical only.
+typical only. Measured layout figures come from the run record "Trial
+placement at 1.36 GHz" in the runs table, and the text says so where they are
+used.
 
 Targets
 =======
@@ -121,7 +123,8 @@ A descriptor passes three registers on its way to a slice:
 
 A configuration packet waits in decode until all four slices have a credit and
 is then sent to all four in the same cycle. Its ``unit_log2`` takes effect in
-decode, where the top derives ``time_now``.
+the cycle the packet leaves decode, and the top derives ``time_now`` from it.
+The other settings take effect when the packet reaches each slice's S2.
 
 Steering hash
 -------------
@@ -169,21 +172,37 @@ Egress
 ------
 
 Releases are merged by a chain of four merge stages along the spine, one in
-front of each slice. Stage s takes one descriptor a cycle from the buffer of
-its slice (4 entries) or from stage s-1, and serves the two in the ratio
-s to 1 when both have data. Stage 0 has only its slice. Under full load each
-slice therefore gets a quarter of the output. A stage that has data from one
-side only takes it every cycle.
+front of each slice. Stage s takes one descriptor a cycle from its slice or
+from stage s-1, and serves the two in the ratio s to 1 when both have data.
+Stage 0 has only its slice. Under full load each slice therefore gets a quarter
+of the output. A stage that has data from one side only takes it every cycle.
+
+Each stage captures ``rel_valid`` and ``rel_data`` in a register before any
+logic, and the clock gate of that register is enabled by ``rel_valid`` itself.
+A capture that is not sent on at once moves into the stage's buffer for its
+slice, and the capture register and the buffer together hold at most 4
+releases. The chain
+side is a head register and a skid register, so the ready signal toward the
+west stage comes from a flop. The stage's output is one multiplexer between
+these registers, and the next stage or the release FIFO takes it in the same
+cycle.
 
 Stage 3 feeds the release FIFO at the east end, 128 entries of 512 bits in
-eight ``fakeregfile_128x64`` macros, of which 416 bits are used. The FIFO feeds
-the output register that drives ``out_valid`` and ``out_data``. When the FIFO
-is empty, stage 3 loads the output register directly, so the FIFO adds no cycle
-to the pass-through.
+eight ``fakeregfile_128x64`` macros, of which 416 bits are used. Behind the
+FIFO stand the output register, which drives ``out_valid`` and ``out_data``,
+and two spare registers. When the FIFO is empty, stage 3 loads the output
+register directly, so the FIFO adds no cycle to the pass-through. The FIFO
+decides its reads and the bypass from a registered count of the releases
+already bound for the output register and its spares, as if lookup took
+nothing in that cycle. Its empty and full flags are flops. ``out_ready``
+therefore drives only ``out_valid``, the load of the output register, the
+spares and that count, and never reaches the macros.
 
 Between the top and each slice both directions use valid and credit, so no
-ready signal crosses the spine combinationally. The interface document
-describes the credit counts.
+ready signal crosses the spine combinationally. A slice may spend a returning
+release credit in the cycle it arrives, so the credit loop takes 4 cycles and
+the 4 credits let one slice alone release one descriptor a cycle. The interface
+document describes the credit counts.
 
 Timebase
 --------
@@ -211,8 +230,8 @@ The window has ``PENDING_SLOTS`` slots. A slot owns one table entry from the
 miss that loads it until it writes the entry back. While a slot is resident,
 the table row is stale for its way, and all requests of that key park on the
 slot and are handled against the slot's copy. The slot writes back when it has
-been idle for a fixed number of cycles, when the window needs a victim, or when
-its entry is freed. Slots retire in any order. This is the same-key filter and
+been idle for 63 cycles, when the window needs a victim, or when its entry is
+freed. Slots retire in any order. This is the same-key filter and
 out-of-order release described in the hwtLib documentation, package
 hwtLib.amba.axi_comp.lsu, class FifoOutOfOrderReadFiltered.
 
@@ -234,12 +253,19 @@ The macro outputs are valid for one cycle only.
 Hold store and walker
 ---------------------
 
-The hold store keeps 1,024 descriptors of 64 bits in four banks of 256. Each
-bank keeps a free list. The held fragments of an entry form a stack. A push
-writes one word that links to the previous top, and the bottom word links to
-itself, which ends the walk, since a 10-bit link has no null code. A push goes
-to a bank that the walker is not reading in that cycle. When only the walker's
-bank has a free word, the push takes it and the walker waits a cycle.
+The hold store keeps 1,024 descriptors of 64 bits in four banks of 256. The
+held fragments of an entry form a stack. A push writes one word that links to
+the previous top, and the bottom word links to itself, which ends the walk,
+since a 10-bit link has no null code.
+
+Each bank keeps a bitmap of its free words and offers one of them from a
+register. The offered word is the lowest free one, found by an exact two-level
+priority encode (16 groups of 16 words), so the store is full only when no
+word at all is free. A push takes the offered word of a bank that the walker is
+not reading in that cycle. When only the walker's bank has a free word, the
+push takes it and the walker waits a cycle. A word that the walker pops is
+offered again a few cycles later. The bitmap has no reset. The slice's clear
+after reset frees every word, 256 cycles at one word of each bank a cycle.
 
 One walker per slice pops at most one word a cycle and writes it to the release
 queue. Walks are served in the order they were queued. When a walk is queued,
@@ -253,10 +279,10 @@ Ager
 The ager sweeps buckets 0 to 255 in turn, one table read per granted even
 cycle. It is granted all idle even cycles and at least one even cycle in 16,
 whatever the load. A row read gives it the non-key fields of the four ways, from
-which it finds the expired ones. S4 registers no keys, so the ager then reads
-the row again for the key of each expired way, and sends that way's expiry
-request into S2 ahead of the input FIFO. The rule itself is given under Ageing
-below.
+which it finds the expired ones among the ways that no resident slot holds. S4
+registers no keys, so the ager then reads the row again for the key of each
+expired way, and its expiry request takes the S1 register ahead of the queued
+requests. The rule itself is given under Ageing below.
 
 Slice pipeline cycle by cycle
 -----------------------------
@@ -283,57 +309,67 @@ miss in slice 0 that waits for its table cycle.
      - The spine register drives ``req_valid`` and ``req_data``.
    * - 3
      - S1
-     - The slice's input register captures the request. If the input FIFO
-       (8 entries) is empty and S2 is free, the request goes on directly,
-       otherwise it queues. An expiry request from the ager enters S2 ahead
-       of the FIFO.
+     - The S1 register, which is the head of the input FIFO (8 entries),
+       takes the request when the FIFO is empty and the head is free.
+       Otherwise the request queues. An expiry request from the ager takes
+       the head ahead of the queue. In the next cycle the head's key is
+       compared with all resident slots.
    * - 4
      - S2
-     - The full key is compared with all resident slots. A hit or the
-       allocated slot is registered as a one-hot select, so the next request
-       sees it, and that slot's in-flight count is raised. A configuration
-       request updates ``timeout``, ``ager_enable`` and
-       ``overlap_enable`` here.
+     - The compare result is registered as a one-hot match, so the next
+       request sees a slot allocated for this one, and the slot's in-flight
+       count is raised. A configuration request updates ``timeout``,
+       ``ager_enable`` and ``overlap_enable`` here.
    * - 5
      - Wait
-     - A miss whose table read would fall on an odd cycle waits one cycle.
-       Requests behind it wait too, to keep the S2 order at S5.
+     - A miss whose table read would fall on an odd cycle waits in S2 for one
+       cycle. Requests behind it wait too, to keep the S2 order at S5.
    * - 6
      - S3
      - On an even edge the twelve table macros take the bucket address. A
        hit on a resident slot reads nothing. The ager reads in even cycles
-       that no miss takes, and in its reserved one. A read starts only
-       when S4's register will be free.
+       that no miss takes, and in its reserved one.
    * - 7
      - S4
      - Four full-key compares run on the macro outputs. The four hit bits
        and the 87 non-key bits of each way are registered.
    * - 8
-     - S5
-     - Way select, with the ways of resident slots masked, then one
-       read-modify-write of the slot's copy: bytes outstanding, overlap
-       check, completion, and the hold or release decision. The in-flight
-       count is lowered.
+     - S5, load
+     - A miss only. Way select, with the ways of resident slots masked,
+       loads the slot from the selected way or starts a new entry. Because a
+       miss holds S5 for two cycles, nothing enters S3 at edge 7.
    * - 9
-     - S6
-     - Hold-store push, walk queueing or release-queue write. The walker pops
-       in parallel.
+     - S5, apply
+     - One read-modify-write of the slot's copy: bytes outstanding, overlap
+       check, completion, and the hold or release decision. The in-flight
+       count is lowered, and the S6 register takes the result.
    * - 10
      - S7
-     - The release register at the spine edge drives ``rel_valid`` and
-       ``rel_data`` while the slice holds a release credit.
-   * - 11 to 14
-     - Merge 0 to 3
-     - One merge stage a cycle, from slice 0 to the east end.
+     - In the cycle before this edge, S6 pushes to the hold store, queues a
+       walk or passes the release to the release queue, and the walker pops
+       in parallel. The release register at the spine edge (S7) then drives
+       ``rel_valid`` and ``rel_data`` while the slice holds a release
+       credit.
+   * - 11
+     - Merge 0
+     - Stage 0 captures the release.
+   * - 12 to 14
+     - Merge 1 to 3
+     - The head register of one merge stage a cycle, to the east end.
    * - 15
      - Output
      - The output register drives ``out_valid``. The transfer on ``out_*``
        happens at edge 16.
 
-Write-backs use the odd cycles between reads. When the release queue is full,
-S5 and S6 stall with the walker, and the front of the pipeline stops behind
-them. Nothing is lost, because each stage holds its request until the next
-one takes it.
+A window hit skips the wait and the load cycle, and a miss on its table cycle
+skips the wait. Write-backs use the odd cycles between reads.
+
+A request leaves S2 only with a place reserved in the release queue (8 entries)
+and in the walk queue (8 entries), so nothing after S2 ever stalls and S4's
+register is always free when a read starts. When the release queue is full,
+requests wait in S2 and the walker waits for a place. The input FIFO fills
+behind them and request credits stop. Nothing is lost, because each stage holds
+its request until the next one takes it.
 
 Formats
 =======
@@ -659,15 +695,31 @@ allocate a way. In S5 it acts only when the entry it meets is valid and still
 expired, since the entry may have completed or been replaced after the row was
 read. It then frees the entry and, if the entry holds fragments, queues a walk
 that releases them with code 1. An expiry request produces no release of its
-own. Ways held by resident slots are swept like any other.
+own.
+
+The ager skips every way that a resident slot holds, to avoid matching the
+table's stale key of that way against a slot that now holds another key. The
+slot writes back after 63 idle cycles, as a victim or when its entry is freed,
+and a later sweep then finds the entry. An expiry request can still hit a slot
+when its key was loaded into the slot after the ager read the row. It is then
+judged against the slot's copy, which S5 checks for expiry again. Note that a
+key that receives a fragment at least once every 63 cycles can keep its slot,
+and its entry is then not swept until that traffic pauses. The bounds on
+finding an expired entry in this section and under Sizes and margins hold only
+for entries that no resident slot holds.
 
 Whenever the age rule changes (a new ``timeout``, ``unit_log2`` or
-``ager_enable``), existing stamps are judged by the new rule. A change of unit
-moves ``time_now`` at once, so the age of an existing entry jumps. Each entry
-then expires no later than one timeout, in the new unit, plus one sweep after
-the change. ``unit_log2`` takes effect for the whole block when the packet
-passes the top's decode stage, so fragments still queued in a slice may be
-stamped in the new unit.
+``ager_enable``), existing stamps are judged by the new rule. A new
+``unit_log2`` takes effect for the whole block when the packet leaves the top's
+decode stage. The new ``timeout``, ``ager_enable`` and ``overlap_enable`` take
+effect a few cycles later, when the packet reaches each slice's S2. A change of
+unit moves ``time_now`` at once, so the age of an existing entry jumps, and
+between the two points an age in the new unit is judged against the old
+timeout. An entry can look older or younger than it is for those cycles. Entries
+that exist during a unit change may therefore expire early or late, once. The
+specification leaves that outcome open, and either is correct. Fragments still
+queued in a slice may be stamped in the new unit. After the change, each entry
+expires no later than one timeout, in the new unit, plus one sweep.
 
 With ``ager_enable`` clear nothing expires. Held fragments then stay until
 their first fragment arrives, their entry is poisoned or the core is reset, and
@@ -720,8 +772,9 @@ Table
    * - A read and a write-back on one macro
      - Never in one cycle. Reads use even cycles and write-backs odd ones.
    * - Backpressure between a table read and its capture
-     - A read starts only when S4's register will be free. The macro
-       outputs are then captured in the cycle after the read.
+     - None occurs. A request leaves S2 only with its release-queue and
+       walk-queue places reserved, so the macro outputs are always captured
+       in the cycle after the read.
    * - A fifth key on a bucket with four valid entries
      - The fragment leaves with code 3.
    * - A new key on a bucket while one of its ways is being freed
@@ -729,8 +782,8 @@ Table
        has reached the table. A request that arrives before may leave with
        code 3. Either outcome is correct.
    * - The table after reset
-     - The slice writes zero to all 256 rows before it grants request
-       credits.
+     - The slice writes zero to all 256 rows, and frees every hold-store
+       word, before it grants request credits.
 
 Ager and expiry
 ---------------
@@ -750,8 +803,14 @@ Ager and expiry
        looks young and expires one wrap (128 units) later, still with
        code 1.
    * - The swept way belongs to a resident slot
+     - The ager skips the way, and a later sweep after the write-back finds
+       the entry.
+   * - The key is loaded into a slot between the row read and S2
      - The expiry request hits the slot and is judged against the slot's
-       copy.
+       copy. S5 checks the copy for expiry again.
+   * - An expiry request holds the S1 register while 8 requests are queued
+     - The input FIFO is full and is not written. The top holds no credit
+       for that slice, so no request is lost.
    * - The entry is freed, completed or renewed between the read and S5
      - The expiry request does nothing.
    * - The expiry request misses the window and the way no longer holds K
@@ -776,9 +835,10 @@ Walker and hold store
        has one, the push takes it and the pop waits a cycle.
    * - The hold store is full
      - A fragment that would be held leaves with code 3 and the entry is not
-       changed.
+       changed. The store is full only when no word is free. A word that the
+       walker has just popped may still count as taken for a few cycles.
    * - The release queue is full
-     - The walker and S5 stall. Nothing is lost.
+     - Requests wait in S2 and the walker waits. Nothing is lost.
 
 Merge chain and release FIFO
 ----------------------------
@@ -794,7 +854,7 @@ Merge chain and release FIFO
        Order between slices is free.
    * - Lookup holds ``out_ready`` low
      - The release FIFO fills, then the merge stages and their buffers, then
-       each slice's release queue, S5, and the input FIFO. The top stops
+       each slice's release queue, S2, and the input FIFO. The top stops
        sending requests, decode waits and ``in_ready`` falls. Nothing is
        lost.
    * - The release FIFO is empty
@@ -824,21 +884,23 @@ The core reset runs through a chain of registers. Counted from the first
      - The synchroniser output (``rst_port_n``) falls.
    * - R+2
      - The port flops clear: ``in_ready``, ``out_valid``, and the top's
-       ``req_valid`` and ``rel_credit``. ``rst_core_n`` falls.
+       ``req_valid`` and ``rel_credit``. ``rst_core_n`` falls in eight
+       copies, one for each unit of the top, and the first of two slice-reset
+       flops for each slice captures the reset.
    * - R+3
-     - The rest of the top resets. The top's register for each slice drives
-       the slice's ``rst_n`` low.
+     - The rest of the top resets. The second slice-reset flop drives the
+       slice's ``rst_n`` low.
    * - R+5
-     - The slice logic resets, one edge after the slice's input flop has
-       captured ``rst_n``.
+     - The slice logic resets, one edge after the slice has captured
+       ``rst_n`` in four flops, one for each group of units.
 
 Release follows the same chain, so the port flops leave reset one cycle before
 the top's core and the slices two cycles after it. ``in_ready`` can rise one
 cycle before the core runs, and the first transfer lands on the first edge at
 which the core runs. The top's skid and decode then accept descriptors and
 hold them until the slices grant credits. After its reset each slice clears
-its 256 table rows, one a cycle, and its free lists, and then grants 8 request
-credits.
+its 256 table rows and frees the words of its hold store, one row and one word
+of each bank a cycle, and then grants 8 request credits.
 
 .. list-table::
    :header-rows: 1
@@ -882,24 +944,32 @@ Floorplan
 =========
 
 The block is a 2:1 rectangle with the four slices in a row along the north
-edge, 10 um channels between them, and a spine along the south. The parser is
+edge, narrow channels between them, and a spine along the south. The parser is
 on the west, lookup on the east, and the clock and timebase on the south. All
 four slices are one master placed R0, with the spine edge to the south.
 
 Inside a slice the four ways are columns of three ``fakeram_256x128`` from the
-north edge down. The macros' pins are on their west edge, so ways 0 and 2 are
-mirrored (MY) and ways 1 and 3 are not. Each pair faces a logic channel of
-about 50 um that holds the pair's way compares and its address and write-data
-registers. The four ``fakeram_256x64`` stand at the lower ends of the channels,
-near the walker and the release path. The window and the input and release
-registers sit in the band along the spine edge. At more than 16 slots the
-window may spill into the lower channels.
+north edge down. Word 2 of each way, which holds the non-key fields for the S4
+register, sits lowest, next to the band. The macros' pins are on their west
+edge, so ways 0 and 2 are mirrored (MY) and ways 1 and 3 are not. Each pair
+faces a logic channel that holds the pair's way compares and its address and
+write-data registers. The four ``fakeram_256x64`` are stacked two to a
+channel, in the middle of the channel's lower end. The lower one is placed R0
+with its pins to the west and the upper one MY with its pins to the east. This
+leaves 17.5 um of tapped rows on each side of the stack. The window and the
+input and release registers sit in the band between the way columns and the
+spine edge. At more than 16 slots the window may spill into the lower
+channels.
 
-The slice's ports are on M3 and M5 along the spine edge, over its middle part,
-with the clock pin in the middle. At the top, ``in_*`` pins are on the west
-edge within the spine's height, ``out_*`` on the east edge, and the clocks,
-resets and scan pins on the south edge. The release FIFO macros stand in one
-row at the east end of the spine with their pins toward the output stage.
+The slice's ports are on M3 and M5 along the spine edge, over its middle 60%,
+with the clock pin in the middle. Requests enter west of the clock pin and
+releases leave east of it, and the control and scan ports sit around the clock
+pin. At the top, ``in_*`` pins are on M4 and M6 on the west edge within the
+spine's height, and ``out_*`` likewise on the east edge. The clock, resets and
+the top's own scan chains are on the south edge around the clock pin, and each
+slice's scan ports are on the south edge below that slice. The release FIFO
+macros stand in one row at the east end of the spine with their pins toward
+the output stage.
 
 Slices route on M1 to M6 and have their supply pins on M6. The top routes on
 M1 to M7 and adds its grid on M7 to M9, of which M8 and M9 carry power only.
@@ -951,37 +1021,52 @@ Sizes and margins
 Slice outline
 -------------
 
-At 16 slots a slice is estimated at 60,000 cells, about 9,000 um2 with the
-clock tree. The twelve ``fakeram_256x128`` (16.72 by 84 um) take 16,854 um2
-and the four ``fakeram_256x64`` (16.72 by 42 um) 2,809 um2. Cells and macros
-need 28,663 um2 together, or 51,180 um2 of core at 56%.
+In the trial placement run, the netlist of the first synthesis at 16 slots
+has 11,544 um2 of cells after the swap to scan flops. The clock tree, repair
+and hold buffers add about a tenth by routing, so the outline is sized for
+12,698 um2. The twelve ``fakeram_256x128`` (16.72 by 84 um) take 16,854 um2
+and the four ``fakeram_256x64`` (16.72 by 42 um) 2,809 um2, together
+19,663 um2. At 56% the core needs (12,698 + 19,663) / 0.56 = 57,788 um2, and
+the tap cells raise that to about 58,600 um2 (A).
 
-The height is set by the way columns, three macros high (252 um), plus a band
-of 60 um along the spine edge, which gives 312 um. The width for 51,180 um2
-would be 164 um. The four columns and two 50 um channels need
-4 x 16.72 + 2 x 50 = 167 um, so the slice is 170 by 312 um (53,040 um2). That
-puts the utilisation at 54%, or 55% with tap cells, just under the target
-because the macro columns and channels set the width.
+The slice width w is chosen so that the block comes out as a 2:1 rectangle.
+Four slices in a row with 10 um channels must be twice as wide as a slice and a
+60 um spine are high. With a 0.54 um margin between core and die on each
+side::
 
-The window and the port registers take about 4,800 um2 at 16 slots, 47% of the
-band's 10,200 um2. At 24 slots they would take about 7,100 um2 (70%), above
-the target, which is why the window may spill into the lower channels.
+   4 (w + 1.08) + 3 x 10 = 2 (A / w + 1.08 + 60)
+
+For A = 58,600 um2 this gives w = 182.5 um and a height of 321.1 um, which is
+rounded up to whole rows of 0.27 um as 321.3 um. The slice is therefore 183.6
+by 322.4 um. The way columns, three macros high (252 um), leave a band of
+69.3 um along the spine edge, and the two channels are
+(182.5 - 4 x 16.72) / 2 = 57.8 um wide.
+
+In the trial placement the slice reaches 54.8% (12,471 um2 of cells and taps
+and 19,663 um2 of macros in 58,644 um2 of core). The band holds 4,198 um2 of
+cells, 33.7% of its rows, and the lower channels beside the hold store 45.5%
+and 47.3%.
+
+A slice has 844 ports. Split over M3 and M5 at a pitch of 0.144 um (four M3 or
+three M5 tracks), they need about 61 um of edge and are spread over its middle
+110 um.
 
 Block outline
 -------------
 
-Four slices and three 10 um channels take 4 x 170 + 3 x 10 = 710 um, and a
-2 um clearance at the west and east edges makes 714 um. The spine is 43 um
-high, set by pins and wires rather than cells. Its height holds the 418
-``in_*`` pins on alternate M4 tracks (447 places) and gives about 1,560
-horizontal M4 and M6 tracks for the roughly 800 bus wires along it. The top's
-30,000 cells (about 4,500 um2) and eight FIFO macros (2,247 um2) fill about
-22% of it. With a 2 um clearance at the north edge, the block is
-312 + 43 + 2 = 357 um high and 714 um wide.
+Four slices, three 10 um channels and a 2 um clearance at the west and east
+edges give 4 x 183.6 + 3 x 10 + 2 x 2 = 768.4 um, and at 2:1 the block is
+384.2 um high. The slices sit 2 um or less below the north edge. Their origins
+lie on a grid of 4.32 um in y and 0.432 um in x, which all their pin layers and
+rows share. In the trial placement the spine therefore comes out at 60.5 um
+and the channels at 9.94 um (10.37 um between slices 2 and 3).
 
-A slice has 828 ports. Split over M3 and M5 at a pitch of 0.144 um (four M3 or
-three M5 tracks), they need about 60 um of edge and are spread over its middle
-100 um.
+The spine height is set by routing rather than cells. In global routing after
+the trial placement, the plan's 43 um spine gave 16,003 overflowed horizontal
+tracks, while spines of 56 to 60 um gave none. The slice width above is
+therefore solved for a 60 um spine. The top's cells (5,434 um2 after the scan
+swap in the same run) and its eight FIFO macros (2,247 um2) fill about 17% of
+the spine.
 
 Latency
 -------
@@ -996,6 +1081,8 @@ Latency
      - 3
    * - S1 to S7
      - 7
+   * - Second S5 cycle of a miss, which loads the slot
+     - 1
    * - Wait for the even table cycle
      - 1
    * - Merge stages, four for slice 0
@@ -1005,8 +1092,9 @@ Latency
    * - Total, from the ``in_*`` transfer edge to the ``out_*`` transfer edge
      - 16
 
-Slice s passes 4 - s merge stages, so its worst pass-through is 16 - s cycles.
-Slice 0 leaves 2 cycles of margin to the limit of 18.
+Slice s passes 4 - s merge stages. A miss that waits for its table cycle takes
+16 - s cycles, a miss on its table cycle 15 - s, and a window hit 14 - s.
+Slice 0 leaves 2 cycles of margin to the limit of 18, which is a maximum.
 
 SRAM read budget
 ----------------
@@ -1061,6 +1149,13 @@ lasts less than 7 units. At full load and a 1 us unit, that allows
 (1,280 reads, 40,960 cycles, 30 us). The reset unit of 1.024 ms is far above
 either.
 
+These figures count only the ways that no resident slot holds. The ager skips
+a way that a slot holds, and the entry is found by the first sweep after the
+slot writes back. A key with steady traffic can put that off for as long as
+the traffic lasts (see Ageing). If its slot stays resident for 128 units or
+more, the entry may look young when it is found and expire up to one wrap
+later.
+
 Bytes outstanding
 -----------------
 
@@ -1073,13 +1168,11 @@ sum ``new`` can reach -131,070 or 196,598 and is computed in 19 bits.
 Scan capacity
 -------------
 
-A slice has 16 chains of at most 1,000 flops, room for 16,000 flops. The
-estimate at 16 slots is close to that: about 6,500 flops in the window, 3,100
-in the input FIFO, 1,000 in the free lists and some 5,000 in the pipeline
-registers and the release queue. The top's seven ``clk`` chains hold 7,000
-flops, while the top is estimated at about 10,000, of which the merge buffers
-take 6,200. Both figures must be checked after the first synthesis, and the
-top needs more chains if the estimate holds.
+A slice has 24 chains of at most 1,000 flops, room for 24,000 flops. The first
+placements put about 18,900 scan flops in a slice, so its longest chain holds
+788. The top has 15 ``clk`` chains, room for 15,000 flops, and holds about
+13,000 (longest chain 867). Its ``tb_clk`` chain holds the prescaler and the
+flag.
 
 Slice port budgets
 ==================
@@ -1107,10 +1200,10 @@ constraints:
 
 Because no path crosses the boundary without a flop, the slice's part of every
 port path is the same at all four positions. Only the top's part changes, and
-only for ``req_*``. The spine stage sits at the block's middle, about 270 um
-from the pins of slices 0 and 3 and 90 um from those of slices 1 and 2. The
-other inputs come from registers placed in front of each slice, or run at
-10 ns in ``shift``. The worst case is therefore ``req_*`` at slice 0 or 3
+only for ``req_*``. The spine stage sits at the block's middle, about 290 um
+from the request pins of slices 0 and 3 and 100 um from those of slices 1
+and 2. The other inputs come from registers placed in front of each slice, or
+run at 10 ns in ``shift``. The worst case is therefore ``req_*`` at slice 0 or 3
 (estimates at SS):
 
 .. list-table::
@@ -1121,14 +1214,14 @@ other inputs come from registers placed in front of each slice, or run at
      - Delay
    * - Spine register clock to output
      - 50 ps
-   * - 270 um buffered on M5 and M6 at about 0.5 ps/um
-     - 135 ps
+   * - 290 um buffered on M5 and M6 at about 0.5 ps/um
+     - 145 ps
    * - 5% OCV on the path
-     - 9 ps
+     - 10 ps
    * - Top register up to 30 ps late against the slices' mean
      - 30 ps
    * - Total against 404.4 ps
-     - 224 ps
+     - 235 ps
 
 The slice must capture within the remaining 45% less the setup uncertainty,
 330.9 - 22.1 = 309 ps. Its S1 flops sit in the band along the spine edge,
@@ -1136,8 +1229,8 @@ within about 100 um of the pins. Wire and one buffer (about 65 ps), the flop's
 setup (15 ps) and a capture clock up to 30 ps early against the mean give about
 110 ps. The outputs come from the S7 and credit flops in the same band, with
 about 145 ps to the pin against the 345.6 ps left after the top's 50%. The top
-captures them in the merge buffers right in front of the slice. The margins
-stay above 150 ps at 1.41 GHz.
+captures them in the merge stage's capture register right in front of the
+slice. The margins stay above 150 ps at 1.41 GHz.
 
 For hold, the top guarantees 36.8 ps after the mean edge. The slice's S1 flops
 need their hold time, the 8 ps uncertainty and up to 30 ps of late clock, and
@@ -1150,8 +1243,8 @@ Test
 
 Both domains are fully scanned. Chains hold at most 1,000 flops and one clock
 each, and no chain ends on the first stage of a synchroniser. The reset
-synchronisers' flops are not on chains. Each slice has 16 chains, which go to
-the top's scan ports. The top adds seven ``clk`` chains and one ``tb_clk``
+synchronisers' flops are not on chains. Each slice has 24 chains, which go to
+the top's scan ports. The top adds 15 ``clk`` chains and one ``tb_clk``
 chain. Most data registers sit behind clock gates, whose test enable is
 ``scan_en``. The interface document gives the chain numbering.
 
@@ -1178,9 +1271,9 @@ Open points
 * Below a unit of 8 us, many expiries in one sweep under full load can delay
   an entry past the stamp's wrap (see Ager sweep). Its held fragments then
   leave one wrap later.
-* The scan capacity of the top and of a slice depends on the first synthesis.
-* The credit loop between a slice and its merge buffer (4 entries) may be
-  longer than 4 cycles. One slice alone may then release at less than one a
-  cycle. It doesn't limit full load, where each slice gets a quarter.
-* The cycle-by-cycle pipeline above follows the plan. The RTL may move work
-  between stages, as long as the latency and the rules hold.
+* A key that receives a fragment at least once every 63 cycles can keep its
+  slot, and the ager then doesn't sweep its entry until the traffic pauses.
+  Such an entry can outlive its timeout by any amount, and by 128 units or
+  more it may be found one wrap late.
+* The scan chain lengths are those of the first placements and must be checked
+  again after the final netlist.

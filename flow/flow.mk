@@ -39,7 +39,7 @@ $(FLOW_BUILD)/$(1)/$(2)/$(1).odb: $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256 | $(if $
 	@echo "layout: $(1) $(2)"
 	@cd $(CURDIR) && $(call flow_env,$(1)) $(PNR_CMD) $(FLOW_DIR)/$(1)/$(2).tcl \
 	  > $(FLOW_BUILD)/$(1)/$(2)/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(2)/$(2).log; exit 1; }
-	@grep -E '^(flow|floorplan|timing|utilisation|density|scan|congestion|views):' $(FLOW_BUILD)/$(1)/$(2)/$(2).log || true
+	@grep -E '^(flow|floorplan|timing|clock|utilisation|density|scan|congestion|views):' $(FLOW_BUILD)/$(1)/$(2)/$(2).log || true
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(1).odb

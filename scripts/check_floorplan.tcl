@@ -8,8 +8,8 @@ source $flow_dir/$level/setup.tcl
 
 # Targets of the specification, held against the flow's settings and the layout
 set targets {
-  fre_slice {utilisation 0.56 top_layer M6 supply_layers M6 chain_limit 1000 chains {clk 16}}
-  fre_top {utilisation {} top_layer M7 supply_layers {M8 M9} chain_limit 1000 chains {clk 7 tb_clk 1}}
+  fre_slice {utilisation 0.56 top_layer M6 supply_layers M6 chain_limit 1000 chains {clk 24}}
+  fre_top {utilisation {} top_layer M7 supply_layers {M8 M9} chain_limit 1000 chains {clk 15 tb_clk 1}}
 }
 set target [dict get $targets $level]
 set failures 0

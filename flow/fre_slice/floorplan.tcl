@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] setup.tcl]
-run_hook floorplan
 
 # read the design
 read_layout_libraries
@@ -10,6 +9,7 @@ read_libraries
 read_verilog $netlist_file
 link_design $design
 apply_design_settings
+run_hook floorplan
 
 # swap flops for scan flops
 swap_scan_flops $reset_ports

@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] setup.tcl]
-run_hook pdn
 open_stage floorplan
+run_hook pdn
 
 # connect supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -35,16 +35,33 @@ set strap_pitch 5.4
 # placement
 set place_density 0.60
 
+# timing report groups, by the stage or unit that ends a path
+set timing_groups {
+  s1 {to u_fifo.*}
+  s2 {to r2_*}
+  s3 {to r3_*}
+  s4 {to {r4_* u_table.*}}
+  s5 {to {r5_* u_window.*}}
+  hold_store {to u_hold.*}
+  walker {to {u_walker.* walk_*}}
+  release {to u_release.*}
+}
+
 # clock tree
 # The clock is estimated on M5, whose resistance is a third of the
 # platform's default clock wire. The budget from the slice clock pin to its
 # sinks is 300 ps mean with a 60 ps spread.
 set clock_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Options that only one tool takes, such as a bound on skew, come from its cts hook.
 set clock_tree_options {}
+set clock_spread 60
 set hold_margin 10
+
+# The SRAM models are typical only, so hold at their inputs is repaired to
+# this margin rather than the registers' one.
+set macro_hold_margin 50
 
 # routing
 set min_layer M2
@@ -53,10 +70,14 @@ set max_layer M6
 
 # scan
 set reset_ports {}
-set scan_chain_ports {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
 set scan_chain_limit 1000
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+
+# Scan chains by clock: every scan port of the netlist shifts on clk
+proc scan_chain_ports {} {
+  return [dict create clk [bus_indices scan_in]]
+}
 
 # Regions of the slice, found from the placed macros: the band along the
 # spine edge, and each logic channel in its lower part (beside the hold

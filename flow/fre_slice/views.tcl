@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] setup.tcl]
-run_hook views
 set corner $::env(FLOW_CORNER)
 set views_dir $::env(FLOW_VIEWS)
 set view_stage $::env(FLOW_VIEW_STAGE)
@@ -29,6 +28,7 @@ if {$view_stage ni {floorplan pdn place}} {
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 apply_routing_layers
+run_hook views
 estimate_parasitics -placement
 
 # write the views

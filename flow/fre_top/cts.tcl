@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] setup.tcl]
-run_hook cts
 open_stage place
+run_hook cts
 set reports [report_dir cts]
 
 # build the trees of clk and tb_clk

@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] setup.tcl]
-run_hook floorplan
 
 # read the design
 read_layout_libraries
@@ -10,6 +9,7 @@ read_libraries
 read_verilog $netlist_file
 link_design $design
 apply_design_settings
+run_hook floorplan
 
 # swap flops for scan flops
 swap_scan_flops $reset_ports
@@ -58,19 +58,25 @@ set channel [expr {[microns [[[lindex $slices 1] getBBox] xMin]] - [microns [[[l
 puts [format "floorplan: spine %.2f um, channels %.2f um" [spine_top] $channel]
 
 # place the release FIFO in one row at the east end of the spine
-# The macros are mirrored so that their pins, on the west edge of the
-# master, face east toward the output stage.
+# The output stage stands in the middle of the row, and each half faces it:
+# the west half is mirrored so that the pins, on the west edge of the
+# master, face east. Every read bit then crosses at most half the row.
 set fifo [sort_by_index [insts_of_master fakeregfile_128x64] bank]
 set fifo_width 8.36
 set track_pitch 0.048
 set fifo_y [expr {ceil($core_margin / $track_pitch) * $track_pitch}]
-set fifo_east [expr {$width - $core_margin - $output_stage_width}]
 set count [llength $fifo]
+set half [expr {$count / 2}]
+set east_start [expr {$width - $core_margin - $fifo_gap - $half * $fifo_width - ($half - 1) * $fifo_gap}]
+set west_start [expr {$east_start - $output_stage_width - $half * $fifo_width - ($half - 1) * $fifo_gap}]
+set orientations [macro_orientations]
 set index 0
 foreach inst $fifo {
-  set x [snap [expr {$fifo_east - ($count - $index) * $fifo_width - ($count - 1 - $index) * $fifo_gap}] 0.054]
-  place_macro -macro_name [$inst getName] -location [list $x $fifo_y] -orientation MY
-  puts "floorplan: fifo macro $index [$inst getName] at $x $fifo_y MY"
+  set start [expr {$index < $half ? $west_start : $east_start}]
+  set x [snap [expr {$start + ($index % $half) * ($fifo_width + $fifo_gap)}] 0.054]
+  set orientation [dict get $orientations [$inst getName]]
+  place_macro -macro_name [$inst getName] -location [list $x $fifo_y] -orientation $orientation
+  puts "floorplan: fifo macro $index [$inst getName] at $x $fifo_y $orientation"
   incr index
 }
 
@@ -86,25 +92,19 @@ set_io_pin_constraint -pin_names [ports_matching out_*] -region right:$core_marg
 set_io_pin_constraint -pin_names [ports_matching out_data*] -group -order
 
 # place each slice's scan ports under the slice
-# Chain k of slice s is scan port 16 s + k and is a wire down to the slice.
-set index 0
+# A slice's chains are wires from the ports straight down to the slice.
 foreach inst $slices {
   set box [$inst getBBox]
   set start [expr {[microns [$box xMin]] + 0.35 * $slice_width}]
   set end [expr {[microns [$box xMin]] + 0.65 * $slice_width}]
-  set ports {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set port [expr {16 * $index + $chain}]
-    lappend ports "scan_in\[$port\]" "scan_out\[$port\]"
-  }
+  set ports [lsearch -all -inline -regexp [ports_of_inst $inst] {^scan_(in|out)\[}]
   set_io_pin_constraint -pin_names $ports -region bottom:$start-$end
-  incr index
 }
 
 # place the clocks, resets and the top's own chains around the clock pin
 set control_ports [ports_except {clk in_* out_* scan_in* scan_out*}]
-for {set port 64} {$port < 72} {incr port} {
-  lappend control_ports "scan_in\[$port\]" "scan_out\[$port\]"
+foreach index [concat {*}[dict values [scan_chain_ports]]] {
+  lappend control_ports "scan_in\[$index\]" "scan_out\[$index\]"
 }
 set_io_pin_constraint -pin_names $control_ports -region bottom:[expr {$middle - 30}]-[expr {$middle + 30}]
 place_pins -hor_layers $stream_layers -ver_layers $south_layers

@@ -2,9 +2,16 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] setup.tcl]
-run_hook place
 open_stage pdn
+run_hook place
 set reports [report_dir place]
+
+# keep the spine register at the middle of the spine
+keep_in_region {*}[spine_region]
+
+# Find the chains' scan ports before placement, which may buffer the ports
+# that lead straight to a slice.
+set chain_ports [scan_chain_ports]
 
 # place for timing
 # scan_en is kept out of the placer's repairs, since it gets its own tree below.
@@ -12,7 +19,7 @@ set reports [report_dir place]
 global_placement -timing_driven -density $place_density
 
 # stitch the top's own scan chains by location
-stitch_scan_chains $scan_chain_ports $reset_ports $scan_chain_limit $reports/scan_chains.rpt
+stitch_scan_chains $chain_ports $reset_ports $scan_chain_limit $reports/scan_chains.rpt
 
 # buffer scan_en
 buffer_port_tree scan_en $scan_enable_buffer $scan_enable_fanout
@@ -24,10 +31,16 @@ repair_design
 
 # legalise
 detailed_placement
+
+# repair setup on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 # report timing, congestion and density
 report_setup_timing $reports
+report_setup_groups $reports $timing_groups
 report_utilisation $reports
 report_region_density $reports [top_regions] $macro_halo
 report_congestion $reports

@@ -12,6 +12,7 @@ set flow_lib_dir [file dirname [info script]]
 source $flow_lib_dir/query.tcl
 source $flow_lib_dir/scan.tcl
 source $flow_lib_dir/reports.tcl
+source $flow_lib_dir/regions.tcl
 
 # Liberty of one corner, every threshold voltage
 proc corner_libraries {corner} {
@@ -62,6 +63,9 @@ proc read_layout_libraries {} {
 proc apply_design_settings {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
+  if {[info exists ::signal_wire_layers]} {
+    set_wire_rc -signal -layers $::signal_wire_layers
+  }
   set_dont_use $::dont_use_cells
 }
 
@@ -90,7 +94,8 @@ proc save_stage {stage} {
   puts "flow: saved $stage of $::design after $minutes min"
 }
 
-# Source a stage's hook, where settings for one tool are kept apart from the flow
+# Source a stage's hook once its design is open. Hooks keep the settings
+# that only one tool takes apart from the flow.
 proc run_hook {stage} {
   set file [file join $::hook_dir $stage.tcl]
   if {[file exists $file]} {

@@ -76,6 +76,30 @@ proc ports_matching {pattern} {
   return [lsort -dictionary $found]
 }
 
+# Ports wired straight to the pins of an instance
+proc ports_of_inst {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend found [$bterm getName]
+    }
+  }
+  return [lsort -unique -dictionary $found]
+}
+
+# Bit indices of a bus port, such as scan_in
+proc bus_indices {bus} {
+  set indices {}
+  foreach name [ports_matching "${bus}\\\[*"] {
+    lappend indices [name_index $name $bus]
+  }
+  return [lsort -integer $indices]
+}
+
 # Ports that are neither supplies nor matched by any pattern in a list
 proc ports_except {patterns} {
   set found {}

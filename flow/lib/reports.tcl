@@ -102,3 +102,46 @@ proc report_region_density {dir regions halo} {
   close $file
 }
 
+# Worst setup path of each group at the slow corner. Groups are a dict from
+# name to a list of {from|to pattern ...} in instance names.
+proc report_setup_groups {dir groups} {
+  group_path -name inputs -from [all_inputs -no_clocks]
+  group_path -name outputs -to [all_outputs]
+  dict for {name ends} $groups {
+    set options {}
+    foreach {side patterns} $ends {
+      lappend options -$side [get_cells $patterns]
+    }
+    group_path -name $name {*}$options
+  }
+  report_checks -path_delay max -corner ss -group_path_count 1 -fields {slew capacitance fanout} -digits 1 \
+    > $dir/setup_groups.rpt
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1 -sort_by_slack] {
+    puts [format "timing: group %-12s worst %7.1f ps, %s to %s" [$path path_group_name] \
+      [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+}
+
+# Worst hold slack at the fast corner
+proc report_hold_timing {dir} {
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  puts "timing: ff hold WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps"
+}
+
+# First, mean and last clock arrival at the register and macro clock pins, at the slow corner
+proc report_clock_arrivals {dir} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  set line [format "clock: %d sinks at ss, arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $count \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  set file [open $dir/clock_arrivals.rpt w]
+  puts $file $line
+  close $file
+  puts $line
+}

@@ -1,0 +1,104 @@
+==========
+Run record
+==========
+
+Each row is one run of the flow that decided something. Slack is setup at the
+SS corner with scan flops, clock gates, 5% OCV and the setup uncertainty in,
+and hold is at FF. Figures before detailed routing are estimates of the
+placer's or the global router's wires. The records below the table give the
+paths, the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 10 10 12 10 9 8 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Util.
+     - Cell area (um2)
+   * - S1
+     - fre_slice
+     - synthesis
+     - -84.3
+     - -20,727
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - 29,458
+   * - S2
+     - fre_top
+     - synthesis
+     - -136.4
+     - -961
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - 6,804
+   * - P1
+     - fre_slice
+     - placement
+     - -541.8
+     - -305,146
+     - not run
+     - 0
+     - not run
+     - 54.8%
+     - 12,471
+   * - P2
+     - fre_top
+     - placement
+     - -314.7
+     - -331,900
+     - not run
+     - 0
+     - not run
+     - n/a
+     - 6,489
+   * - P3
+     - fre_slice
+     - placement
+     - +34.8 (+2.6 at global route)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 54.6%
+     - 12,235
+   * - P4
+     - fre_top
+     - placement
+     - +76.4 (-35.8 at global route)
+     - 0
+     - not run
+     - 0
+     - not run
+     - n/a
+     - 7,089
+   * - C1
+     - fre_slice
+     - clock tree
+     - +1.1
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 56.4%
+     - 13,271
+
+Synthesis slack (S1, S2) is by ideal clocks and wires by fan-out alone,
+before any repair. The top's utilisation counts the four slices as macros, so
+it is not a target figure. DRC is not run before detailed routing.
+
+Records
+=======
+
+- `First synthesis and the window size <synthesis_first.rst>`_ (S1, S2)
+- `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)

@@ -86,8 +86,11 @@ synth: $(addprefix synth-,$(LEVELS))
 EQUIV_LIBS_fre_slice = $(SS_LIBS) $(MACRO_LIBS_fre_slice)
 EQUIV_LIBS_fre_top = $(SS_LIBS) $(MACRO_LIBS_fre_top)
 EQUIV_BLACKBOXES_fre_top = fre_slice
-EQUIV_NETLIST_fre_slice ?= build/fre_slice/synth/fre_slice.v
-EQUIV_NETLIST_fre_top ?= build/fre_top/synth/fre_top.v
+EQUIV_NETLIST_fre_slice ?= build/fre_slice/place/fre_slice.v
+EQUIV_NETLIST_fre_top ?= build/fre_top/place/fre_top.v
+
+# the placement stage writes its netlist beside its database
+$(foreach level,$(LEVELS),$(eval build/$(level)/place/$(level).v: build/$(level)/place/$(level).odb ;))
 
 define equiv_rules
 equiv-$(1): $$(EQUIV_NETLIST_$(1))

@@ -33,8 +33,10 @@ step bench-fre_top signoff run signoff/fre_top.toml --only lock,design,bench --o
 step bench-fre_slice signoff run signoff/fre_slice.toml --only lock,design,bench --out build/signoff/ci.fre_slice
 
 # synthesis and layout at full size, as far as the flow goes
-step synth make synth
+# The top is synthesized against the slice's timing views, which the slice's layout writes.
+step synth-fre_slice make synth-fre_slice
 step layout-fre_slice make layout-fre_slice
+step synth-fre_top make synth-fre_top
 step layout-fre_top make layout-fre_top
 
 # constraints and taps on the placed databases

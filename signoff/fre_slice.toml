@@ -30,6 +30,11 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# The slice is tested where it stands, so the top's release FIFO is simulated too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

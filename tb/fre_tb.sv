@@ -1,0 +1,1458 @@
+// Lander-FRE top-level testbench
+module fre_tb;
+
+  import fre_pkg::*;
+  import fre_ref_pkg::*;
+  import fre_stim_pkg::*;
+
+  // design ports
+  logic clk;
+  logic tb_clk;
+  logic rst_n;
+  logic tb_rst_n;
+  logic in_valid;
+  logic in_ready;
+  fre_desc_t in_data;
+  logic out_valid;
+  logic out_ready;
+  fre_desc_t out_data;
+  logic scan_en;
+  logic scan_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  fre_top dut (
+    .clk       (clk),
+    .tb_clk    (tb_clk),
+    .rst_n     (rst_n),
+    .tb_rst_n  (tb_rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real timebase_period_ns;
+  real watchdog_us;
+
+  // bench state
+  fre_ref_model model;
+  fre_random rng;
+  fre_random ready_rng;
+  fre_random junk_rng;
+  fre_steer steer;
+  fre_source source;
+  fre_desc_t send_queue[$];
+  int next_handle;
+  int cycle;
+  int core_low_edges;
+  int core_high_edges;
+  int timebase_low_edges;
+  int timebase_count;
+  bit checks_on;
+  bit driver_busy;
+  int ready_percent;
+  bit ready_bursty;
+  bit ready_state;
+  int ready_run;
+  bit measuring;
+  int offered_cycles;
+  int taken_cycles;
+  int transfers_in;
+  int transfers_out;
+  int last_out_cycle;
+  bit out_pending;
+  fre_desc_t out_pending_data;
+  bit reset_took;
+  int stalls_after_slice[4];
+  int release_cycle;
+  int last_in_slice;
+
+  // Start every bench signal from a set value, since the simulator is two-state.
+  initial begin
+    clk = 1'b0;
+    tb_clk = 1'b0;
+    rst_n = 1'b0;
+    tb_rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    out_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    next_handle = 1;
+    cycle = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    timebase_low_edges = 0;
+    timebase_count = 0;
+    checks_on = 1'b0;
+    driver_busy = 1'b0;
+    ready_percent = 100;
+    ready_bursty = 1'b0;
+    ready_state = 1'b1;
+    ready_run = 0;
+    measuring = 1'b0;
+    offered_cycles = 0;
+    taken_cycles = 0;
+    transfers_in = 0;
+    transfers_out = 0;
+    last_out_cycle = 0;
+    out_pending = 1'b0;
+    out_pending_data = '0;
+    reset_took = 1'b0;
+    last_in_slice = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      stalls_after_slice[slice] = 0;
+    end
+  end
+
+  // Clocks
+
+  // Edges are placed from absolute time, so a period that is not a whole number of
+  // picoseconds does not drift.
+  task automatic run_core_clock();
+    real edge_ns;
+    edge_ns = 0.0;
+    forever begin
+      edge_ns = edge_ns + period_ns / 2.0;
+      #(edge_ns - $realtime);
+      clk = !clk;
+    end
+  endtask
+
+  // The timebase starts at an offset unrelated to the core period, so the two clocks drift.
+  task automatic run_timebase_clock();
+    real edge_ns;
+    edge_ns = 2.718281828;
+    forever begin
+      #(edge_ns - $realtime);
+      tb_clk = !tb_clk;
+      edge_ns = edge_ns + timebase_period_ns / 2.0;
+    end
+  endtask
+
+  // Ports: monitor and driver, all on the rising clk edge
+
+  function automatic fre_desc_t junk();
+    return fre_desc_t'({junk_rng.next(), junk_rng.next(), junk_rng.next(), junk_rng.next(), junk_rng.next(),
+                        junk_rng.next(), junk_rng.next()});
+  endfunction
+
+  // give a descriptor its handle, and noise where the block must ignore the input
+  function automatic fre_desc_t label(fre_desc_t desc);
+    if (desc.kind != KIND_CONFIG) begin
+      desc.handle = 24'(next_handle);
+      next_handle++;
+    end
+    desc.code = 4'(junk_rng.next());
+    desc.reserved = 27'(junk_rng.next());
+    return desc;
+  endfunction
+
+  always @(posedge clk) begin
+    fre_desc_t next_desc;
+    bit in_taken;
+    bit out_taken;
+    cycle++;
+    model.set_clock(cycle, $realtime);
+
+    // track the core reset
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+      if (core_high_edges == 1) begin
+        release_cycle = cycle;
+      end
+    end
+
+    // The synchronised reset reaches the port flops at the third edge, so the fourth edge
+    // with rst_n low is the first at which nothing may transfer.
+    if (core_low_edges == 4) begin
+      if (checks_on) begin
+        note($sformatf("core reset at cycle %0d drops %0d pending descriptors", cycle, model.pending()));
+      end
+      model.core_reset();
+      checks_on = 1'b1;
+    end
+    in_taken = in_valid && in_ready;
+    out_taken = out_valid && out_ready;
+
+    // Ports quiet in reset, and up to edge D+2, D being the first edge that samples rst_n high
+    // after a reset of at least three edges. Test mode releases two edges earlier.
+    if (core_low_edges == 3 && !scan_mode) begin
+      reset_took = 1'b1;
+    end
+    if (core_high_edges > 3) begin
+      reset_took = 1'b0;
+    end
+    if (checks_on && (core_low_edges >= 4 || (reset_took && core_high_edges >= 1))) begin
+      if (in_ready) begin
+        model.fail($sformatf("in_ready high %0s", core_low_edges > 0 ? "while the core reset is asserted" :
+                             $sformatf("at edge D+%0d after the core reset", core_high_edges - 1)));
+      end
+      if (out_valid) begin
+        model.fail($sformatf("out_valid high %0s", core_low_edges > 0 ? "while the core reset is asserted" :
+                             $sformatf("at edge D+%0d after the core reset", core_high_edges - 1)));
+      end
+    end
+
+    // lookup stream held until taken
+    if (checks_on && out_pending && core_low_edges == 0) begin
+      if (!out_valid) begin
+        model.fail("out_valid fell before the descriptor was taken");
+      end else if (out_data != out_pending_data) begin
+        model.fail("out_data changed before the descriptor was taken");
+      end
+    end
+    out_pending = out_valid && !out_ready;
+    out_pending_data = out_data;
+
+    // transfers
+    if (checks_on && in_taken) begin
+      transfers_in++;
+      model.accept(in_data, cycle, $realtime);
+    end
+    if (checks_on && out_taken) begin
+      transfers_out++;
+      last_out_cycle = cycle;
+      model.observe(out_data, cycle, $realtime);
+    end
+    if (measuring) begin
+      offered_cycles += int'(in_valid);
+      taken_cycles += int'(in_taken);
+      if (in_valid && !in_taken) begin
+        stalls_after_slice[last_in_slice]++;
+      end
+    end
+    if (in_taken && in_data.kind != KIND_CONFIG) begin
+      last_in_slice = key_slice(in_data.key);
+    end
+
+    // next ingress descriptor
+    if (!in_valid || in_taken) begin
+      if (send_queue.size() > 0) begin
+        next_desc = send_queue.pop_front();
+        in_valid <= 1'b1;
+        in_data <= next_desc;
+        driver_busy = 1'b1;
+      end else if (source != null && source.next(next_desc)) begin
+        next_desc = label(next_desc);
+        in_valid <= 1'b1;
+        in_data <= next_desc;
+        driver_busy = 1'b1;
+      end else begin
+        in_valid <= 1'b0;
+        in_data <= junk();
+        driver_busy = 1'b0;
+      end
+    end
+
+    // lookup backpressure
+    if (ready_bursty) begin
+      if (ready_run <= 0) begin
+        ready_state = !ready_state;
+        ready_run = ready_state ? ready_rng.range(10, 80) : ready_rng.range(50, 300);
+      end
+      ready_run--;
+      out_ready <= ready_state;
+    end else if (ready_percent >= 100) begin
+      out_ready <= 1'b1;
+    end else if (ready_percent <= 0) begin
+      out_ready <= 1'b0;
+    end else begin
+      out_ready <= ready_rng.chance(ready_percent);
+    end
+
+    // ageing bookkeeping
+    if (cycle % 128 == 0) begin
+      model.update_ageing();
+    end
+  end
+
+  // Predict the timebase flag: the prescaler starts two edges after its reset is released
+  // and toggles the flag every 100 edges.
+  always @(posedge tb_clk) begin
+    if (!tb_rst_n) begin
+      if (timebase_low_edges == 0 && checks_on) begin
+        model.timebase_reset();
+      end
+      timebase_low_edges++;
+      timebase_count = 0;
+    end else begin
+      timebase_low_edges = 0;
+      timebase_count++;
+      if (timebase_count >= 102 && (timebase_count - 2) % 100 == 0 && core_high_edges >= 3) begin
+        model.tick();
+      end
+    end
+  end
+
+  // Run steps, on the falling edge after the port process
+
+  function automatic void note(string message);
+    $display("%s: %0.2f us: %s", test_name, $realtime / 1000.0, message);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic int us_cycles(real microseconds);
+    return int'(microseconds * 1000.0 / period_ns);
+  endfunction
+
+  function automatic int send(fre_desc_t desc);
+    desc = label(desc);
+    send_queue.push_back(desc);
+    return int'(desc.handle);
+  endfunction
+
+  function automatic fre_key_t key_for(int slice, int bucket = -1);
+    fre_key_t key;
+    key = random_key(rng, rng.chance(50));
+    if (slice >= 0) begin
+      key = steer.aim(key, slice, bucket >= 0 ? bucket : rng.below(256));
+    end
+    return key;
+  endfunction
+
+  // piece index of count equal pieces of size bytes
+  function automatic fre_desc_t piece(fre_key_t key, int index, int count, int size, logic [31:0] ports);
+    return fragment(key, index * size, size, index < count - 1, index == 0 ? ports : 32'd0);
+  endfunction
+
+  function automatic fre_desc_t span(fre_key_t key, int start, int stop, bit mf, logic [31:0] ports);
+    return fragment(key, start, stop - start, mf, ports);
+  endfunction
+
+  task automatic wait_sent(int limit);
+    int start;
+    start = cycle;
+    while (send_queue.size() > 0 || driver_busy) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("ingress took nothing for %0d cycles, %0d descriptors still queued", limit,
+                             send_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // wait until every descriptor whose outcome is known has left
+  task automatic wait_out(int limit);
+    int start;
+    start = cycle;
+    wait_sent(limit);
+    while (model.pending_expect > 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("%0d descriptors did not leave within %0d cycles (last transfer at cycle %0d):%s",
+                             model.pending_expect, limit, last_out_cycle, model.pending_list(4)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_record(int handle, int limit);
+    int start;
+    start = cycle;
+    while (!model.records.exists(handle) || model.records[handle].state != ST_DONE) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("handle %0d did not leave within %0d cycles", handle, limit));
+        return;
+      end
+    end
+  endtask
+
+  // The model must have taken every queued descriptor before it can judge the next one.
+  task automatic wait_decided(fre_desc_t desc, int limit);
+    int start;
+    wait_sent(limit);
+    start = cycle;
+    while (!model.decided(desc)) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("bench: outcome of key %s still open after %0d cycles: %s", key_label(desc.key),
+                             limit, model.describe(desc.key)));
+        return;
+      end
+    end
+  endtask
+
+  // Latency of one descriptor, checked against the interface table: 16 less the slice number
+  // for a miss that waits for its table cycle, one less for a miss on its cycle, two less for
+  // a window hit or a reserved kind.
+  function automatic int latency(int handle, int fewest_below, int most_below);
+    ref_record record;
+    int value;
+    int longest;
+    record = model.records[handle];
+    value = record.out_cycle - record.accept_cycle;
+    longest = 16 - record.slice;
+    if (value < longest - fewest_below || value > longest - most_below) begin
+      model.fail($sformatf("handle %0d (key %s): pass-through latency %0d cycles in slice %0d, expected %0d to %0d",
+                           handle, key_label(record.desc.key), value, record.slice, longest - fewest_below,
+                           longest - most_below));
+    end
+    return value;
+  endfunction
+
+  // A new unit reaches the ager before fragments still queued in a slice, so the traffic
+  // pauses and drains before a unit change.
+  task automatic configure(int timeout, int unit_log2, bit ager_enable, bit overlap_enable);
+    fre_source paused;
+    paused = source;
+    if (unit_log2 != model.unit_log2) begin
+      source = null;
+      wait_out(us_cycles(20.0));
+    end
+    void'(send(config_desc(timeout, unit_log2, ager_enable, overlap_enable, rng)));
+    wait_sent(20000);
+    source = paused;
+  endtask
+
+  // stop a traffic source once its datagrams are all sent
+  task automatic stop_traffic(fre_traffic_source traffic, int limit);
+    int start;
+    start = cycle;
+    traffic.stopping = 1;
+    while (traffic.active.size() > 0 && cycle - start < limit) begin
+      @(negedge clk);
+    end
+    source = null;
+    wait_sent(limit);
+  endtask
+
+  // Let the ager release what is still held, then check that nothing more leaves.
+  task automatic drain();
+    int start;
+    source = null;
+    ready_bursty = 1'b0;
+    ready_percent = 100;
+    wait_out(us_cycles(40.0));
+    if (model.pending_held > 0) begin
+      note($sformatf("letting the ager release %0d held fragments", model.pending_held));
+      configure(1, 0, 1, 1);
+      model.begin_flush();
+      start = cycle;
+      while (model.pending() > 0 && cycle - start < us_cycles(30.0)) begin
+        @(negedge clk);
+      end
+      if (model.pending() > 0) begin
+        model.fail($sformatf("%0d descriptors never left", model.pending()));
+      end
+    end
+    cycles(400);
+  endtask
+
+  task automatic finish_run();
+    model.summary(test_name);
+    $display("%s: %0d descriptors in, %0d out, %0d cycles, %0.2f us", test_name, transfers_in, transfers_out,
+             cycle, $realtime / 1000.0);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic run_watchdog();
+    forever begin
+      #1000;
+      if ($realtime / 1000.0 > watchdog_us) begin
+        model.fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
+        finish_run();
+      end
+      if (model.errors > 200) begin
+        note($sformatf("stopping after %0d errors", model.errors));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Release both resets after the clocks have run; later resets are the runs' own.
+  task automatic start_up();
+    repeat (6) @(posedge tb_clk);
+    #3.1;
+    tb_rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // assert rst_n at a point inside a cycle, for exactly its minimum length
+  task automatic pulse_core_reset(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+    #(4.0 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Runs
+
+  // Sustained workload: a descriptor offered on every cycle, lookup always ready.
+  task automatic run_workload();
+    fre_traffic_source traffic;
+    int total;
+    int warm;
+    real figure;
+    total = 30000;
+    void'($value$plusargs("cycles=%d", total));
+    warm = 1500;
+    traffic = new(model, rng, steer);
+    traffic.reserved_permille = 5;
+    void'($value$plusargs("early_percent=%d", traffic.early_percent));
+    void'($value$plusargs("late_percent=%d", traffic.late_percent));
+    source = traffic;
+    cycles(warm);
+    measuring = 1'b1;
+    for (int done = 0; done < total; done += 5000) begin
+      cycles(5000);
+      note($sformatf("cycle %0d, %0d in, %0d out, %0d held", cycle, transfers_in, transfers_out,
+               model.pending_held));
+    end
+    measuring = 1'b0;
+    stop_traffic(traffic, 20000);
+    drain();
+    figure = real'(taken_cycles) / real'(offered_cycles > 0 ? offered_cycles : 1);
+    note($sformatf("%0d of %0d offered cycles took a descriptor", taken_cycles, offered_cycles));
+    note($sformatf("stalled cycles by the slice of the descriptor taken last: %0d %0d %0d %0d",
+                   stalls_after_slice[0], stalls_after_slice[1], stalls_after_slice[2], stalls_after_slice[3]));
+    $display("FIGURE ingress_per_cycle %0.3f", figure);
+  endtask
+
+  // Pass-through latency of every slice without contention.
+  task automatic run_latency();
+    int worst;
+    int slice_worst[4];
+    int handle;
+    int held_handle;
+    int value;
+    fre_key_t key;
+    logic [31:0] ports;
+    worst = 0;
+
+    // wait for the table clear after reset
+    cycles(1200);
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_worst[slice] = 0;
+
+      // misses on both table cycle parities
+      for (int trial = 0; trial < 8; trial++) begin
+        key = key_for(slice);
+        handle = send(fragment(key, 0, rng.range(40, 1500), 0, random_ports(rng)));
+        wait_record(handle, 400);
+        value = latency(handle, 1, 0);
+        if (value > slice_worst[slice]) slice_worst[slice] = value;
+        cycles(37 + trial);
+      end
+
+      // first fragment meeting a held one
+      for (int trial = 0; trial < 2; trial++) begin
+        key = key_for(slice);
+        ports = random_ports(rng);
+        held_handle = send(fragment(key, 1480, 100, 0, 32'd0));
+        cycles(60 + trial);
+        handle = send(fragment(key, 0, 1480, 1, ports));
+        wait_record(handle, 400);
+        wait_record(held_handle, 400);
+        value = latency(handle, 2, 0);
+        if (value > slice_worst[slice]) slice_worst[slice] = value;
+        cycles(40);
+      end
+
+      // non-first fragment after its first, in the window and from the table
+      for (int trial = 0; trial < 2; trial++) begin
+        key = key_for(slice);
+        ports = random_ports(rng);
+        handle = send(fragment(key, 0, 800, 1, ports));
+        wait_record(handle, 400);
+        cycles(trial == 0 ? 5 : 3000);
+        handle = send(fragment(key, 800, 800, 1, 32'd0));
+        wait_record(handle, 400);
+        value = latency(handle, 2, trial == 0 ? 2 : 0);
+        if (value > slice_worst[slice]) slice_worst[slice] = value;
+        cycles(41);
+      end
+
+      // reserved kind
+      handle = send(reserved_kind(key_for(slice), 2'd2, rng));
+      wait_record(handle, 400);
+      value = latency(handle, 2, 2);
+      if (value > slice_worst[slice]) slice_worst[slice] = value;
+      cycles(40);
+      note($sformatf("slice %0d worst %0d cycles", slice, slice_worst[slice]));
+      if (slice_worst[slice] != 16 - slice) begin
+        model.fail($sformatf("slice %0d: worst pass-through latency %0d cycles, the interface gives %0d", slice,
+                             slice_worst[slice], 16 - slice));
+      end
+      if (slice_worst[slice] > worst) worst = slice_worst[slice];
+    end
+    drain();
+    if (worst > 18) begin
+      model.fail($sformatf("pass-through latency %0d cycles, the specification's limit is 18", worst));
+    end
+    $display("FIGURE passthrough_cycles %0d", worst);
+  endtask
+
+  // Late first fragments with many held, two firsts together, and fragments during the walk.
+  task automatic run_late_first();
+    fre_key_t key_a;
+    fre_key_t key_b;
+    fre_key_t key_c;
+    logic [31:0] ports_a;
+    logic [31:0] ports_b;
+    logic [31:0] ports_c;
+    int counts[8] = '{2, 3, 5, 8, 13, 21, 34, 40};
+
+    for (int pass = 0; pass < 3; pass++) begin
+      note($sformatf("pass %0d, 40 and 5 held, firsts together", pass));
+      ready_percent = pass == 0 ? 100 : (pass == 1 ? 40 : 100);
+      ready_bursty = pass == 2;
+      key_a = key_for(pass + 1);
+      key_b = key_for(pass + 1);
+      ports_a = random_ports(rng);
+      ports_b = random_ports(rng);
+
+      // 40 of 44 pieces held for A, all 5 non-first pieces of B
+      for (int index = 1; index <= 40; index++) begin
+        void'(send(piece(key_a, index, 44, 1480, ports_a)));
+      end
+      for (int index = 1; index < 6; index++) begin
+        void'(send(piece(key_b, index, 6, 1000, ports_b)));
+      end
+      wait_sent(2000);
+      cycles(30);
+
+      // both firsts back to back, then the rest of A during its walk
+      void'(send(piece(key_a, 0, 44, 1480, ports_a)));
+      void'(send(piece(key_b, 0, 6, 1000, ports_b)));
+      for (int index = 41; index < 44; index++) begin
+        void'(send(piece(key_a, index, 44, 1480, ports_a)));
+      end
+      wait_out(20000);
+      ready_bursty = 1'b0;
+      ready_percent = 100;
+
+      // a datagram that completes on its first, and the key again during its walk
+      key_c = key_for(pass);
+      ports_c = random_ports(rng);
+      for (int index = 1; index < 21; index++) begin
+        void'(send(piece(key_c, index, 21, 800, ports_c)));
+      end
+      wait_sent(2000);
+      cycles(20);
+      void'(send(piece(key_c, 0, 21, 800, ports_c)));
+      void'(send(piece(key_c, 3, 4, 256, 32'd0)));
+      void'(send(piece(key_c, 1, 4, 256, 32'd0)));
+      wait_out(20000);
+      cycles(50);
+      void'(send(piece(key_c, 0, 4, 256, ports_c)));
+      void'(send(piece(key_c, 2, 4, 256, 32'd0)));
+      wait_out(20000);
+    end
+
+    // 2 to 40 held, first last
+    foreach (counts[index]) begin
+      key_a = key_for(index % 4);
+      ports_a = random_ports(rng);
+      note($sformatf("%0d held in slice %0d", counts[index], index % 4));
+      for (int part = 1; part <= counts[index]; part++) begin
+        void'(send(piece(key_a, part, counts[index] + 1, 1480, ports_a)));
+      end
+      void'(send(piece(key_a, 0, counts[index] + 1, 1480, ports_a)));
+    end
+    wait_out(20000);
+    drain();
+  endtask
+
+  // Same-bucket misses with idle write-backs under lookup backpressure, and same-key runs.
+  task automatic run_same_bucket();
+    fre_datagram active[3];
+    fre_desc_t next_desc;
+    int slice;
+    int bucket;
+    int pick;
+    int length;
+    fre_key_t key;
+    fre_datagram datagram;
+    slice = 2;
+    bucket = 77;
+
+    // same bucket under bursty backpressure
+    note($sformatf("misses and write-backs in slice %0d bucket %0d", slice, bucket));
+    ready_bursty = 1'b1;
+    for (int index = 0; index < 3; index++) begin
+      active[index] = null;
+    end
+    for (int step = 0; step < 120; step++) begin
+      pick = rng.below(3);
+      if (active[pick] == null || active[pick].done()) begin
+        key = key_for(slice, bucket);
+        active[pick] = new(key);
+        active[pick].cut(rng, rng.range(2, 5), 20);
+        active[pick].order(rng, rng.chance(50) ? ORDER_LATE : ORDER_SHUFFLED);
+      end
+      next_desc = active[pick].fragments[active[pick].sent];
+      wait_decided(next_desc, us_cycles(5.0));
+      active[pick].sent++;
+      void'(send(next_desc));
+      if (rng.chance(60)) begin
+        cycles(rng.range(1, 60));
+      end
+    end
+    wait_out(us_cycles(20.0));
+    ready_bursty = 1'b0;
+
+    // runs of 2 to 8 same-key fragments right behind the allocating miss
+    for (int count = 2; count <= 8; count++) begin
+      for (int variant = 0; variant < 6; variant++) begin
+        ready_percent = variant < 3 ? 100 : 30;
+        key = key_for(rng.below(4));
+        datagram = new(key);
+        datagram.cut(rng, count, 20);
+        if (variant == 5) begin
+          datagram.spoil(rng);
+        end
+        datagram.order(rng, order_e'(variant % 3));
+        foreach (datagram.fragments[index]) begin
+          void'(send(datagram.fragments[index]));
+        end
+
+        // a new first fragment right behind or later: it opens a new entry when the datagram completed
+        if (variant % 2 == 0) begin
+          length = 8 * rng.range(1, 100);
+          void'(send(fragment(key, 0, length, 1, random_ports(rng))));
+        end else begin
+          wait_sent(2000);
+          cycles(rng.range(0, 60));
+          void'(send(fragment(key, 0, 64, 1, random_ports(rng))));
+        end
+        if (rng.chance(50)) begin
+          cycles(rng.range(0, 20));
+        end
+      end
+      note($sformatf("runs of %0d done, %0d checked", count, model.checked));
+    end
+    wait_out(us_cycles(20.0));
+    drain();
+  endtask
+
+  // Fill the release path from slices 1 to 3 while lookup is stopped.
+  task automatic fill_release_path(int count);
+    for (int index = 0; index < count; index++) begin
+      void'(send(fragment(key_for(1 + index % 3), 0, 64, 0, random_ports(rng))));
+    end
+    wait_sent(5000);
+    cycles(300);
+  endtask
+
+  // A full bucket, a full window and a full hold store.
+  task automatic run_full();
+    fre_key_t keys[$];
+    logic [31:0] ports[$];
+    fre_key_t key;
+    fre_key_t extra;
+    int slots;
+    int handle;
+
+    // full bucket: four held entries, then a fifth key
+    note("bucket");
+    for (int index = 0; index < 4; index++) begin
+      keys.push_back(key_for(0, 17));
+      ports.push_back(random_ports(rng));
+      void'(send(fragment(keys[index], 1480, 100, 0, 32'd0)));
+    end
+    extra = key_for(0, 17);
+    void'(send(fragment(extra, 1480, 100, 0, 32'h1234_5678)));
+    void'(send(fragment(extra, 0, 1480, 1, random_ports(rng))));
+    void'(send(fragment(extra, 0, 200, 0, random_ports(rng))));
+    wait_out(5000);
+
+    // complete one entry, and give its way time to be written back
+    void'(send(fragment(keys[0], 0, 1480, 1, ports[0])));
+    wait_out(5000);
+    cycles(us_cycles(3.0));
+    void'(send(fragment(extra, 0, 1480, 1, random_ports(rng))));
+    for (int index = 1; index < 4; index++) begin
+      void'(send(fragment(keys[index], 0, 1480, 1, ports[index])));
+    end
+    void'(send(fragment(extra, 1480, 8, 0, 32'd0)));
+    wait_out(5000);
+    keys.delete();
+    ports.delete();
+
+    // full window: twice as many keys as slots, each with held fragments
+    slots = PENDING_SLOTS;
+    note($sformatf("window of %0d slots", slots));
+    for (int index = 0; index < 2 * slots; index++) begin
+      keys.push_back(key_for(0));
+      ports.push_back(random_ports(rng));
+      for (int part = 1; part < 4; part++) begin
+        void'(send(piece(keys[index], part, 4, 512, ports[index])));
+      end
+    end
+    wait_out(5000);
+    ready_percent = 0;
+    fill_release_path(140);
+    for (int index = 0; index < 2 * slots; index++) begin
+      void'(send(piece(keys[index], 0, 4, 512, ports[index])));
+    end
+    for (int index = 0; index < 8; index++) begin
+      void'(send(fragment(key_for(0), 8, 64, 1, 32'd0)));
+    end
+    cycles(1500);
+    ready_percent = 100;
+    wait_out(us_cycles(10.0));
+    keys.delete();
+    ports.delete();
+
+    // full hold store: 64 keys of 16 held fragments in slice 3
+    note($sformatf("hold store of %0d words", HOLD_WORDS));
+    for (int index = 0; index < HOLD_WORDS / 16; index++) begin
+      keys.push_back(key_for(3, (index * 4) % 256));
+      ports.push_back(random_ports(rng));
+      for (int part = 1; part <= 16; part++) begin
+        void'(send(piece(keys[index], part, 17, 600, ports[index])));
+      end
+    end
+    wait_out(10000);
+    if (model.held_in_slice(3) != HOLD_WORDS) begin
+      model.fail($sformatf("bench: %0d held in slice 3, expected %0d", model.held_in_slice(3), HOLD_WORDS));
+    end
+
+    // no word left: a copy of a held piece, a new key's last fragment, a new key's first
+    void'(send(piece(keys[0], 5, 17, 600, ports[0])));
+    extra = key_for(3, 1);
+    void'(send(fragment(extra, 1600, 100, 0, 32'hCAFE_0001)));
+    key = key_for(3, 2);
+    handle = send(fragment(key, 0, 1600, 1, random_ports(rng)));
+    wait_out(5000);
+
+    // release the first key; its byte count must not include the refused copy
+    void'(send(piece(keys[0], 0, 17, 600, ports[0])));
+    wait_out(5000);
+    void'(send(piece(keys[0], 0, 17, 600, ports[0])));
+    void'(send(fragment(extra, 1600, 100, 0, 32'd0)));
+    void'(send(fragment(key, 1600, 8, 0, 32'd0)));
+    void'(send(fragment(extra, 0, 1600, 1, random_ports(rng))));
+    wait_out(5000);
+
+    // release the rest
+    for (int index = 1; index < keys.size(); index++) begin
+      void'(send(piece(keys[index], 0, 17, 600, ports[index])));
+    end
+    wait_out(us_cycles(10.0));
+    drain();
+  endtask
+
+  // Overlap and poison rules.
+  task automatic run_overlap();
+    fre_key_t key;
+    logic [31:0] ports;
+
+    // first 0-1480, last 3000-4000, then 3504-4304 ends past the total
+    note("fragment past the known total");
+    key = key_for(0);
+    ports = random_ports(rng);
+    void'(send(span(key, 0, 1480, 1, ports)));
+    void'(send(span(key, 3000, 4000, 0, 32'd0)));
+    void'(send(span(key, 3504, 4304, 1, 32'd0)));
+    void'(send(span(key, 1480, 3000, 1, 32'd0)));
+    wait_out(5000);
+
+    // balanced hole and overlap before the last fragment: it completes and is forwarded
+    note("balanced hole and overlap");
+    for (int variant = 0; variant < 2; variant++) begin
+      key = key_for(1);
+      ports = random_ports(rng);
+      if (variant == 0) begin
+        void'(send(span(key, 0, 1000, 1, ports)));
+      end
+      void'(send(span(key, 1000, 2000, 1, 32'd0)));
+      void'(send(span(key, 1000, 2000, 1, 32'd0)));
+      void'(send(span(key, 3000, 4000, 0, 32'd0)));
+      if (variant == 1) begin
+        void'(send(span(key, 0, 1000, 1, ports)));
+      end
+      wait_out(5000);
+      cycles(50);
+      void'(send(span(key, 2000, 3000, 1, 32'd0)));
+      wait_out(5000);
+    end
+
+    // 129 copies of the middle: bytes received pass 65,535 before the last fragment
+    note("129 copies before the last fragment");
+    for (int variant = 0; variant < 2; variant++) begin
+      key = key_for(2);
+      ports = random_ports(rng);
+      if (variant == 0) begin
+        void'(send(span(key, 0, 1024, 1, ports)));
+      end
+      for (int copy = 0; copy < 129; copy++) begin
+        void'(send(span(key, 1024, 2048, 1, 32'd0)));
+      end
+      void'(send(span(key, 2048, 3072, 0, 32'd0)));
+      if (variant == 1) begin
+        void'(send(span(key, 0, 1024, 1, ports)));
+      end
+      wait_out(10000);
+    end
+
+    // each poison rule
+    note("second first, second last, past 65,535, past the total, total below received");
+    key = key_for(3);
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    void'(send(span(key, 800, 1600, 0, 32'd0)));
+    key = key_for(0);
+    void'(send(span(key, 800, 1600, 0, 32'd0)));
+    void'(send(span(key, 1600, 1608, 0, 32'd0)));
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    key = key_for(1);
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    void'(send(span(key, 64800, 66000, 1, 32'd0)));
+    key = key_for(2);
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    void'(send(span(key, 2000, 4000, 0, 32'd0)));
+    void'(send(span(key, 3992, 4008, 1, 32'd0)));
+    key = key_for(3);
+    void'(send(span(key, 0, 1480, 1, random_ports(rng))));
+    void'(send(span(key, 1480, 2960, 1, 32'd0)));
+    void'(send(span(key, 1000, 1100, 0, 32'd0)));
+    wait_out(5000);
+
+    // a first fragment poisons an entry with held fragments
+    note("first fragment poisons held fragments");
+    key = key_for(0);
+    ports = random_ports(rng);
+    void'(send(span(key, 3000, 4000, 0, 32'd0)));
+    void'(send(span(key, 1480, 3000, 1, 32'd0)));
+    void'(send(span(key, 0, 1600, 1, ports)));
+    void'(send(span(key, 0, 1480, 1, random_ports(rng))));
+    void'(send(span(key, 1480, 3000, 1, 32'd0)));
+    wait_out(5000);
+
+    // a non-first fragment poisons held fragments
+    key = key_for(1);
+    void'(send(span(key, 1480, 3000, 1, 32'd0)));
+    void'(send(span(key, 3000, 4000, 0, 32'd0)));
+    void'(send(span(key, 3000, 4000, 0, 32'd0)));
+    void'(send(span(key, 0, 1480, 1, random_ports(rng))));
+    wait_out(5000);
+
+    // overlap check off, then on again
+    note("check disabled");
+    configure(30, 10, 1, 0);
+    key = key_for(2);
+    ports = random_ports(rng);
+    void'(send(span(key, 0, 800, 1, ports)));
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    void'(send(span(key, 800, 1600, 1, 32'd0)));
+    void'(send(span(key, 800, 1600, 0, 32'd0)));
+    wait_out(5000);
+    configure(30, 10, 1, 1);
+    void'(send(span(key, 1600, 2400, 0, 32'd0)));
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    wait_out(5000);
+
+    // random faults in many datagrams
+    note("random faults");
+    for (int index = 0; index < 120; index++) begin
+      fre_datagram datagram;
+      key = key_for(rng.below(4));
+      datagram = new(key);
+      datagram.cut(rng, rng.range(2, 6), 20);
+      datagram.spoil(rng);
+      if (rng.chance(50)) begin
+        datagram.spoil(rng);
+      end
+      datagram.order(rng, order_e'(rng.below(3)));
+      foreach (datagram.fragments[part]) begin
+        void'(send(datagram.fragments[part]));
+      end
+      if (rng.chance(30)) begin
+        cycles(rng.range(1, 30));
+      end
+    end
+    wait_out(us_cycles(10.0));
+    drain();
+  endtask
+
+  // Hold one non-first fragment for each of count new keys, in the given slice or spread over
+  // all four. The keys are sent 100 ns after a predicted tick, which is later than any error
+  // of the prediction, so each stamp is the tick just passed.
+  task automatic make_tracked(ref int handles[$], ref fre_key_t keys[$], input int count, input int slice);
+    fre_key_t key;
+    while (timebase_count < 100 || timebase_count % 100 != 12) begin
+      @(posedge tb_clk);
+    end
+    @(negedge clk);
+    for (int index = 0; index < count; index++) begin
+      key = key_for(slice >= 0 ? slice : index % 4);
+      keys.push_back(key);
+      handles.push_back(send(fragment(key, 1480, 200, 0, 32'd0)));
+    end
+    wait_sent(5000);
+  endtask
+
+  task automatic wait_all(ref int handles[$], input int limit);
+    foreach (handles[index]) begin
+      wait_record(handles[index], limit);
+    end
+  endtask
+
+  // An entry made just after a tick is released in (expiry - 0.1 us, expiry + 0.8 us], taking
+  // the ager's sweep of an idle slice; early and late widen this where a tick is in doubt.
+  task automatic check_expiry_time(ref int handles[$], input real expiry_us, input real early_us,
+                                   input real late_us, input string label);
+    real elapsed;
+    foreach (handles[index]) begin
+      ref_record record;
+      record = model.records[handles[index]];
+      if (record.state != ST_DONE) begin
+        continue;
+      end
+      elapsed = (record.out_ns - record.accept_ns) / 1000.0;
+      if (elapsed < expiry_us - 0.2 - early_us || elapsed > expiry_us + 0.8 + late_us) begin
+        model.fail($sformatf("%s: handle %0d released %0.2f us after it was held, expected %0.1f us",
+                             label, handles[index], elapsed, expiry_us));
+      end
+    end
+  endtask
+
+  // Expiry while fragments arrive, setting changes, and expiry under steady misses.
+  task automatic run_ageing();
+    fre_traffic_source traffic;
+    fre_flood_source flood;
+    int handles[$];
+    fre_key_t keys[$];
+    int flood_us;
+    flood_us = 14;
+    void'($value$plusargs("flood_us=%d", flood_us));
+    model.strict_ageing = 1;
+
+    // expiry with other traffic flowing
+    note("timeout 8 us with traffic");
+    configure(8, 0, 1, 1);
+    traffic = new(model, rng, steer);
+    traffic.valid_percent = 40;
+    traffic.active_target = 12;
+    traffic.late_percent = 20;
+    source = traffic;
+    make_tracked(handles, keys, 8, -1);
+    cycles(us_cycles(1.0));
+    foreach (keys[index]) begin
+      fre_desc_t more;
+      more = fragment(keys[index], 2960, 300, 1, 32'd0);
+      if (model.decided(more)) begin
+        void'(send(more));
+      end
+    end
+    wait_all(handles, us_cycles(20.0));
+    check_expiry_time(handles, 8.0, 0.0, 0.4, "ageing with traffic");
+    foreach (keys[index]) begin
+      void'(send(fragment(keys[index], 0, 1480, 1, random_ports(rng))));
+    end
+    wait_sent(5000);
+    handles.delete();
+    keys.delete();
+
+    // a shorter timeout applies to entries already held
+    note("timeout cut from 8 to 2 units");
+    make_tracked(handles, keys, 4, -1);
+    cycles(us_cycles(0.5));
+    configure(2, 0, 1, 1);
+    wait_all(handles, us_cycles(12.0));
+    handles.delete();
+    keys.delete();
+
+    // a unit of 2 us
+    note("unit 2 us, timeout 2 units");
+    configure(2, 1, 1, 1);
+    make_tracked(handles, keys, 4, -1);
+    wait_all(handles, us_cycles(16.0));
+    check_expiry_time(handles, 4.0, 2.0, 0.0, "ageing unit 2 us");
+    handles.delete();
+    keys.delete();
+    stop_traffic(traffic, 20000);
+    wait_out(us_cycles(10.0));
+
+    // a timeout of 0 reads as 1
+    note("timeout 0");
+    configure(0, 0, 1, 1);
+    make_tracked(handles, keys, 4, -1);
+    wait_all(handles, us_cycles(6.0));
+    check_expiry_time(handles, 1.0, 0.0, 0.0, "timeout 0");
+    handles.delete();
+    keys.delete();
+
+    // ager disabled: nothing expires, then enabled again
+    note("ager disabled");
+    configure(1, 0, 0, 1);
+    make_tracked(handles, keys, 4, -1);
+    cycles(us_cycles(3.0));
+    foreach (handles[index]) begin
+      if (model.records[handles[index]].state != ST_HELD) begin
+        model.fail($sformatf("handle %0d left with the ager disabled", handles[index]));
+      end
+    end
+    configure(2, 0, 1, 1);
+    wait_all(handles, us_cycles(12.0));
+    handles.delete();
+    keys.delete();
+
+    // steady misses of new non-first keys on every second cycle into slice 0
+    note($sformatf("steady misses into slice 0 for %0d us", flood_us));
+    configure(2, 0, 1, 1);
+    make_tracked(handles, keys, 8, 0);
+    flood = new(rng, steer, 0);
+    source = flood;
+    for (int step = 0; step < flood_us; step += 2) begin
+      cycles(us_cycles(2.0));
+      note($sformatf("%0d us of misses, %0d in, %0d out", step + 2, transfers_in, transfers_out));
+    end
+    flood.stopping = 1;
+    source = null;
+    wait_all(handles, us_cycles(4.0));
+    drain();
+  endtask
+
+  // Core reset alone in mid-traffic, at its minimum length.
+  task automatic run_core_reset();
+    fre_traffic_source traffic;
+    fre_key_t key;
+    int handle;
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("round %0d", round));
+
+      // settings that the reset must undo
+      configure(90, 0, 0, 0);
+      traffic = new(model, rng, steer);
+      traffic.late_percent = 50;
+      traffic.spoil_percent = 10;
+      ready_percent = 70;
+      ready_bursty = round == 3;
+      source = traffic;
+      cycles(rng.range(1500, 3000));
+
+      // traffic keeps offering through the reset, so a descriptor waits at the port as it ends
+      pulse_core_reset(0.1 + 0.2 * real'(round));
+      cycles(rng.range(200, 600));
+      stop_traffic(traffic, 20000);
+      ready_bursty = 1'b0;
+      ready_percent = 100;
+      wait_out(us_cycles(10.0));
+
+      // defaults again: the overlap check is on
+      key = key_for(round);
+      void'(send(span(key, 0, 800, 1, random_ports(rng))));
+      handle = send(span(key, 0, 800, 1, random_ports(rng)));
+      wait_out(us_cycles(5.0));
+    end
+
+    // Resets around the flag toggle, whose crossing they meet in different cycles; the ager
+    // must keep whole microseconds afterwards.
+    for (int offset = -8; offset <= 7; offset += 5) begin
+      int handles[$];
+      fre_key_t keys[$];
+      note($sformatf("reset %0d cycles from a predicted flag toggle", offset));
+      while (timebase_count < 100 || timebase_count % 100 != (offset < 0 ? 1 : 2)) begin
+        @(posedge tb_clk);
+      end
+      repeat ((offset < 0 ? 14 : 0) + offset) @(posedge clk);
+      pulse_core_reset(0.3);
+      configure(2, 0, 1, 1);
+      model.strict_ageing = 1;
+      make_tracked(handles, keys, 4, -1);
+      wait_all(handles, us_cycles(6.0));
+      check_expiry_time(handles, 2.0, 0.0, 0.0, $sformatf("after a reset %0d cycles from a toggle", offset));
+      model.strict_ageing = 0;
+    end
+
+    // Test mode bypasses both reset synchronisers, so the port flops clear at edge R.
+    note("reset with the synchronisers bypassed");
+    scan_mode = 1'b1;
+    void'(send(fragment(key_for(1), 0, 100, 0, random_ports(rng))));
+    wait_out(us_cycles(2.0));
+    fork
+      pulse_core_reset(0.4);
+    join_none
+    while (core_low_edges < 2) begin
+      @(negedge clk);
+    end
+    if (in_ready || out_valid) begin
+      model.fail("in_ready or out_valid high one edge after the core reset with scan_mode high");
+    end
+    tb_rst_n = 1'b0;
+    #(4.0 * timebase_period_ns);
+    tb_rst_n = 1'b1;
+    cycles(20);
+    scan_mode = 1'b0;
+    configure(2, 0, 1, 1);
+    model.strict_ageing = 1;
+    begin
+      int handles[$];
+      fre_key_t keys[$];
+      make_tracked(handles, keys, 4, -1);
+      wait_all(handles, us_cycles(6.0));
+      check_expiry_time(handles, 2.0, 0.0, 0.0, "after a bypassed reset");
+    end
+    model.strict_ageing = 0;
+
+    // a reset with nothing queued and an access in the first cycle after it
+    note("access in the first cycle after the reset");
+    fork
+      pulse_core_reset(0.5);
+    join_none
+    while (core_low_edges < 3) begin
+      @(negedge clk);
+    end
+    handle = send(fragment(key_for(0), 0, 100, 0, random_ports(rng)));
+    wait_out(us_cycles(5.0));
+    note($sformatf("the access was taken at edge D+%0d", model.records[handle].accept_cycle - release_cycle));
+    drain();
+  endtask
+
+  // Timebase reset alone, in every phase of the flag toggle.
+  task automatic run_timebase_reset();
+    int straddling[$];
+    int after[$];
+    fre_key_t keys[$];
+    int residue;
+    int timeout_units;
+    timeout_units = 3;
+    configure(timeout_units, 0, 1, 1);
+    model.strict_ageing = 1;
+    for (int phase = -3; phase <= 4; phase++) begin
+
+      // held entries just after a tick, and the reset before they expire
+      make_tracked(straddling, keys, 4, -1);
+
+      // The prescaler sees the reset two edges after tb_rst_n, so it lands phase edges from the toggle.
+      residue = (phase + 99) % 100;
+      while (timebase_count % 100 != residue) begin
+        @(posedge tb_clk);
+      end
+      #1.0;
+      tb_rst_n = 1'b0;
+      void'(send(fragment(key_for(phase & 3), 0, 300, 0, random_ports(rng))));
+      #(4.0 * timebase_period_ns);
+      tb_rst_n = 1'b1;
+
+      // entries made after the reset see whole ticks again
+      make_tracked(after, keys, 4, -1);
+      wait_all(straddling, us_cycles(8.0));
+      wait_all(after, us_cycles(8.0));
+      check_expiry_time(straddling, real'(timeout_units), 1.0, 1.0, $sformatf("reset in phase %0d", phase));
+      check_expiry_time(after, real'(timeout_units), 0.0, 0.0, $sformatf("after the reset in phase %0d", phase));
+      note($sformatf("phase %0d done", phase));
+      straddling.delete();
+      after.delete();
+      keys.delete();
+    end
+    drain();
+  endtask
+
+  // Both resets together at their minimum lengths, from the state random traffic left.
+  task automatic run_both_resets();
+    fre_traffic_source traffic;
+    int handles[$];
+    fre_key_t keys[$];
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("round %0d", round));
+      model.strict_ageing = 0;
+      configure(rng.range(1, 3), 0, 1, rng.chance(50));
+      traffic = new(model, rng, steer);
+      traffic.late_percent = 50;
+      traffic.spoil_percent = 10;
+      traffic.config_permille = 2;
+      traffic.unit_log2_max = 1;
+      ready_bursty = 1'b1;
+      source = traffic;
+      cycles(rng.range(2000, 3500));
+
+      // both asserted at once, each released after its own minimum
+      @(posedge clk);
+      #(period_ns * (0.2 + 0.25 * real'(round)));
+      rst_n = 1'b0;
+      tb_rst_n = 1'b0;
+      #(4.0 * period_ns);
+      rst_n = 1'b1;
+      #(4.0 * timebase_period_ns - 4.0 * period_ns);
+      tb_rst_n = 1'b1;
+      cycles(300);
+      stop_traffic(traffic, 20000);
+      ready_bursty = 1'b0;
+      ready_percent = 100;
+      wait_out(us_cycles(10.0));
+
+      // the timebase ticks again
+      configure(3, 0, 1, 1);
+      model.strict_ageing = 1;
+      make_tracked(handles, keys, 4, -1);
+      wait_all(handles, us_cycles(8.0));
+      check_expiry_time(handles, 3.0, 0.0, 0.0, "after both resets");
+      handles.delete();
+      keys.delete();
+    end
+    drain();
+  endtask
+
+  // Random stress: traffic, settings and backpressure all random.
+  task automatic run_random();
+    fre_traffic_source traffic;
+    int total;
+    total = 24000;
+    void'($value$plusargs("cycles=%d", total));
+    traffic = new(model, rng, steer);
+    traffic.min_fragments = 1;
+    traffic.max_fragments = 8;
+    traffic.spoil_percent = 15;
+    traffic.config_permille = 1;
+    traffic.reserved_permille = 10;
+    traffic.active_target = 24;
+    source = traffic;
+    for (int done = 0; done < total; done += 2000) begin
+      traffic.valid_percent = rng.range(30, 100);
+      traffic.early_percent = rng.range(0, 60);
+      traffic.late_percent = rng.range(0, 100 - traffic.early_percent);
+      ready_bursty = rng.chance(25);
+      ready_percent = rng.chance(30) ? 100 : rng.range(10, 100);
+
+      // fixed settings to repeat a failing phase
+      if ($value$plusargs("valid_percent=%d", traffic.valid_percent) &&
+          $value$plusargs("ready_percent=%d", ready_percent)) begin
+        ready_bursty = 1'b0;
+      end
+      note($sformatf("phase at cycle %0d: valid %0d%%, first early %0d%% late %0d%%, lookup %0s", cycle,
+                     traffic.valid_percent, traffic.early_percent, traffic.late_percent,
+                     ready_bursty ? "bursty" : $sformatf("ready %0d%%", ready_percent)));
+      cycles(2000);
+      note($sformatf("cycle %0d, %0d in, %0d out, %0d held, %0d abandoned", cycle, transfers_in,
+               transfers_out, model.pending_held, traffic.abandoned));
+    end
+    stop_traffic(traffic, 40000);
+    drain();
+  endtask
+
+  // A full window where only one slot can be a victim while a hit on it is in flight.
+  task automatic run_victim();
+    fre_key_t keys[$];
+    logic [31:0] ports[$];
+    fre_key_t victim;
+    fre_key_t newcomer;
+    int slots;
+    slots = PENDING_SLOTS;
+    for (int variant = 0; variant < 3; variant++) begin
+      note($sformatf("variant %0d, %0d slots", variant, slots));
+
+      // slots - 1 keys with held fragments, and the victim key
+      for (int index = 0; index < slots - 1; index++) begin
+        keys.push_back(key_for(0));
+        ports.push_back(random_ports(rng));
+        for (int part = 1; part < 3; part++) begin
+          void'(send(piece(keys[index], part, 3, 512, ports[index])));
+        end
+      end
+      victim = key_for(0);
+      newcomer = key_for(0);
+      wait_out(5000);
+
+      // stop lookup and fill the release path, so that walks stay queued
+      ready_percent = 0;
+      fill_release_path(140);
+      for (int index = 0; index < slots - 1; index++) begin
+        void'(send(piece(keys[index], 0, 3, 512, ports[index])));
+      end
+      void'(send(piece(victim, 2, 4, 400, 32'd0)));
+      wait_sent(2000);
+      cycles(20 + variant);
+
+      // a hit on the victim right ahead of the miss that needs its slot
+      if (variant == 2) begin
+        void'(send(piece(victim, 0, 4, 400, random_ports(rng))));
+      end else begin
+        void'(send(piece(victim, 1, 4, 400, 32'd0)));
+      end
+      void'(send(fragment(newcomer, variant == 1 ? 0 : 800, 64, 1, variant == 1 ? random_ports(rng) : 32'd0)));
+      void'(send(piece(victim, 3, 4, 400, 32'd0)));
+      cycles(800);
+      ready_percent = 100;
+      wait_out(us_cycles(10.0));
+      keys.delete();
+      ports.delete();
+    end
+    drain();
+  endtask
+
+  // Run selection
+
+  initial begin
+    longint seed_value;
+    test_name = "workload";
+    seed = 1;
+    period_ns = 0.73529;
+    timebase_period_ns = 10.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    watchdog_us = 150.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    model = new();
+    model.trace = $test$plusargs("trace");
+    // A constructor argument that is a call reads as zero in the simulator, so seeds go through a variable.
+    seed_value = longint'(seed) * 7919 + longint'(test_name.len());
+    rng = new(seed_value);
+    seed_value = longint'(seed) + 17;
+    ready_rng = new(seed_value);
+    seed_value = longint'(seed) + 29;
+    junk_rng = new(seed_value);
+    steer = new();
+    source = null;
+    model.set_clock(0, 0.0);
+    $display("%s: seed %0d, clk period %0.5f ns, timebase period %0.1f ns", test_name, seed, period_ns,
+             timebase_period_ns);
+    fork
+      run_core_clock();
+      run_timebase_clock();
+      run_watchdog();
+    join_none
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "late_first": run_late_first();
+      "same_bucket": run_same_bucket();
+      "full": run_full();
+      "overlap": run_overlap();
+      "ageing": run_ageing();
+      "core_reset": run_core_reset();
+      "timebase_reset": run_timebase_reset();
+      "both_resets": run_both_resets();
+      "random": run_random();
+      "victim": run_victim();
+      default: model.fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -27,10 +27,10 @@ step() {
   fi
 }
 
-# configuration, lock, design and testbench at both levels
+# configuration, lock, design, testbench and mutants at both levels
 step config make check-config
-step bench-fre_top signoff run signoff/fre_top.toml --only lock,design,bench --out build/signoff/ci.fre_top
-step bench-fre_slice signoff run signoff/fre_slice.toml --only lock,design,bench --out build/signoff/ci.fre_slice
+step bench-fre_top signoff run signoff/fre_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci.fre_top
+step bench-fre_slice signoff run signoff/fre_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci.fre_slice
 
 # synthesis and layout at full size, as far as the flow goes
 # The top is synthesized against the slice's timing views, which the slice's layout writes.

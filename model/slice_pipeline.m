@@ -1,0 +1,1152 @@
+-- Slice pipeline model
+
+const
+  SLOTS: 2;
+  WAYS: 2;
+  WORDS: 3;
+  KEYS: 2;
+  FIFO_DEPTH: 1;
+  RELEASE_DEPTH: 1;
+  RELEASE_CREDITS: 1;
+
+  -- accepted descriptors that have not left yet, at most
+  OUTSTANDING: 8;
+
+  -- 1 adds a late, overlapping copy of the middle fragment, sent after the other three
+  DUPLICATES: 1;
+
+  -- 0 turns the ager off
+  AGER: 1;
+
+  -- 1 checks that the pipeline drains once inputs stop, which costs a slow final pass
+  DRAIN_CHECK: 1;
+
+  -- broken variants, 0 is the design
+  VARIANT: 0;
+  V_WRITEBACK_IN_FLIGHT: 1;
+  V_WRITEBACK_WALKING: 2;
+  V_APPEND_TO_WALK: 3;
+  V_WALKER_FIRST: 4;
+  V_UNMASK_AT_WRITEBACK: 5;
+  V_EXPIRY_SKIPS_S2: 6;
+  V_NO_RELEASE_CREDITS: 7;
+  V_WALK_PORTS_FROM_COPY: 8;
+  V_NO_SAME_CYCLE_HIT_CHECK: 9;
+  V_EARLY_UNCOMPARE: 10;
+
+type
+  key_t: scalarset(KEYS);
+  slot_t: 0..SLOTS-1;
+  word_t: scalarset(WORDS);
+  way_t: 0..WAYS-1;
+  way_or_none_t: 0..WAYS;
+  frag_t: enum { FIRST, MIDDLE, LAST, EXTRA };
+  code_t: enum { FORWARDED, TIMEOUT, OVERLAP, NO_ENTRY };
+  status_t: enum { UNSENT, ACCEPTED, LEFT };
+  slot_state_t: enum { FREE, LOADING, LOADED };
+
+  desc_t: record
+    key: key_t;
+    frag: frag_t;
+  end;
+
+  -- ports stand for the key whose first fragment supplied them
+  ports_t: record
+    known: boolean;
+    key: key_t;
+  end;
+
+  entry_t: record
+    valid: boolean;
+    key: key_t;
+    seen: array [frag_t] of boolean;
+    poison: boolean;
+    held: boolean;
+    top: word_t;
+    ports: ports_t;
+  end;
+
+  request_t: record
+    expiry: boolean;
+    desc: desc_t;
+    key: key_t;
+    slot: slot_t;
+    miss: boolean;
+    found: way_or_none_t;
+    found_masked: boolean;
+    free_at_read: array [way_t] of boolean;
+  end;
+
+  stage_t: record
+    full: boolean;
+    request: request_t;
+  end;
+
+  outcome_t: record
+    full: boolean;
+    push: boolean;
+    desc: desc_t;
+    code: code_t;
+    ports: ports_t;
+    word: word_t;
+    link: word_t;
+  end;
+
+  release_t: record
+    desc: desc_t;
+    code: code_t;
+    ports: ports_t;
+  end;
+
+  slot_rec_t: record
+    state: slot_state_t;
+    key: key_t;
+    way: way_or_none_t;
+    in_flight: 0..3;
+    copy: entry_t;
+    walking: boolean;
+    walk_top: word_t;
+    walk_code: code_t;
+    walk_ports: ports_t;
+  end;
+
+  hold_word_t: record
+    desc: desc_t;
+    link: word_t;
+  end;
+
+var
+  odd: boolean;
+  fifo: array [0..FIFO_DEPTH-1] of desc_t;
+  fifo_count: 0..FIFO_DEPTH;
+  expiry_pending: boolean;
+  expiry_key: key_t;
+  s3: stage_t;
+  s4: stage_t;
+  s5: stage_t;
+  s6: outcome_t;
+  slots: array [slot_t] of slot_rec_t;
+  table: array [way_t] of entry_t;
+  hold: array [word_t] of hold_word_t;
+  free: array [word_t] of boolean;
+  walk_queue: array [0..SLOTS-1] of slot_t;
+  walk_count: 0..SLOTS;
+  release_queue: array [0..RELEASE_DEPTH-1] of release_t;
+  release_count: 0..RELEASE_DEPTH;
+  credits: 0..RELEASE_CREDITS;
+  credits_due: 0..RELEASE_CREDITS;
+  status: array [key_t] of array [frag_t] of status_t;
+  outstanding: 0..KEYS*4;
+  stopped: boolean;
+  just_left: boolean;
+  walk_stall: boolean;
+  late_write: boolean;
+  late_delay: boolean;
+  late_way: way_t;
+  late_entry: entry_t;
+
+-- Common functions
+
+function ports_of(k: key_t): ports_t;
+var
+  p: ports_t;
+begin
+  p.known := true;
+  p.key := k;
+  return p;
+end;
+
+function no_ports(): ports_t;
+var
+  p: ports_t;
+begin
+  undefine p;
+  p.known := false;
+  return p;
+end;
+
+function held_by_slot(w: way_t): boolean;
+begin
+  return (exists s: slot_t do slots[s].state = LOADED & slots[s].way = w end)
+         | (late_write & late_way = w);
+end;
+
+function held_by_other(w: way_t; self: slot_t): boolean;
+begin
+  return (exists s: slot_t do s != self & slots[s].state = LOADED & slots[s].way = w end)
+         | (late_write & late_way = w);
+end;
+
+procedure clear_entry(var e: entry_t);
+begin
+  undefine e;
+  e.valid := false;
+end;
+
+procedure scrub(var e: entry_t);
+var
+  valid: boolean;
+  key: key_t;
+begin
+  valid := e.valid;
+  if valid then
+    key := e.key;
+  end;
+  undefine e;
+  e.valid := valid;
+  if valid then
+    e.key := key;
+  end;
+end;
+
+-- Two broken variants keep the freed flops, so that a late hit can still modify them
+procedure free_slot(s: slot_t);
+begin
+  if VARIANT != V_WRITEBACK_IN_FLIGHT & VARIANT != V_NO_SAME_CYCLE_HIT_CHECK then
+    undefine slots[s];
+  end;
+  slots[s].state := FREE;
+  slots[s].walking := false;
+end;
+
+procedure release_push(d: desc_t; c: code_t; p: ports_t);
+begin
+  assert release_count < RELEASE_DEPTH "release queue overflow";
+  release_queue[release_count].desc := d;
+  release_queue[release_count].code := c;
+  release_queue[release_count].ports := p;
+  release_count := release_count + 1;
+end;
+
+procedure walk_dequeue();
+begin
+  for i: 0..SLOTS-2 do
+    if i + 1 < walk_count then
+      walk_queue[i] := walk_queue[i+1];
+    end;
+  end;
+  undefine walk_queue[walk_count-1];
+  walk_count := walk_count - 1;
+end;
+
+-- Leave through S7 and check the descriptor
+procedure leave();
+var
+  r: release_t;
+begin
+  r := release_queue[0];
+  for i: 0..RELEASE_DEPTH-1 do
+    if i + 1 < release_count then
+      release_queue[i] := release_queue[i+1];
+    end;
+  end;
+  undefine release_queue[release_count-1];
+  release_count := release_count - 1;
+  credits := credits - 1;
+  credits_due := credits_due + 1;
+
+  assert status[r.desc.key][r.desc.frag] != LEFT "descriptor left twice";
+  assert status[r.desc.key][r.desc.frag] = ACCEPTED "descriptor left without being accepted";
+  if r.code = FORWARDED then
+    assert r.desc.frag = FIRST | status[r.desc.key][FIRST] = LEFT "forwarded before its first fragment";
+    assert r.ports.known "forwarded without ports";
+    assert r.ports.key = r.desc.key "forwarded with the ports of another key";
+  end;
+  status[r.desc.key][r.desc.frag] := LEFT;
+  outstanding := outstanding - 1;
+end;
+
+-- Pop one held descriptor
+procedure walk_step();
+var
+  s: slot_t;
+  w: word_t;
+  link: word_t;
+  p: ports_t;
+begin
+  s := walk_queue[0];
+  if !slots[s].walking then
+    -- only reached when a write-back dropped the walk
+    walk_dequeue();
+    return;
+  end;
+
+  w := slots[s].walk_top;
+  link := hold[w].link;
+  if VARIANT = V_WALK_PORTS_FROM_COPY & slots[s].copy.valid then
+    -- a freed copy still has its old ports, so only a new entry shows the fault
+    p := slots[s].copy.ports;
+  else
+    p := slots[s].walk_ports;
+  end;
+  release_push(hold[w].desc, slots[s].walk_code, p);
+  undefine hold[w];
+  free[w] := true;
+
+  if link = w then
+    slots[s].walking := false;
+    undefine slots[s].walk_top;
+    undefine slots[s].walk_code;
+    undefine slots[s].walk_ports;
+    walk_dequeue();
+  else
+    slots[s].walk_top := link;
+  end;
+end;
+
+-- Capture the bucket row for a miss as S4 registers it. Only the hit way and the free ways
+-- are kept, because the hit way cannot change before S5 unless a slot holds it.
+procedure capture_row(var r: request_t);
+var
+  masked: boolean;
+begin
+  r.found := WAYS;
+  r.found_masked := false;
+  for w: way_t do
+    masked := held_by_slot(w);
+    r.free_at_read[w] := !table[w].valid & (!masked | VARIANT = V_UNMASK_AT_WRITEBACK);
+    if table[w].valid then
+      if table[w].key = r.key then
+        r.found := w;
+        r.found_masked := masked;
+      end;
+    end;
+  end;
+end;
+
+-- S5 read-modify-write of the slot copy, false when S5 stalls
+function do_s5(): boolean;
+var
+  r: request_t;
+  s: slot_t;
+  e: entry_t;
+  way: way_or_none_t;
+  d: desc_t;
+  first: boolean;
+  poison: boolean;
+  walk: boolean;
+  walk_code: code_t;
+  walk_top: word_t;
+  walk_ports: ports_t;
+  have_word: boolean;
+  word: word_t;
+  out: outcome_t;
+begin
+  r := s5.request;
+  s := r.slot;
+  undefine out;
+  out.full := false;
+  walk := false;
+
+  -- select the way and load the copy
+  if r.miss then
+    assert slots[s].state = LOADING "miss reached S5 on a slot that is not loading";
+    way := WAYS;
+    if r.found != WAYS then
+      assert !r.found_masked & !held_by_other(r.found, s) "miss found its key on a way held by a slot";
+      way := r.found;
+      e := table[r.found];
+    else
+      for w: way_t do
+        if way = WAYS & r.free_at_read[w] & !held_by_other(w, s) then
+          way := w;
+        end;
+      end;
+      clear_entry(e);
+    end;
+  else
+    if VARIANT != V_WRITEBACK_IN_FLIGHT & VARIANT != V_NO_SAME_CYCLE_HIT_CHECK then
+      assert slots[s].state = LOADED "hit reached S5 on a slot that is not loaded";
+    end;
+    way := slots[s].way;
+    e := slots[s].copy;
+  end;
+
+  if r.expiry then
+    -- expire whatever entry the key has now
+    if e.valid then
+      if e.held then
+        walk := true;
+        walk_code := TIMEOUT;
+        walk_top := e.top;
+        walk_ports := e.ports;
+      end;
+      clear_entry(e);
+    end;
+  else
+    d := r.desc;
+    first := d.frag = FIRST;
+
+    -- create a new entry
+    if !e.valid & way != WAYS then
+      undefine e;
+      e.valid := true;
+      e.key := d.key;
+      for f: frag_t do
+        e.seen[f] := false;
+      end;
+      e.poison := false;
+      e.held := false;
+      e.ports := no_ports();
+    end;
+
+    out.desc := d;
+    out.push := false;
+    out.full := true;
+    if !e.valid then
+      out.code := NO_ENTRY;
+      out.ports := (first ? ports_of(d.key) : no_ports());
+    elsif e.poison then
+      out.code := OVERLAP;
+      out.ports := (first ? ports_of(d.key) : e.ports);
+    else
+      poison := e.seen[d.frag];
+      if d.frag = MIDDLE & e.seen[EXTRA] then
+        poison := true;
+      end;
+      if d.frag = EXTRA & e.seen[MIDDLE] then
+        poison := true;
+      end;
+
+      if poison then
+        e.poison := true;
+        out.code := OVERLAP;
+        out.ports := (first ? ports_of(d.key) : e.ports);
+        if e.held then
+          walk := true;
+          walk_code := OVERLAP;
+          walk_top := e.top;
+          walk_ports := e.ports;
+        end;
+      elsif first then
+        e.seen[FIRST] := true;
+        e.ports := ports_of(d.key);
+        out.code := FORWARDED;
+        out.ports := e.ports;
+        if e.held then
+          walk := true;
+          walk_code := FORWARDED;
+          walk_top := e.top;
+          walk_ports := e.ports;
+        end;
+      elsif e.seen[FIRST] then
+        e.seen[d.frag] := true;
+        out.code := FORWARDED;
+        out.ports := e.ports;
+      else
+        have_word := false;
+        for w: word_t do
+          if !have_word & free[w] then
+            have_word := true;
+            word := w;
+          end;
+        end;
+        if !have_word then
+          -- hold store full: leave as received and undo the update
+          out.code := NO_ENTRY;
+          out.ports := no_ports();
+          if r.miss then
+            if r.found != WAYS then
+              e := table[r.found];
+            else
+              clear_entry(e);
+            end;
+          else
+            e := slots[s].copy;
+          end;
+        else
+          e.seen[d.frag] := true;
+          out.push := true;
+          undefine out.code;
+          undefine out.ports;
+          out.word := word;
+          if e.held then
+            out.link := e.top;
+          elsif VARIANT = V_APPEND_TO_WALK & slots[s].walking then
+            -- the broken variant continues the list being walked
+            out.link := slots[s].walk_top;
+          else
+            out.link := word;
+          end;
+          e.held := true;
+          e.top := word;
+        end;
+      end;
+
+      -- free a completed entry once its walk is queued
+      if e.valid & !e.poison then
+        if e.seen[FIRST] & e.seen[LAST] & (e.seen[MIDDLE] | e.seen[EXTRA]) then
+          clear_entry(e);
+        end;
+      end;
+    end;
+  end;
+
+  -- a second walk of one slot waits for the first to end
+  if walk & slots[s].walking then
+    return false;
+  end;
+
+  -- commit
+  if out.full & out.push then
+    free[out.word] := false;
+  end;
+  if walk then
+    slots[s].walking := true;
+    slots[s].walk_top := walk_top;
+    slots[s].walk_code := walk_code;
+    slots[s].walk_ports := walk_ports;
+    assert walk_count < SLOTS "walk queue overflow";
+    walk_queue[walk_count] := s;
+    walk_count := walk_count + 1;
+    if e.valid then
+      e.held := false;
+      undefine e.top;
+    end;
+  end;
+
+  if r.miss then
+    slots[s].state := LOADED;
+    slots[s].way := way;
+    if way != WAYS then
+      -- only valid and key of a held way are ever read again
+      scrub(table[way]);
+    end;
+  end;
+  slots[s].copy := e;
+  if slots[s].in_flight > 0 then
+    slots[s].in_flight := slots[s].in_flight - 1;
+  end;
+
+  if out.full then
+    s6 := out;
+  end;
+  undefine s5.request;
+  s5.full := false;
+  return true;
+end;
+
+-- Clock
+
+-- An even cycle may give the read port to the ager, an odd cycle may write back a slot
+function action_useful(action: 0..2): boolean;
+begin
+  if action = 0 then
+    return true;
+  end;
+  if odd then
+    return slots[action-1].state = LOADED;
+  end;
+  if expiry_pending | AGER = 0 then
+    return false;
+  end;
+  if table[action-1].valid & !held_by_slot(action-1) then
+    return true;
+  end;
+  return action = 1 & s3.full & s3.request.miss;
+end;
+
+-- Once inputs stop, credits return at once and the ager and write-backs act at the first chance
+function drain_action(): 0..2;
+begin
+  if odd then
+    for s: slot_t do
+      if slots[s].state = LOADED & slots[s].in_flight = 0 & !slots[s].walking then
+        if !(expiry_pending & expiry_key = slots[s].key)
+           & !(!expiry_pending & fifo_count > 0 & fifo[0].key = slots[s].key) then
+          return s + 1;
+        end;
+      end;
+    end;
+  elsif !expiry_pending & AGER = 1 then
+    for w: way_t do
+      if table[w].valid & !held_by_slot(w) then
+        return w + 1;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
+ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2 do
+  rule "clock"
+    (arrive | f = FIRST)
+    & (!arrive | (!stopped & outstanding < OUTSTANDING & status[k][f] = UNSENT
+                  & (f != EXTRA | (DUPLICATES = 1 & status[k][FIRST] != UNSENT
+                                   & status[k][MIDDLE] != UNSENT & status[k][LAST] != UNSENT))))
+    & (stopped ? credit_back = (credits_due > 0) : (!credit_back | credits_due > 0))
+    & (stopped ? action = drain_action() : action_useful(action))
+  ==>
+  var
+    was_free: array [slot_t] of boolean;
+    s2_present: boolean;
+    s2_expiry: boolean;
+    s2_key: key_t;
+    s2_desc: desc_t;
+    hit: boolean;
+    hit_slot: slot_t;
+    ager: way_or_none_t;
+    write_back: boolean;
+    victim: slot_t;
+    alloc: boolean;
+    alloc_slot: slot_t;
+    eligible: boolean;
+    read_port_taken: boolean;
+    r: request_t;
+    d: desc_t;
+    done: boolean;
+  begin
+    for s: slot_t do
+      was_free[s] := slots[s].state = FREE;
+    end;
+    ager := WAYS;
+    write_back := false;
+    if action != 0 then
+      if odd then
+        write_back := true;
+        victim := action - 1;
+      else
+        ager := action - 1;
+      end;
+    end;
+
+    -- find the S2 request, expiry first
+    s2_present := false;
+    s2_expiry := false;
+    undefine s2_key;
+    undefine s2_desc;
+    if expiry_pending then
+      s2_present := true;
+      s2_expiry := true;
+      s2_key := expiry_key;
+    elsif fifo_count > 0 then
+      s2_present := true;
+      s2_desc := fifo[0];
+      s2_key := fifo[0].key;
+    end;
+
+    -- compare S2 against the window as it stands at the clock edge
+    hit := false;
+    if s2_present & !(s2_expiry & VARIANT = V_EXPIRY_SKIPS_S2) then
+      for s: slot_t do
+        if slots[s].state != FREE then
+          if slots[s].key = s2_key then
+            hit := true;
+            hit_slot := s;
+          end;
+        end;
+      end;
+    end;
+
+    -- finish a late write-back
+    if late_write & odd then
+      if late_delay then
+        late_delay := false;
+      else
+        table[late_way] := late_entry;
+        late_write := false;
+        undefine late_way;
+        undefine late_entry;
+      end;
+    end;
+
+    -- write back on an odd cycle
+    if write_back then
+      eligible := slots[victim].state = LOADED;
+      if VARIANT != V_WRITEBACK_IN_FLIGHT then
+        eligible := eligible & slots[victim].in_flight = 0;
+      end;
+      if VARIANT != V_WRITEBACK_WALKING then
+        eligible := eligible & !slots[victim].walking;
+      end;
+      if late_write then
+        eligible := false;
+      end;
+      if VARIANT != V_NO_SAME_CYCLE_HIT_CHECK & eligible & s2_present then
+        eligible := slots[victim].key != s2_key;
+      end;
+      if eligible then
+        if slots[victim].way != WAYS then
+          if VARIANT = V_EARLY_UNCOMPARE then
+            -- the broken variant lands the write two odd cycles later
+            late_write := true;
+            late_delay := true;
+            late_way := slots[victim].way;
+            late_entry := slots[victim].copy;
+          else
+            table[slots[victim].way] := slots[victim].copy;
+          end;
+        end;
+        free_slot(victim);
+      end;
+    end;
+
+    -- S7 release and credit return
+    just_left := false;
+    if release_count > 0 & credits > 0 then
+      leave();
+      just_left := stopped;
+    end;
+    if credit_back then
+      credits := credits + 1;
+      credits_due := credits_due - 1;
+    end;
+
+    -- S6 push or release, then the walker
+    if VARIANT = V_WALKER_FIRST & walk_count > 0 & release_count < RELEASE_DEPTH then
+      walk_step();
+    end;
+    if s6.full then
+      if s6.push then
+        hold[s6.word].desc := s6.desc;
+        hold[s6.word].link := s6.link;
+        undefine s6;
+        s6.full := false;
+      elsif release_count < RELEASE_DEPTH then
+        release_push(s6.desc, s6.code, s6.ports);
+        undefine s6;
+        s6.full := false;
+      end;
+    end;
+    if VARIANT != V_WALKER_FIRST & walk_count > 0 & release_count < RELEASE_DEPTH then
+      walk_step();
+    end;
+
+    -- S5
+    walk_stall := false;
+    if s5.full & !s6.full then
+      done := do_s5();
+      walk_stall := !done;
+    end;
+
+    -- S4 capture
+    if s4.full & !s5.full then
+      s5 := s4;
+      undefine s4.request;
+      s4.full := false;
+    end;
+    assert !s4.full | !s4.request.miss "table read data lost at S4";
+
+    -- ager read on an even cycle
+    read_port_taken := false;
+    if ager != WAYS & !expiry_pending then
+      read_port_taken := true;
+      if table[ager].valid & !held_by_slot(ager) then
+        expiry_pending := true;
+        expiry_key := table[ager].key;
+      end;
+    end;
+
+    -- S3 table read on an even cycle, only when S4 can capture it
+    if s3.full then
+      if !s3.request.miss then
+        if !s4.full then
+          s4 := s3;
+          undefine s3.request;
+          s3.full := false;
+        end;
+      elsif !odd & !read_port_taken & !s4.full & !s5.full then
+        r := s3.request;
+        capture_row(r);
+        s4.full := true;
+        s4.request := r;
+        undefine s3.request;
+        s3.full := false;
+      end;
+    end;
+
+    -- S2 allocate on a miss
+    if s2_present & !s3.full then
+      alloc := false;
+      for s: slot_t do
+        if !alloc & was_free[s] & slots[s].state = FREE then
+          alloc := true;
+          alloc_slot := s;
+        end;
+      end;
+
+      if hit | alloc then
+        undefine r;
+        r.expiry := s2_expiry;
+        if !s2_expiry then
+          r.desc := s2_desc;
+        end;
+        r.key := s2_key;
+        if hit then
+          r.slot := hit_slot;
+          r.miss := false;
+          slots[hit_slot].in_flight := slots[hit_slot].in_flight + 1;
+        else
+          r.slot := alloc_slot;
+          r.miss := true;
+          if VARIANT != V_WRITEBACK_IN_FLIGHT & VARIANT != V_NO_SAME_CYCLE_HIT_CHECK then
+            undefine slots[alloc_slot];
+          end;
+          slots[alloc_slot].state := LOADING;
+          slots[alloc_slot].key := s2_key;
+          slots[alloc_slot].in_flight := 1;
+          slots[alloc_slot].walking := false;
+        end;
+        s3.full := true;
+        s3.request := r;
+
+        if s2_expiry then
+          expiry_pending := false;
+          undefine expiry_key;
+        else
+          for i: 0..FIFO_DEPTH-1 do
+            if i + 1 < fifo_count then
+              fifo[i] := fifo[i+1];
+            end;
+          end;
+          undefine fifo[fifo_count-1];
+          fifo_count := fifo_count - 1;
+        end;
+      end;
+    end;
+
+    -- S1 arrival, when the input FIFO has room after S2
+    if arrive & fifo_count < FIFO_DEPTH then
+      d.key := k;
+      d.frag := f;
+      fifo[fifo_count] := d;
+      fifo_count := fifo_count + 1;
+      status[k][f] := ACCEPTED;
+      outstanding := outstanding + 1;
+    end;
+
+    odd := !odd;
+  end;
+end;
+
+-- Environment
+
+rule "stop inputs"
+  DRAIN_CHECK = 1 & !stopped
+==>
+begin
+  stopped := true;
+end;
+
+startstate
+begin
+  odd := false;
+  undefine fifo;
+  fifo_count := 0;
+  expiry_pending := false;
+  undefine expiry_key;
+  undefine s3;
+  s3.full := false;
+  undefine s4;
+  s4.full := false;
+  undefine s5;
+  s5.full := false;
+  undefine s6;
+  s6.full := false;
+  for s: slot_t do
+    undefine slots[s];
+    slots[s].state := FREE;
+    slots[s].walking := false;
+  end;
+  for w: way_t do
+    clear_entry(table[w]);
+  end;
+  undefine hold;
+  for w: word_t do
+    free[w] := true;
+  end;
+  undefine walk_queue;
+  walk_count := 0;
+  undefine release_queue;
+  release_count := 0;
+  if VARIANT = V_NO_RELEASE_CREDITS then
+    credits := 0;
+  else
+    credits := RELEASE_CREDITS;
+  end;
+  credits_due := 0;
+  for k: key_t do
+    for f: frag_t do
+      status[k][f] := UNSENT;
+    end;
+  end;
+  outstanding := 0;
+  stopped := false;
+  just_left := false;
+  walk_stall := false;
+  late_write := false;
+  late_delay := false;
+  undefine late_way;
+  undefine late_entry;
+end;
+
+-- Properties
+
+-- Find every descriptor once, on a list or in a stage
+function note(var found: array [key_t] of array [frag_t] of boolean; d: desc_t): boolean;
+begin
+  if found[d.key][d.frag] | status[d.key][d.frag] != ACCEPTED then
+    return false;
+  end;
+  found[d.key][d.frag] := true;
+  return true;
+end;
+
+function accounted(): boolean;
+var
+  visited: array [word_t] of boolean;
+  found: array [key_t] of array [frag_t] of boolean;
+  total: 0..KEYS*4;
+  used: 0..WORDS;
+  p: word_t;
+  next: word_t;
+  steps: 0..WORDS+1;
+  head_count: 0..WAYS+2*SLOTS+1;
+  heads: array [0..WAYS+2*SLOTS] of word_t;
+  owner: array [way_t] of boolean;
+begin
+  -- collect list heads
+  head_count := 0;
+  for v: way_t do
+    owner[v] := false;
+  end;
+  for s: slot_t do
+    if slots[s].state = LOADED then
+      if slots[s].way != WAYS then
+        owner[slots[s].way] := true;
+      end;
+      if slots[s].copy.valid then
+        if slots[s].copy.held then
+          heads[head_count] := slots[s].copy.top;
+          head_count := head_count + 1;
+        end;
+      end;
+    end;
+    if slots[s].walking then
+      heads[head_count] := slots[s].walk_top;
+      head_count := head_count + 1;
+    end;
+  end;
+  if late_write then
+    owner[late_way] := true;
+    if late_entry.valid then
+      if late_entry.held then
+        heads[head_count] := late_entry.top;
+        head_count := head_count + 1;
+      end;
+    end;
+  end;
+  for v: way_t do
+    if table[v].valid & !owner[v] then
+      if table[v].held then
+        heads[head_count] := table[v].top;
+        head_count := head_count + 1;
+      end;
+    end;
+  end;
+
+  -- follow every list to its self-linked end
+  undefine found;
+  for k: key_t do
+    for f: frag_t do
+      found[k][f] := false;
+    end;
+  end;
+  for w: word_t do
+    visited[w] := false;
+  end;
+  total := 0;
+  used := 0;
+  for h: 0..WAYS+2*SLOTS do
+    if h < head_count then
+      p := heads[h];
+      steps := 0;
+      while steps <= WORDS do
+        if free[p] | visited[p] then
+          return false;
+        end;
+        visited[p] := true;
+        used := used + 1;
+        if s6.full & s6.push & s6.word = p then
+          next := s6.link;
+        else
+          if !note(found, hold[p].desc) then
+            return false;
+          end;
+          total := total + 1;
+          next := hold[p].link;
+        end;
+        if next = p then
+          steps := WORDS + 1;
+        elsif steps = WORDS then
+          return false;
+        else
+          p := next;
+          steps := steps + 1;
+        end;
+      end;
+    end;
+  end;
+  for w: word_t do
+    if !free[w] then
+      if used = 0 then
+        return false;
+      end;
+      used := used - 1;
+    end;
+  end;
+  if used != 0 then
+    return false;
+  end;
+
+  -- the stages
+  if fifo_count > 0 then
+    for i: 0..FIFO_DEPTH-1 do
+      if i < fifo_count then
+        if !note(found, fifo[i]) then
+          return false;
+        end;
+        total := total + 1;
+      end;
+    end;
+  end;
+  if s3.full & !s3.request.expiry then
+    if !note(found, s3.request.desc) then
+      return false;
+    end;
+    total := total + 1;
+  end;
+  if s4.full & !s4.request.expiry then
+    if !note(found, s4.request.desc) then
+      return false;
+    end;
+    total := total + 1;
+  end;
+  if s5.full & !s5.request.expiry then
+    if !note(found, s5.request.desc) then
+      return false;
+    end;
+    total := total + 1;
+  end;
+  if s6.full then
+    if !note(found, s6.desc) then
+      return false;
+    end;
+    total := total + 1;
+  end;
+  if release_count > 0 then
+    for i: 0..RELEASE_DEPTH-1 do
+      if i < release_count then
+        if !note(found, release_queue[i].desc) then
+          return false;
+        end;
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total = outstanding;
+end;
+
+-- Check on even cycles only, to halve the cost. A lost or doubled descriptor stays that way,
+-- so no fault is missed.
+invariant "every accepted descriptor is in exactly one place"
+  odd | accounted();
+
+invariant "at most one slot per key"
+  forall s: slot_t do forall t: slot_t do
+    (s != t & slots[s].state != FREE & slots[t].state != FREE)
+      -> slots[s].key != slots[t].key
+  end end;
+
+invariant "at most one slot per way"
+  forall s: slot_t do forall t: slot_t do
+    (s != t & slots[s].state = LOADED & slots[t].state = LOADED & slots[s].way != WAYS)
+      -> slots[s].way != slots[t].way
+  end end;
+
+-- The entry of a way is the slot copy while a slot holds it
+function one_way_per_key(): boolean;
+var
+  valid: array [way_t] of boolean;
+  key: array [way_t] of key_t;
+begin
+  undefine key;
+  for w: way_t do
+    valid[w] := table[w].valid;
+    if valid[w] then
+      key[w] := table[w].key;
+    end;
+  end;
+  if late_write then
+    valid[late_way] := late_entry.valid;
+    if late_entry.valid then
+      key[late_way] := late_entry.key;
+    end;
+  end;
+  for s: slot_t do
+    if slots[s].state = LOADED & slots[s].way != WAYS then
+      valid[slots[s].way] := slots[s].copy.valid;
+      if slots[s].copy.valid then
+        key[slots[s].way] := slots[s].key;
+      end;
+    end;
+  end;
+  for v: way_t do
+    for w: way_t do
+      if v < w & valid[v] & valid[w] then
+        if key[v] = key[w] then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "at most one way per key"
+  one_way_per_key();
+
+function drained(): boolean;
+begin
+  return fifo_count = 0 & !expiry_pending & !s3.full & !s4.full & !s5.full & !s6.full
+         & release_count = 0 & walk_count = 0
+         & forall k: key_t do forall f: frag_t do status[k][f] != ACCEPTED end end;
+end;
+
+-- Ask only for the next release or the empty pipeline. Nothing enters once inputs stop, so this
+-- still means that the pipeline drains, and the final pass needs far fewer rounds.
+liveness "drains once inputs stop"
+  !stopped | just_left | drained();
+
+-- Scenarios that every run must reach
+
+cover "hold store full"
+  forall w: word_t do !free[w] end;
+
+cover "fragment refused by a full hold store"
+  OUTSTANDING <= WORDS | s6.full & !s6.push & s6.code = NO_ENTRY;
+
+cover "release queue full with S6 waiting"
+  s6.full & !s6.push & release_count = RELEASE_DEPTH;
+
+cover "window full with a request waiting"
+  (forall s: slot_t do slots[s].state != FREE end) & (fifo_count > 0 | expiry_pending);
+
+cover "entry freed while its walk runs"
+  exists s: slot_t do slots[s].walking & slots[s].state = LOADED & !slots[s].copy.valid end;
+
+cover "new list while the slot walks"
+  OUTSTANDING < 3 | exists s: slot_t do slots[s].walking & slots[s].copy.valid & slots[s].copy.held end;
+
+cover "two walks queued"
+  OUTSTANDING < 4 | walk_count = 2;
+
+cover "S5 waits for the walk of its slot"
+  AGER = 0 | OUTSTANDING < 4 | walk_stall;
+
+cover "expiry request in the pipeline"
+  AGER = 0 | (s5.full & s5.request.expiry);
+
+cover "poisoned entry"
+  DUPLICATES = 0
+  | exists s: slot_t do slots[s].state = LOADED & slots[s].copy.valid & slots[s].copy.poison end;

@@ -12,7 +12,7 @@ fre_top_NETLIST ?= $(FLOW_BUILD)/fre_top/synth/fre_top.v
 fre_top_SDC ?= constraints/fre_top.func.sdc
 SLICE_VIEWS ?= $(FLOW_BUILD)/fre_slice/views
 SLICE_VIEW_CORNERS := ss tt ff
-SLICE_VIEW_STAGE ?= place
+SLICE_VIEW_STAGE ?= final
 fre_slice_IMAGE_WIDTH := 1200
 fre_top_IMAGE_WIDTH := 3000
 
@@ -39,7 +39,7 @@ $(FLOW_BUILD)/$(1)/$(2)/$(1).odb: $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256 | $(if $
 	@echo "layout: $(1) $(2)"
 	@cd $(CURDIR) && $(call flow_env,$(1)) $(PNR_CMD) $(FLOW_DIR)/$(1)/$(2).tcl \
 	  > $(FLOW_BUILD)/$(1)/$(2)/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(2)/$(2).log; exit 1; }
-	@grep -E '^(flow|floorplan|timing|clock|utilisation|density|scan|congestion|views):' $(FLOW_BUILD)/$(1)/$(2)/$(2).log || true
+	@grep -E '^(flow|floorplan|timing|clock|utilisation|density|scan|congestion|route|views):' $(FLOW_BUILD)/$(1)/$(2)/$(2).log || true
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): $(FLOW_BUILD)/$(1)/$(2)/$(1).odb
@@ -50,7 +50,44 @@ $(foreach level,fre_slice fre_top,\
   $(eval $(call layout_stage,$(level),floorplan,))\
   $(eval $(call layout_stage,$(level),pdn,$(FLOW_BUILD)/$(level)/floorplan/inputs.sha256))\
   $(eval $(call layout_stage,$(level),place,$(FLOW_BUILD)/$(level)/pdn/inputs.sha256))\
-  $(eval $(call layout_stage,$(level),cts,$(FLOW_BUILD)/$(level)/place/inputs.sha256)))
+  $(eval $(call layout_stage,$(level),cts,$(FLOW_BUILD)/$(level)/place/inputs.sha256))\
+  $(eval $(call layout_stage,$(level),route,$(FLOW_BUILD)/$(level)/cts/inputs.sha256))\
+  $(eval $(call layout_stage,$(level),final,$(FLOW_BUILD)/$(level)/route/inputs.sha256)))
+
+# libraries of the GDS merge
+PLATFORM_LAYOUT_DIR = $(FLOW_HOME)/platforms/asap7
+fre_slice_LEFS = $(PLATFORM_LAYOUT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_LAYOUT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_LAYOUT_DIR)/lef/fakeram_256x128.lef $(PLATFORM_LAYOUT_DIR)/lef/fakeram_256x64.lef
+fre_top_LEFS = $(filter-out %/fakeram_256x128.lef %/fakeram_256x64.lef,$(fre_slice_LEFS)) \
+  $(PLATFORM_LAYOUT_DIR)/lef/fakeregfile_128x64.lef $(SLICE_VIEWS)/fre_slice.lef
+fre_slice_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_LAYOUT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+fre_top_CELL_GDS = $(fre_slice_CELL_GDS) $(FLOW_BUILD)/fre_slice/final/fre_slice.gds
+fre_slice_DRAWN_PINS := 1
+fre_top_DRAWN_PINS := 0
+
+# GDS, picture and routed views of a level
+define routed_level
+$(FLOW_BUILD)/$(1)/final/$(1).gds: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_DIR)/lib/gds.py $$(filter %.gds,$$($(1)_CELL_GDS))
+	@echo "layout: GDS of $(1)"
+	@cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def FLOW_GDS=$$@.new \
+	  FLOW_LEFS="$$($(1)_LEFS)" FLOW_CELL_GDS="$$($(1)_CELL_GDS)" FLOW_DRAWN_PINS=$$($(1)_DRAWN_PINS) \
+	  klayout -zz -r $(FLOW_DIR)/lib/gds.py > $(FLOW_BUILD)/$(1)/final/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/final/gds.log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^gds: [0-9w]' $(FLOW_BUILD)/$(1)/final/gds.log
+
+$(FLOW_BUILD)/$(1)/final/layout.png: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_DIR)/lib/picture.tcl
+	@echo "layout: picture of routed $(1)"
+	@cd $(CURDIR) && QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def FLOW_IMAGE=$$@ \
+	  FLOW_IMAGE_WIDTH=$($(1)_IMAGE_WIDTH) $(call flow_env,$(1)) $(OPENROAD) -no_init -no_splash -exit \
+	  $(FLOW_DIR)/lib/picture.tcl > $(FLOW_BUILD)/$(1)/final/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/final/picture.log; exit 1; }
+
+.PHONY: gds-$(1)
+gds-$(1): $(FLOW_BUILD)/$(1)/final/$(1).gds
+endef
+$(foreach level,fre_slice fre_top,$(eval $(call routed_level,$(level))))
 
 # picture and floorplan check of a placed level
 define placed_level
@@ -81,7 +118,8 @@ $(SLICE_VIEWS)/fre_slice_%.lib: $(FLOW_BUILD)/fre_slice/$(SLICE_VIEW_STAGE)/fre_
 $(SLICE_VIEWS)/fre_slice.lef: $(SLICE_VIEWS)/fre_slice_ss.lib
 
 .PHONY: layout-fre_slice layout-fre_top layout
-layout-fre_slice: place-fre_slice $(FLOW_BUILD)/fre_slice/place/layout.png \
+layout-fre_slice: place-fre_slice $(FLOW_BUILD)/fre_slice/place/layout.png gds-fre_slice \
+  $(FLOW_BUILD)/fre_slice/final/layout.png \
   $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).lib)
 layout-fre_top: place-fre_top $(FLOW_BUILD)/fre_top/place/layout.png
 layout: layout-fre_slice layout-fre_top

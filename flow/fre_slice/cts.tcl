@@ -9,6 +9,15 @@ set reports [report_dir cts]
 # build the tree
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# restitch the chains by clock leaf
+# The placement stitches by location alone, so neighbours in a chain often sit
+# under different clock gates, and on-chip variation on their separate branches
+# left about 6,000 shift paths short of hold. Neighbours on one leaf share their
+# whole clock path.
+stitch_scan_chains [scan_chain_ports] $reset_ports $scan_chain_limit $reports/scan_chains.rpt order_strip_by_leaf
+puts "scan: [remove_unloaded_buffers] buffers without loads removed after the restitch"
+
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
@@ -20,7 +29,11 @@ set_clock_uncertainty -hold $macro_hold_margin $macro_clock_pins
 
 # repair timing on the propagated clock
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+
+# repair hold with the delay cells
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -20,7 +20,7 @@ swap_scan_flops $reset_ports
 # 4 (w + 2m) + 3c = 2 (h + 2m + s) with h = area / w, solved for w.
 lassign [placed_areas] cell_area macro_area
 set macro_width 16.72
-set column_height [expr {3 * 84.0}]
+set column_height [expr {3 * 84.0 + 2 * $macro_gap}]
 set row_height 0.27
 set site_width 0.054
 set tap_box [[ord::get_db] findMaster $tap_master]
@@ -71,7 +71,7 @@ dict for {way words} $table {
   dict for {word inst} $words {
     set orientation [dict get $orientations [$inst getName]]
     # word 2 holds the non-key fields for the capture register, so it sits lowest
-    set y [expr {$band_top + (2 - $word) * 84.0}]
+    set y [expr {$band_top + (2 - $word) * (84.0 + $macro_gap)}]
     place_macro -macro_name [$inst getName] -location [list [lindex $way_x $way] $y] -orientation $orientation
     puts "floorplan: way $way word $word [$inst getName] at [lindex $way_x $way] $y $orientation"
   }
@@ -89,7 +89,7 @@ foreach bank {0 1 2 3} {
   set level [expr {$bank % 2}]
   set centre [expr {[lindex $way_x [expr {2 * $channel}]] + $macro_width + $channel_width / 2}]
   set x [snap [expr {$centre - $macro_width / 2}] $site_width]
-  set y [expr {$band_top + $level * 42.0}]
+  set y [expr {$band_top + $level * (42.0 + $macro_gap)}]
   set inst [lindex $banks $bank]
   set orientation [dict get $orientations [$inst getName]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

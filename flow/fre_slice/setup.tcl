@@ -11,6 +11,10 @@ set target_utilisation 0.56
 set utilisation_band {0.52 0.60}
 set band_min_height 40.0
 set macro_halo 1.5
+
+# Stacked macros stand apart by this gap, a multiple of the M4 pitch. Abutted,
+# the wire into the lowest pin of the upper macro broke M4 spacing to the one below.
+set macro_gap 0.96
 set core_margin 0.54
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -59,6 +63,10 @@ set clock_tree_options {}
 set clock_spread 60
 set hold_margin 10
 
+# The platform bars the delay cells with the other weak cells. Hold repair may
+# use them, and then needs about a quarter fewer cells.
+set hold_cells */HB*xp67_ASAP7_75t_*
+
 # The SRAM models are typical only, so hold at their inputs is repaired to
 # this margin rather than the registers' one.
 set macro_hold_margin 50
@@ -67,6 +75,16 @@ set macro_hold_margin 50
 set min_layer M2
 set min_clock_layer M4
 set max_layer M6
+set layer_adjustment 0.25
+
+# The filler placer matches the threshold voltage of the cells beside each gap,
+# so every flavour needs its own fillers.
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # scan
 set reset_ports {}

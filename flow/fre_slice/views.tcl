@@ -29,7 +29,12 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 apply_routing_layers
 run_hook views
-estimate_parasitics -placement
+set spef_file $results_dir/$view_stage/$design.spef
+if {[file exists $spef_file]} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
 
 # write the views
 write_timing_model -corner $corner -library_name fre_slice_$corner $views_dir/fre_slice_$corner.lib

@@ -145,3 +145,34 @@ proc report_clock_arrivals {dir} {
   close $file
   puts $line
 }
+
+# Setup and hold at both corners on the parasitics at hand, and the worst paths
+proc report_corner_timing {dir label} {
+  report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+    > $dir/setup_ss_$label.rpt
+  report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $dir/hold_ff_$label.rpt
+  report_checks -path_delay min -corner ss -group_path_count 10 -digits 1 > $dir/hold_ss_$label.rpt
+  set line [format "timing: %s ss setup WNS %.1f ps, TNS %.1f ps, hold WNS ff %.1f ps, ss %.1f ps, hold TNS ff %.1f ps" \
+    $label [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] \
+    [worst_slack -min -corner ss] [total_negative_slack -min -corner ff]]
+  puts $line
+  set file [open $dir/timing_$label.rpt w]
+  puts $file $line
+  close $file
+}
+
+# Violations that the detailed router left, from its report
+proc report_route_violations {report_file} {
+  set count 0
+  if {[file exists $report_file]} {
+    set file [open $report_file]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*violation type:} $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  puts "route: $count violations left by the detailed router"
+  return $count
+}

@@ -145,6 +145,78 @@ proc order_strip {flops} {
   return $order
 }
 
+# Order one strip of flops by the clock leaf that drives them, after the tree is built.
+# Neighbours on one leaf share their whole clock path, so their shift paths carry no
+# on-chip variation and need no hold cells. The leaves follow the same loop as order_strip.
+proc order_strip_by_leaf {flops} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set placed {}
+  dict for {leaf members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [inst_centre $inst] inst_x inst_y
+      set x [expr {$x + $inst_x / [llength $members]}]
+      set y [expr {$y + $inst_y / [llength $members]}]
+    }
+    lappend placed [list $members $x $y]
+  }
+  set by_x [lsort -real -index 1 $placed]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+  set order {}
+  foreach item $west {
+    lappend order {*}[sort_by_y [lindex $item 0] -increasing]
+  }
+  foreach item $east {
+    lappend order {*}[sort_by_y [lindex $item 0] -decreasing]
+  }
+  return $order
+}
+
+# Sort instances by the y of their centres
+proc sort_by_y {insts direction} {
+  set placed {}
+  foreach inst $insts {
+    lappend placed [list $inst [lindex [inst_centre $inst] 1]]
+  }
+  set sorted {}
+  foreach item [lsort -real $direction -index 1 $placed] {
+    lappend sorted [lindex $item 0]
+  }
+  return $sorted
+}
+
+# Remove buffers and inverters whose outputs drive nothing, as a restitch leaves them
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
 # Connect a flop's scan input to a net
 proc connect_scan_input {flop net} {
   set si [$flop findITerm SI]
@@ -191,7 +263,7 @@ proc connect_scan_output {port_name net} {
 
 # Stitch the scan flops into chains by location, one clock a chain.
 # chain_ports is a dict from clock port to the indices of its scan ports.
-proc stitch_scan_chains {chain_ports reset_ports limit report_file} {
+proc stitch_scan_chains {chain_ports reset_ports limit report_file {order_proc order_strip}} {
   set block [ord::get_db_block]
   set first_stages [synchroniser_first_stages $reset_ports]
   set report [open $report_file w]
@@ -242,7 +314,7 @@ proc stitch_scan_chains {chain_ports reset_ports limit report_file} {
       foreach item [lrange $by_x $begin $end] {
         lappend strip [lindex $item 0]
       }
-      set order [order_strip $strip]
+      set order [$order_proc $strip]
 
       # keep a synchroniser's first stage off the end of the chain
       for {set moved 0} {$moved < [llength $order]} {incr moved} {

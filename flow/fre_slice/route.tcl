@@ -1,0 +1,37 @@
+# Slice routing
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_stage cts
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set_clock_uncertainty -hold $macro_hold_margin $macro_clock_pins
+run_hook route
+set reports [report_dir route]
+
+# route globally
+set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing $reports global
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corner_timing $reports repaired
+
+# fill the rows before detailed routing, so that no filler meets a wire
+filler_placement $filler_cells
+check_placement -verbose
+
+# route in detail
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+report_route_violations $reports/drc.rpt
+
+save_stage route

@@ -42,5 +42,5 @@ bench-one: $(BENCH_BIN)
 	@test -n "$(TEST)" || (echo "bench-one needs TEST=name"; exit 1)
 	@rm -f $(BENCH_DIR)/failed; \
 	run=$(TEST); $(BENCH_RUN_ONE); \
-	grep -h -e '^FIGURE' -e '^ERROR' $(BENCH_DIR)/$(TEST).log | head -n 20; \
+	{ grep -h -e '^FIGURE' -e '^ERROR' $(BENCH_DIR)/$(TEST).log || true; } | head -n 20; \
 	test ! -s $(BENCH_DIR)/failed

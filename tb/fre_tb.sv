@@ -470,6 +470,9 @@ module fre_tb;
       $display("BENCH FAIL");
     end
     $finish;
+
+    // hold the caller, since the simulator stops only at the end of the time step
+    #1;
   endtask
 
   task automatic run_watchdog();
@@ -765,14 +768,12 @@ module fre_tb;
     cycles(300);
   endtask
 
-  // A full bucket, a full window and a full hold store.
+  // A full bucket, a full window, and every hold store filled twice.
   task automatic run_full();
     fre_key_t keys[$];
     logic [31:0] ports[$];
-    fre_key_t key;
     fre_key_t extra;
     int slots;
-    int handle;
 
     // full bucket: four held entries, then a fifth key
     note("bucket");
@@ -825,42 +826,69 @@ module fre_tb;
     keys.delete();
     ports.delete();
 
-    // full hold store: 64 keys of 16 held fragments in slice 3
-    note($sformatf("hold store of %0d words", HOLD_WORDS));
-    for (int index = 0; index < HOLD_WORDS / 16; index++) begin
-      keys.push_back(key_for(3, (index * 4) % 256));
-      ports.push_back(random_ports(rng));
-      for (int part = 1; part <= 16; part++) begin
-        void'(send(piece(keys[index], part, 17, 600, ports[index])));
+    // Fill every slice's hold store, walk it empty and fill it again. A word that never returns
+    // to the free map, or a picker that offers a word in use, shows only once the store is nearly full.
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("hold store of %0d words in every slice, round %0d", HOLD_WORDS, round));
+
+      // hold 16 fragments of each of 64 keys in every slice
+      for (int index = 0; index < HOLD_WORDS / 16; index++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          keys.push_back(key_for(slice, (index * 4 + round) % 256));
+          ports.push_back(random_ports(rng));
+          for (int part = 1; part <= 16; part++) begin
+            void'(send(piece(keys[$], part, 17, 600, ports[$])));
+          end
+        end
+      end
+      wait_out(us_cycles(20.0));
+      for (int slice = 0; slice < 4; slice++) begin
+        if (model.held_in_slice(slice) != HOLD_WORDS) begin
+          model.fail($sformatf("bench: %0d held in slice %0d, expected %0d", model.held_in_slice(slice), slice,
+                               HOLD_WORDS));
+        end
+      end
+
+      // no word left: a copy of a held piece, a new key's last fragment, a new key's first
+      if (round == 1) begin
+        fre_key_t extras[4];
+        fre_key_t others[4];
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(send(piece(keys[slice], 5, 17, 600, ports[slice])));
+          extras[slice] = key_for(slice, 2);
+          void'(send(fragment(extras[slice], 1600, 100, 0, 32'hCAFE_0001)));
+          others[slice] = key_for(slice, 3);
+          void'(send(fragment(others[slice], 0, 1600, 1, random_ports(rng))));
+        end
+        wait_out(5000);
+
+        // release the first key of each slice; its byte count must not include the refused copy
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(send(piece(keys[slice], 0, 17, 600, ports[slice])));
+        end
+        wait_out(5000);
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(send(piece(keys[slice], 0, 17, 600, ports[slice])));
+          void'(send(fragment(extras[slice], 1600, 100, 0, 32'd0)));
+          void'(send(fragment(others[slice], 1600, 8, 0, 32'd0)));
+          void'(send(fragment(extras[slice], 0, 1600, 1, random_ports(rng))));
+        end
+        wait_out(5000);
+      end
+
+      // release the rest
+      for (int index = round == 1 ? 4 : 0; index < keys.size(); index++) begin
+        void'(send(piece(keys[index], 0, 17, 600, ports[index])));
+      end
+      wait_out(us_cycles(20.0));
+      keys.delete();
+      ports.delete();
+
+      // stop after a round that went wrong, since the next one needs an empty store
+      if (model.errors > 0) begin
+        finish_run();
       end
     end
-    wait_out(10000);
-    if (model.held_in_slice(3) != HOLD_WORDS) begin
-      model.fail($sformatf("bench: %0d held in slice 3, expected %0d", model.held_in_slice(3), HOLD_WORDS));
-    end
-
-    // no word left: a copy of a held piece, a new key's last fragment, a new key's first
-    void'(send(piece(keys[0], 5, 17, 600, ports[0])));
-    extra = key_for(3, 1);
-    void'(send(fragment(extra, 1600, 100, 0, 32'hCAFE_0001)));
-    key = key_for(3, 2);
-    handle = send(fragment(key, 0, 1600, 1, random_ports(rng)));
-    wait_out(5000);
-
-    // release the first key; its byte count must not include the refused copy
-    void'(send(piece(keys[0], 0, 17, 600, ports[0])));
-    wait_out(5000);
-    void'(send(piece(keys[0], 0, 17, 600, ports[0])));
-    void'(send(fragment(extra, 1600, 100, 0, 32'd0)));
-    void'(send(fragment(key, 1600, 8, 0, 32'd0)));
-    void'(send(fragment(extra, 0, 1600, 1, random_ports(rng))));
-    wait_out(5000);
-
-    // release the rest
-    for (int index = 1; index < keys.size(); index++) begin
-      void'(send(piece(keys[index], 0, 17, 600, ports[index])));
-    end
-    wait_out(us_cycles(10.0));
     drain();
   endtask
 
@@ -1354,13 +1382,89 @@ module fre_tb;
     drain();
   endtask
 
-  // A full window where only one slot can be a victim while a hit on it is in flight.
+  // Age out an entry from every window slot of every slice. An entry is seen by the ager only
+  // after its slot has written it back, so a slot that never goes idle keeps its fragments held.
+  task automatic age_every_slot();
+    int handles[$];
+    fre_key_t racers[$];
+
+    // Every slot of every slice is proposed for write-back as its entry is freed, and the walk
+    // push a cycle later cancels the proposal. The first fragment is delayed by up to three
+    // cycles, so that a change of pipeline timing still leaves tries in which the two meet.
+    note("walk pushes against the write-back of every slot");
+    for (int slot = 0; slot < PENDING_SLOTS; slot++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+
+        // hold one fragment of a new key for each lower slot, so that the racer takes this one
+        for (int index = 0; index < slot; index++) begin
+          handles.push_back(send(fragment(key_for(slice), 1480, 200, 0, 32'd0)));
+        end
+        racers.push_back(key_for(slice));
+        handles.push_back(send(span(racers[$], 800, 1600, 0, 32'd0)));
+        wait_sent(2000);
+        cycles(slot % 4);
+
+        // complete the racer on its first fragment
+        void'(send(span(racers[$], 0, 800, 1, random_ports(rng))));
+      end
+      cycles(150);
+    end
+
+    // hold a fragment of each racer again, in a new entry
+    foreach (racers[index]) begin
+      handles.push_back(send(fragment(racers[index], 1480, 200, 0, 32'd0)));
+    end
+    wait_sent(2000);
+    cycles(300);
+
+    // Fifteen new keys fill slots 0 to 14 of each slice. They must age out before the window
+    // is filled, since a full window would write the lowest slots back as victims.
+    note("15 held keys in each window");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 0; index < 15; index++) begin
+        handles.push_back(send(fragment(key_for(slice), 1480, 200, 0, 32'd0)));
+      end
+    end
+    wait_sent(2000);
+    cycles(300);
+
+    // expire them under a short timeout
+    note($sformatf("ageing out %0d held fragments", handles.size()));
+    model.strict_ageing = 1;
+    configure(1, 0, 1, 1);
+    wait_all(handles, us_cycles(14.0));
+    handles.delete();
+
+    // Stop on any error here, since every later step would wait on the fragments still held.
+    if (model.errors > 0) begin
+      finish_run();
+    end
+    cycles(300);
+
+    // fill the window with sixteen keys, which leaves slot 15 to its idle write-back
+    note("16 held keys in each window");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 0; index < 16; index++) begin
+        handles.push_back(send(fragment(key_for(slice), 1480, 200, 0, 32'd0)));
+      end
+    end
+    wait_all(handles, us_cycles(14.0));
+    if (model.errors > 0) begin
+      finish_run();
+    end
+    model.strict_ageing = 0;
+    configure(30, 10, 1, 1);
+  endtask
+
+  // Every window slot ageing out, then a full window where only one slot can be a victim while
+  // a hit on it is in flight.
   task automatic run_victim();
     fre_key_t keys[$];
     logic [31:0] ports[$];
     fre_key_t victim;
     fre_key_t newcomer;
     int slots;
+    age_every_slot();
     slots = PENDING_SLOTS;
     for (int variant = 0; variant < 3; variant++) begin
       note($sformatf("variant %0d, %0d slots", variant, slots));

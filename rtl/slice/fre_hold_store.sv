@@ -27,6 +27,10 @@ module fre_hold_store
   output fre_hold_t   read_word
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   logic [3:0][255:0] free_map;
   logic [3:0]        offer_valid;
   logic [3:0][7:0]   offer_index;
@@ -181,7 +185,7 @@ module fre_hold_store
     );
 
     // check that the walker yields the bank to a push
-    assert property (@(posedge clk) disable iff (!rst_n) !(push_here && read_here));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push_here && read_here));
   end
 
   always_ff @(posedge clk) begin
@@ -193,9 +197,9 @@ module fre_hold_store
   assign read_word = rdata[read_bank];
 
   // check that a take finds a free word
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> available);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) take |-> available);
 
   // check that a popped word was in use
-  assert property (@(posedge clk) disable iff (!rst_n) release_word |-> !free_map[read_link[9:8]][read_link[7:0]]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) release_word |-> !free_map[read_link[9:8]][read_link[7:0]]);
 
 endmodule

@@ -25,6 +25,10 @@ module fre_input_fifo
   output logic     credit
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   localparam int DEPTH = 8;
   localparam int PTR_W = $clog2(DEPTH);
 
@@ -131,6 +135,6 @@ module fre_input_fifo
   end
 
   // check for more requests than credits
-  assert property (@(posedge clk) disable iff (!rst_n) !(to_store && store_full));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(to_store && store_full));
 
 endmodule

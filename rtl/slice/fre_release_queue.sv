@@ -22,6 +22,10 @@ module fre_release_queue
   output fre_rel_t rel_data
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   localparam int PTR_W = $clog2(DEPTH);
 
   fre_rel_t          store [DEPTH];
@@ -115,8 +119,8 @@ module fre_release_queue
     assign store[i] = entry;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     count + (PTR_W+1)'(push_first) + (PTR_W+1)'(push_second) - (PTR_W+1)'(take_queue) <= (PTR_W+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'(CREDITS));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credits <= 3'(CREDITS));
 
 endmodule

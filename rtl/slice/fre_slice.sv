@@ -16,6 +16,10 @@ module fre_slice
   output logic [SLICE_SCAN_CHAINS-1:0] scan_out
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   localparam int RELEASE_DEPTH = 8;
   localparam int WALK_DEPTH = 8;
 
@@ -872,12 +876,12 @@ module fre_slice
   end
 
   // check the pipeline invariants
-  assert property (@(posedge clk) disable iff (!rst_local_n) !(r3_valid && r4_stay));
-  assert property (@(posedge clk) disable iff (!rst_local_n) load_phase |-> !(|(table_hit & r4_mask)));
-  assert property (@(posedge clk) disable iff (!rst_local_n) table_read |-> even);
-  assert property (@(posedge clk) disable iff (!rst_local_n) apply_lookup && !r4_view[86] |-> r4_view[85:0] == '0);
-  assert property (@(posedge clk) disable iff (!rst_local_n) wb_write |-> odd);
-  assert property (@(posedge clk) disable iff (!rst_local_n) release_pending <= 4'(RELEASE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_local_n) walk_reserved <= 4'(WALK_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) !(r3_valid && r4_stay));
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) load_phase |-> !(|(table_hit & r4_mask)));
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) table_read |-> even);
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) apply_lookup && !r4_view[86] |-> r4_view[85:0] == '0);
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) wb_write |-> odd);
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) release_pending <= 4'(RELEASE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) walk_reserved <= 4'(WALK_DEPTH));
 
 endmodule

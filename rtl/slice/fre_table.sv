@@ -33,6 +33,10 @@ module fre_table
   output fre_key_t         key
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   logic [11:0][127:0] rdata;
   fre_entry_t [3:0]   row;
 
@@ -117,6 +121,6 @@ module fre_table
   end
 
   // check that reads and writes keep to their own cycles
-  assert property (@(posedge clk) disable iff (!rst_n) !(read && (write || clear)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read && (write || clear)));
 
 endmodule

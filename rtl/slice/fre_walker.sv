@@ -37,6 +37,10 @@ module fre_walker
   output fre_rel_t           release_data
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   localparam int PTR_W = $clog2(DEPTH);
 
   typedef struct packed {
@@ -150,6 +154,6 @@ module fre_walker
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == (PTR_W+1)'(DEPTH) && !load));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push && count == (PTR_W+1)'(DEPTH) && !load));
 
 endmodule

@@ -68,6 +68,10 @@ module fre_window
   output fre_entry_t         wb_entry
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+
   localparam int IDLE_LIMIT = 63;
 
   // keep the slot state
@@ -393,21 +397,21 @@ module fre_window
     assign fields[s] = fields_reg;
 
     // never reuse or write back a slot that is counted or walked
-    assert property (@(posedge clk) disable iff (!rst_n) alloc[s] |-> !resident[s] && count[s] == 3'd0 && walks[s] == 4'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) unused[s] |-> count[s] == 3'd0 && !attach[s]);
-    assert property (@(posedge clk) disable iff (!rst_n) this_release |-> count[s] == 3'd0 && walks[s] == 4'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) !(count[s] == 3'd7 && attach[s]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(count[s] == 3'd0 && this_applied && !attach[s]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(walks[s] == 4'd0 && this_done && !this_push));
-    assert property (@(posedge clk) disable iff (!rst_n) this_write |-> resident[s]);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) alloc[s] |-> !resident[s] && count[s] == 3'd0 && walks[s] == 4'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) unused[s] |-> count[s] == 3'd0 && !attach[s]);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) this_release |-> count[s] == 3'd0 && walks[s] == 4'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(count[s] == 3'd7 && attach[s]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(count[s] == 3'd0 && this_applied && !attach[s]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(walks[s] == 4'd0 && this_done && !this_push));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) this_write |-> resident[s]);
   end
 
   // check one slot per key and one slot per way
   for (genvar i = 0; i < SLOTS; i++) begin : g_pair_i
     for (genvar j = i + 1; j < SLOTS; j++) begin : g_pair_j
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         !(resident[i] && resident[j] && key[i] == key[j] && !fresh[i] && !fresh[j]));
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         !(resident[i] && resident[j] && has_way[i] && has_way[j] && bucket[i] == bucket[j] && way[i] == way[j]));
     end
   end

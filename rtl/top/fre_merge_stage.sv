@@ -25,6 +25,10 @@ module fre_merge_stage
   input  logic     merge_ready
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_core_n) checks_armed <= 1'b1;
+
   localparam int DEPTH = 4;
 
   logic       captured_valid;
@@ -95,7 +99,7 @@ module fre_merge_stage
   end
 
   // catch a release sent without a credit
-  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) !(push && buffer_count == 3'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || !checks_armed) !(push && buffer_count == 3'(DEPTH)))
     else $error("release from the slice with a full buffer");
 
   // return one credit for each release that leaves for the chain
@@ -178,7 +182,7 @@ module fre_merge_stage
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) skid_valid |-> head_valid);
+    assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || !checks_armed) skid_valid |-> head_valid);
 
   end
 

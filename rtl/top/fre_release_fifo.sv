@@ -18,6 +18,10 @@ module fre_release_fifo
   input  logic     out_ready
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_core_n) checks_armed <= 1'b1;
+
   localparam int ENTRIES = 128;
   localparam int BANKS = 8;
   localparam int ROW_W = 64 * BANKS;
@@ -166,9 +170,9 @@ module fre_release_fifo
     );
   end
 
-  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) !(spare_push && !spare_pop && spare_count == 2'd2))
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || !checks_armed) !(spare_push && !spare_pop && spare_count == 2'd2))
     else $error("release FIFO spares overrun");
-  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) committed == 3'(out_valid) + 3'(spare_count) + 3'(read_pending))
+  assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || !checks_armed) committed == 3'(out_valid) + 3'(spare_count) + 3'(read_pending))
     else $error("release FIFO count of committed releases is off");
 
 endmodule

@@ -20,6 +20,10 @@ module fre_spine
   input  logic [3:0] req_credit
 );
 
+  // Arm the checks at the first reset, because the state is random before it.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) if (!rst_core_n) checks_armed <= 1'b1;
+
   logic [3:0] credit_pulse;
   logic [3:0] credit_count [4];
   logic [3:0] has_credit;
@@ -49,7 +53,7 @@ module fre_spine
 
   // catch a slice that grants more places than it has
   for (genvar s = 0; s < 4; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1) !(credit_pulse[s] && credit_count[s] == 4'd8))
+    assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1 || !checks_armed) !(credit_pulse[s] && credit_count[s] == 4'd8))
       else $error("request credit beyond the input FIFO depth");
   end
 

@@ -7,7 +7,8 @@ design work. A first round gave findings R1 to R13. A second round over the
 revised plan gave cases S1 to S6, all found by reading, with nothing run.
 Pipeline stages are written as stage S1 to stage S7 to keep them apart from
 these cases. Each row gives the failing case, its severity, what changed and
-what covers it. Bench runs are named as in the testbench (``+test=NAME``).
+what covers it. Bench runs are named as in the testbench (``+test=NAME``). The
+counterexamples of the pipeline model follow in their own section.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +184,87 @@ what covers it. Bench runs are named as in the testbench (``+test=NAME``).
        levels' constraints and the slice limits. The specification derives why
        they close at all four positions.
      - The flat timing script, sign-off timing at both levels
+
+Pipeline model counterexamples
+==============================
+
+The slice pipeline model was checked against ten broken variants of the
+design, each of which drops one rule. Every variant fails on a property of the
+model, and its shortest trace is given in the model's description, section
+Broken variants and counterexamples. Each one would lose, duplicate or misorder
+a descriptor, or stop the slice, so all are high severity. The bench repeats
+each trace at the top's ports in a case named after the variant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 30 20
+
+   * - Variant
+     - Failing case
+     - Rule that prevents it
+     - Covered by
+   * - ``writeback-in-flight``
+     - A slot is written back while the first fragment that hit it is between
+       stages S2 and S5. The table keeps the held fragment on its list while
+       the first fragment's walk releases it too, so it leaves twice.
+     - A write-back is dropped at its capture while a request counts on the
+       slot, and the slot leaves only when none does.
+     - The ``same_bucket`` run, case ``writeback-in-flight``
+   * - ``writeback-walking``
+     - A slot is written back with its walk queued. The walk is dropped and
+       the held fragment never leaves (R6).
+     - A slot with a walk queued or running is pinned.
+     - The ``same_bucket`` run, case ``writeback-walking``
+   * - ``append-to-walk``
+     - An entry expires and its timeout walk is queued. A fragment of the key
+       starts a new entry in the same slot and links to the walked list, so a
+       held word is on two lists.
+     - The walk takes its list when it is queued and the ``held`` flag is
+       cleared. A new entry starts its own list, whose bottom word links to
+       itself.
+     - The ``ageing`` run, case ``append-to-walk``
+   * - ``walker-first``
+     - The walker writes the release queue ahead of stage S6, so a held
+       fragment leaves before the first fragment that released it.
+     - S6 takes the place ahead of the walker when both write in one cycle.
+     - The ``same_bucket`` run, case ``walker-first``
+   * - ``unmask-at-writeback``
+     - A slot leaves the mask as soon as it is written back. A miss of
+       another key that read the row before the write takes the way and
+       overwrites the entry with its held list (R2).
+     - The slot leaves the mask only after its write has reached the RAM,
+       and stage S4 takes the mask in the cycle after the read.
+     - The ``same_bucket`` run, case ``unmask-at-writeback``
+   * - ``expiry-skips-s2``
+     - An expiry request is loaded into a new slot without the window
+       compare, while a fragment of the same key has just taken a slot. The
+       key has two slots (R3).
+     - Expiry requests meet the window compare in stage S2, in order with
+       fragments.
+     - The ``ageing`` run, case ``expiry-skips-s2``
+   * - ``no-release-credits``
+     - The slice's release credits reset to zero. The first release never
+       leaves and the pipeline doesn't drain (R7).
+     - Release credits reset to 4, the depth of the slice's merge buffer.
+     - The ``core_reset`` run, case ``no-release-credits``
+   * - ``walk-ports-from-copy``
+     - The walker takes the ports from the slot copy. After the datagram
+       completes, a late copy of a held fragment starts a new entry in the
+       slot, and the rest of the walk leaves forwarded without ports.
+     - Each walk-queue entry carries the list top, code and ports from the
+       update that queued it.
+     - The ``late_first`` run, case ``walk-ports-from-copy``
+   * - ``no-same-cycle-hit-check``
+     - A fragment finds its slot at stage S2 in the cycle the slot is written
+       back. It goes on as a hit on a free slot and is held on a list that no
+       entry owns, so it is lost.
+     - A hit on a slot that leaves in the cycle of the compare becomes a miss
+       in the next cycle and reads the entry from the table.
+     - The ``ageing`` run, case ``no-same-cycle-hit-check``
+   * - ``early-uncompare``
+     - The write-back lands two odd cycles after the slot has left the
+       compare. A miss of the same key reads the row without the entry and
+       takes a second way, and its fragment is held as if the first had not
+       come.
+     - The RAM is written one cycle before the slot leaves the window.
+     - The ``same_bucket`` run, case ``early-uncompare``

@@ -190,7 +190,59 @@ below when nothing contends.
 
 An entry is freed when its datagram completes or expires. A later fragment of
 the same key then starts a new entry, so a late duplicate of a non-first
-fragment is held until that new entry expires.
+fragment is held until that new entry expires. This holds from the update that
+frees the entry, also while its held fragments are still being released.
+
+Walks
+-----
+
+Held fragments leave through a walk of their list. The table gives what you
+see for a walk and for the fragments of its key that arrive while it runs.
+Fragments of one walk leave in any order among themselves. A walk takes its
+code and ports from the update that starts it, so they don't change with what
+happens to the key later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - What leaves
+     - Order
+   * - The first fragment arrives for held fragments, and may complete the
+       datagram
+     - The first fragment with code 0 and its own ports. The held fragments
+       with code 0 and the first fragment's ports.
+     - The first fragment before every held one
+   * - A non-first fragment arrives during that walk, before the datagram
+       completes
+     - It leaves at once with code 0 and the first fragment's ports
+     - Free against the walked fragments
+   * - A late copy of a held fragment arrives during the walk of a datagram
+       that completed
+     - The walked fragments with code 0 and the first fragment's ports. The
+       copy is held in a new entry and leaves later as any held fragment,
+       with code 1 and zero ports if no new first fragment comes.
+     - The copy after every walked fragment
+   * - An entry expires with held fragments, and a non-first fragment of the
+       key arrives during the timeout walk
+     - The expired fragments with code 1 and zero ports, once each. The new
+       fragment is held in a new entry.
+     - The new fragment after every expired one
+   * - As above, but a first fragment arrives during the timeout walk
+     - The expired fragments with code 1 and zero ports. The first fragment
+       at once with code 0 and its own ports, in a new entry.
+     - Free between the first fragment and the expired ones
+   * - A fragment poisons an entry that holds fragments
+     - The poisoning fragment with code 2, its own ports if it is first and
+       zero otherwise. The held fragments with code 2 and zero ports. Later
+       fragments of the key at once with code 2 and zero ports until the
+       entry expires.
+     - The poisoning fragment before every held one. Later fragments free
+       against the held ones.
+
+The lists of one key are released one after the other, in the order that
+their walks started. A fragment is never added to a list that is being walked.
 
 Ageing
 ------
@@ -244,14 +296,19 @@ Where requests meet
    * - One key
      - All requests of a key go to one slice and are applied in stream order.
        The order of their releases is free, except that the first fragment
-       leaves before every fragment held for it.
+       leaves before every fragment held for it and the lists of the key
+       leave in turn, as in Walks above.
    * - One bucket
      - Keys get ways in stream order. While four entries of other keys are
        valid, a new key leaves with code 3. For a request that arrives while
        a way of its bucket is being freed, code 3 and a new entry are both
-       correct.
+       correct. Once a key has met a full bucket, the fragments of that key
+       that follow it closely can still leave with code 3 after a way frees.
    * - One way
-     - A way belongs to one key at a time. Nothing is visible at the ports.
+     - A way belongs to one key at a time. A fragment that meets its entry
+       while the entry is written back to the table, or a miss that reads
+       the bucket at that time, is applied as if the entry had stayed in the
+       window. Nothing is visible at the ports.
    * - One hold-store bank
      - Nothing is visible at the ports.
    * - The last free hold-store words
@@ -261,9 +318,11 @@ Where requests meet
        or be held. Both outcomes are correct.
    * - The walker
      - Held fragments of one entry leave in any order. A fragment that arrives
-       while its entry's list is walked leaves directly, and the order between
-       it and the walked fragments is free. Walks of different entries may
-       interleave with other releases in any order.
+       while its entry's list is walked is never added to it. It leaves
+       directly while the entry is valid, in any order against the walked
+       fragments, and is held in a new entry once the entry has been freed.
+       Walks of different entries may interleave with other releases in any
+       order.
    * - The merge chain
      - The order between slices is free. Under full load each slice gets a
        quarter of the output.

@@ -240,6 +240,65 @@ while that count is non-zero or while a walk of its list is queued or running.
 A pinned slot is not idle, can't be a victim, and is not written back or
 reused.
 
+A write-back takes four cycles, and a new one can start on every odd cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Step
+     - Cycle
+     - Work
+   * - Propose
+     - Odd
+     - The window picks a resident, loaded slot that is not pinned and is due
+       to write back. Slots whose entry has been freed go first, then the
+       lowest index.
+   * - Capture
+     - Even
+     - If the slot is still not pinned, the write-back register takes its
+       bucket, way and copy. Otherwise the write-back is dropped and the slot
+       stays.
+   * - Write
+     - Odd
+     - The three words of the way are written, if the slot holds a way.
+   * - Leave
+     - Even
+     - The slot leaves the window at the end of the cycle, unless a request
+       or a walk has started to count on it since the capture.
+
+The RAM is written one cycle before the slot leaves the window and the way
+mask. A read of the bucket that no longer sees the slot therefore finds the
+written entry in the RAM. A request that hits the slot after the capture keeps
+it resident. The RAM then holds an older copy, which is never read while the
+slot masks its way, and the slot writes back again later.
+
+S2 compares the key against the window as it stands at the start of the
+cycle, so a request can find a slot in the cycle that the slot leaves. Such a
+hit is turned into a miss in the next cycle. The request waits in S2 for a free
+slot and reads the table, where it finds the entry that was just written.
+
+Every miss takes a free way of its bucket for its slot at S5, also when it
+creates no entry. This includes an expiry request that finds no entry and a
+fragment refused by a full hold store, so that the requests of the same key
+behind it can still create the entry in that way. A slot whose copy holds no
+valid entry writes back as soon as it is not pinned, which frees the way
+again. When the bucket has no free way, the slot gets none, and every fragment
+of its key that reaches the slot leaves with code 3 until the slot writes
+back.
+
+A miss on a full bucket can take over the way of a resident slot whose entry
+has been freed but not yet written back. The freed slot then writes nothing
+back, and fragments that still hit it leave with code 3.
+
+An entry that completes or expires is freed in its slot's copy, but the slot
+stays pinned until the walk of its held fragments has ended. A fragment that
+hits the slot in that time finds no valid entry and starts a new one in the
+same slot and way, with its own stamp and its own hold list. A non-first
+fragment is therefore held, and a first fragment leaves with code 0 and its
+own ports. The walk that is running is not affected, because it took its list,
+code and ports when it was queued.
+
 Fragment table
 --------------
 
@@ -249,6 +308,22 @@ write-back writes all three words of the way. A parity flop gives reads the
 even cycles and write-backs the odd ones, which keeps a read and a write off the
 same macro.
 The macro outputs are valid for one cycle only.
+
+With the four hit bits and the non-key fields, S4 registers a mask of the
+bucket's ways that resident slots hold, taken in the cycle after the read. Way
+select in S5 treats a masked way as neither free nor a hit, so a miss never
+loads or takes a way that a slot holds, apart from the takeover of a freed
+entry's way described under Pending window. This mask covers every way that a slot
+held when the row was read, because a slot that left the window before S4 had
+written the RAM before the read. It also covers every way that a slot holds at
+way select, because a slot gets a way only in the load cycle of a miss in S5,
+and that comes before the mask of the next miss is taken.
+
+A miss normally can't find its own key on a masked way, since S2 would have
+found the slot that holds it. The exception is a way taken over from a freed
+entry, whose RAM words can keep the old key until the new owner writes back. A
+fragment of the old key that misses in that time finds no entry of its own in
+the row and is handled as a new key.
 
 Hold store and walker
 ---------------------
@@ -267,11 +342,39 @@ push takes it and the walker waits a cycle. A word that the walker pops is
 offered again a few cycles later. The bitmap has no reset. The slice's clear
 after reset frees every word, 256 cycles at one word of each bank a cycle.
 
-One walker per slice pops at most one word a cycle and writes it to the release
-queue. Walks are served in the order they were queued. When a walk is queued,
-it takes the list top, the release code and the ports, and the entry's
-``held`` flag is cleared. The walk then runs from that copy, whatever later
-happens to the entry.
+One walker per slice pops one word every second cycle. It reads the word in one
+cycle and writes the release to the release queue two cycles later, and it
+starts the next walk from idle. Walks are served one at a time, in the order
+they were queued.
+
+The walk queue holds 8 walks. Each entry carries the slot, the list top, the
+release code and the ports, which S5 decides in the update that starts the
+walk. The entry's ``held`` flag is cleared in the same update, so the next
+fragment to be held starts a new list. The walk then runs from its own copy,
+whatever later happens to the entry. Only the key is taken from the slot, whose
+key register can't change while the walk pins it.
+
+A slot can have more than one walk queued. When a request must start a walk
+for a slot whose earlier walk has not ended, the new walk is queued behind it
+with its own list, code and ports, and S5 does not wait. The slot counts its
+walks and stays pinned until the last one has ended. Because walks run in queue
+order, the lists of one slot are released in the order their walks were
+queued.
+
+Release queue
+-------------
+
+The release queue holds 8 releases in flops and feeds the S7 register, which
+drives ``rel_valid`` for one cycle a release while the slice holds a release
+credit. It has two writers, S6 and the walker, and both can write in the same
+cycle. The S6 release then takes the place ahead of the walker's. When the
+queue is empty, a release goes from its writer straight into the S7 register,
+if a credit is available.
+
+The queue takes a write in the cycle that its head leaves, so a full queue
+still moves one release a cycle while credits return. A place is reserved for
+each request when it leaves S2 and for each walker pop when it starts, so
+neither writer ever finds the queue full.
 
 Ager
 ----
@@ -332,7 +435,8 @@ miss in slice 0 that waits for its table cycle.
    * - 7
      - S4
      - Four full-key compares run on the macro outputs. The four hit bits
-       and the 87 non-key bits of each way are registered.
+       and the 87 non-key bits of each way are registered, with the mask of
+       the ways that resident slots hold.
    * - 8
      - S5, load
      - A miss only. Way select, with the ways of resident slots masked,
@@ -364,8 +468,8 @@ miss in slice 0 that waits for its table cycle.
 A window hit skips the wait and the load cycle, and a miss on its table cycle
 skips the wait. Write-backs use the odd cycles between reads.
 
-A request leaves S2 only with a place reserved in the release queue (8 entries)
-and in the walk queue (8 entries), so nothing after S2 ever stalls and S4's
+A request leaves S2 only with a place reserved in the release queue and in the
+walk queue, so nothing after S2 ever stalls and S4's
 register is always free when a read starts. When the release queue is full,
 requests wait in S2 and the walker waits for a place. The input FIFO fills
 behind them and request credits stop. Nothing is lost, because each stage holds
@@ -644,13 +748,13 @@ other fields zero. F is then applied to it as below.
    after the update, E completes and is freed in the same update. Its held
    fragments are walked first as in rule 3, and the slot stays until the walk
    has ended.
-#. A fragment that arrives while its entry is being walked is handled by the
-   same rules. It leaves directly, since the first fragment or the poison is
-   already set, and is not added to the list under walk.
-
-A request that hits a slot whose entry has been freed, before the slot has
-written back, starts a new entry in that slot and its way. A walk that is still
-running goes on from the copy it took when it was queued.
+#. A fragment that arrives while its entry's list is being walked is handled
+   by the same rules and is never added to that list. While the entry is
+   valid, the fragment leaves directly, since the first fragment or the
+   poison is already set. After completion or expiry the entry has been freed,
+   and the fragment starts a new entry with its own list, in the same slot
+   while the walk pins it (see Pending window). A non-first fragment is then
+   held.
 
 With ``overlap_enable`` clear, no rule poisons an entry. ``outstanding`` then
 keeps the low 17 bits of ``new`` and ``total`` the low 16 bits of F's end, and
@@ -667,9 +771,11 @@ Reserved kinds 2 and 3 are steered like fragments, leave through their slice
 at once with code 3 and all other fields as received, and touch no state.
 
 Within a datagram the first fragment leaves before every fragment held for it.
-All other order is free: between datagrams, between slices, among held
-fragments (a walk releases them newest first), and between a walk and later
-fragments of its key.
+The lists of one key leave in the order their walks were queued, so a
+fragment held in a new entry leaves after every fragment of the walk that
+freed the old one. All other order is free: between datagrams, between slices,
+among held fragments (a walk releases them newest first), and between a walk
+and the fragments of its key that leave directly.
 
 Balanced hole and overlap
 -------------------------
@@ -690,11 +796,12 @@ fragment that meets an entry that is expired but not yet swept is applied to it
 normally.
 
 An expiry request meets the window compare in S2 like any request. It finds the
-slot if K is resident and is loaded into a slot otherwise. It does not
-allocate a way. In S5 it acts only when the entry it meets is valid and still
-expired, since the entry may have completed or been replaced after the row was
-read. It then frees the entry and, if the entry holds fragments, queues a walk
-that releases them with code 1. An expiry request produces no release of its
+slot if K is resident and is loaded into a slot otherwise. Like any miss it
+takes a free way for its slot, but it creates no entry. In S5 it acts only
+when the entry it meets is valid and still expired, since the entry may have
+completed or been replaced after the row was read. It then frees the entry
+and, if the entry holds fragments, queues a walk that releases them with
+code 1. An expiry request produces no release of its
 own.
 
 The ager skips every way that a resident slot holds, to avoid matching the
@@ -744,16 +851,23 @@ Window
        because each change to a slot's copy is one read-modify-write in S5,
        in request order.
    * - A miss on a bucket whose way a resident slot holds
-     - Ways of resident slots are masked as occupied at way select. A masked
-       way whose key matches is a hit on the slot that holds it.
-   * - A read of a bucket after one of its slots wrote back
-     - The slot stays masked until its write-back has reached the RAM and
-       every read of its bucket started before the write-back has passed way
-       select.
+     - The way is masked at way select, neither free nor a hit. A matching
+       key on it belongs to the slot that holds the way, which S2 has
+       already found, or to a freed entry whose way was taken over.
+   * - A read of a bucket around a write-back of one of its slots
+     - The slot leaves the mask only after its write has reached the RAM,
+       and S4 takes the mask in the cycle after the read. A read that came
+       before the write therefore still sees the way masked at way select.
    * - A slot chosen for write-back while a request that hit it is between
        S2 and S5, or while its walk is queued
-     - The slot is pinned and keeps its copy until the count is zero and the
-       walk has ended.
+     - The slot is pinned. A hit before the capture drops the write-back. A
+       hit after it lets the older copy be written, and the slot stays.
+   * - A request finds its slot at S2 in the cycle the slot leaves
+     - The hit becomes a miss in the next cycle. The request takes a free
+       slot and reads the entry from the table.
+   * - A miss on a full bucket while a slot holds a freed entry of it
+     - The miss takes over that slot's way. Later hits on the freed slot
+       leave with code 3.
    * - A miss when no slot can be a victim
      - The miss waits in S2. The input FIFO fills and request credits stop.
        The wait ends as pinned slots drain.
@@ -778,9 +892,9 @@ Table
    * - A fifth key on a bucket with four valid entries
      - The fragment leaves with code 3.
    * - A new key on a bucket while one of its ways is being freed
-     - The way is free for another key once the freeing slot's write-back
-       has reached the table. A request that arrives before may leave with
-       code 3. Either outcome is correct.
+     - The way can be taken over as soon as the entry is freed in its slot.
+       A request whose way select comes before that leaves with code 3.
+       Either outcome is correct.
    * - The table after reset
      - The slice writes zero to all 256 rows, and frees every hold-store
        word, before it grants request credits.
@@ -814,7 +928,8 @@ Ager and expiry
    * - The entry is freed, completed or renewed between the read and S5
      - The expiry request does nothing.
    * - The expiry request misses the window and the way no longer holds K
-     - The request does nothing and allocates nothing.
+     - The request creates no entry. The free way that it took for its slot
+       is freed again when the slot writes back.
 
 Walker and hold store
 ---------------------
@@ -826,10 +941,17 @@ Walker and hold store
    * - Case
      - Outcome
    * - A fragment arrives while its entry's list is walked
-     - It leaves directly and is not pushed on that list.
+     - It is never pushed on that list. It leaves directly while the entry
+       is valid, and starts a new entry with its own list once the entry has
+       been freed.
    * - Two lists to walk, one of them long
      - Walks run in queue order. A slot with a walk queued or running is
        pinned and keeps its walk.
+   * - A second walk for a slot whose walk has not ended
+     - It is queued behind the first with its own list, code and ports. The
+       slot stays pinned until both have ended.
+   * - S6 and the walker release in the same cycle
+     - The S6 release takes the place ahead in the release queue.
    * - A push and a pop on one bank
      - The push takes a free word in another bank. If only the walker's bank
        has one, the push takes it and the pop waits a cycle.
@@ -1251,7 +1373,10 @@ chain. Most data registers sit behind clock gates, whose test enable is
 A Murphi model of the slice pipeline, at two slots, one bucket of two ways and
 three hold words, checks that each accepted descriptor leaves once, the first
 fragment's precedence, one way per key and freedom from deadlock. You run it
-with ``make model``, outside CI.
+with ``make model``, outside CI. The rules that it settled are stated above,
+under Pending window, Fragment table, Hold store and walker, and Release
+queue. The design review, section Pipeline model counterexamples, lists the
+broken variants that it rejects and the testbench cases that cover them.
 
 Revisions
 =========
@@ -1277,3 +1402,7 @@ Open points
   more it may be found one wrap late.
 * The scan chain lengths are those of the first placements and must be checked
   again after the final netlist.
+* Three rules of the RTL are not in the pipeline model: the takeover of a
+  freed entry's way, a second walk queued for one slot, and the hit that
+  becomes a miss because its slot leaves in the same cycle. They are left to
+  the testbench.

@@ -25,3 +25,11 @@ define check_equivalence
 	@EQUIV_LIBS="$(EQUIV_LIBS_$(1))" EQUIV_RTL="$(RTL_$(1))" EQUIV_BLACKBOXES="$(EQUIV_BLACKBOXES_$(1))" \
 	  tools/equiv.sh $(1) $(EQUIV_NETLIST_$(1)) build/$(1)/equiv $(THREADS) build/$(1)/synth/stages
 endef
+
+# simulator runs of the scan shift and four-state checks
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+SIM_CHECK_FLAGS = --build-threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify
+
+# run a testbench: top module, file list, plusargs
+sim_netlist = $(SIM_CMD) $(SIM_CHECK_FLAGS) --top $(1) -f $(2) $(3)
+sim_rtl = $(SIM_CMD) $(SIM_CHECK_FLAGS) --top $(1) -f $(2) $(3)

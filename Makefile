@@ -36,6 +36,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include sim/sim.mk
 
 .PHONY: all help ci synth equiv early check-config check-design signoff clean-synth FORCE
 all: synth
@@ -48,7 +49,15 @@ help:
 	@echo "make check-config        validate the sign-off configurations and the locked limits"
 	@echo "make check-design        check design.json, the bench and the lock"
 	@echo "make signoff-LEVEL       run every sign-off check of one level"
-	@echo "make signoff             sign off the slice, then the top"
+	@echo "make signoff             sign off the slice, then the top, then run the checks below"
+	@echo "make check-flat-timing   time the routed top with the slices' parasitics, flat"
+	@echo "make check-clock-skew    clock insertion and skew over every sink of both levels"
+	@echo "make check-slvt-share    SLVT share of each level"
+	@echo "make check-slice-outline slice utilisation and the channels between slices"
+	@echo "make scan-shift          shift a pattern through every scan chain of both levels"
+	@echo "make four-state          reset each level from X and check its control outputs"
+	@echo "make test-signoff-scripts, test-scan-shift, test-four-state, test-check-floorplan"
+	@echo "                         run each check on its bad input, where it must fail"
 	@echo "make ci                  the checks of every landing"
 
 # rewrite a hash file only when the content it sums changes
@@ -132,10 +141,167 @@ signoff-$(1): $$(SIGNOFF_PREREQUISITES_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-# The top's sign-off reads the slice's own run, so the slice goes first.
+# The top's sign-off reads the slice's own run, so the slice goes first. Each
+# step is named by its key in signoff/pending.
+SIGNOFF_STEPS ?= fre_slice fre_top flat_timing clock_insertion_skew slvt_share slice_outline scan_shift four_state_reset
+
 signoff:
-	$(MAKE) signoff-fre_slice
-	$(MAKE) signoff-fre_top
+	scripts/signoff.sh $(SIGNOFF_STEPS)
+
+# targets of the specification that the sign-off command does not judge
+CLOCK_INSERTION_LIMIT_PS := 640
+CLOCK_SKEW_LIMIT_PS := 120
+SLVT_SHARE_LIMIT_PCT := 25
+SLICE_CHANNEL_LIMIT_UM := 12
+
+.PHONY: check-flat-timing check-clock-skew check-slvt-share check-slice-outline \
+  test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-signoff-scripts
+
+# The checks read the routed top once it exists. make signoff sets
+# TOP_STAGE=final, so that a top without a routed database fails them.
+TOP_STAGE ?= $(if $(wildcard build/fre_top/final/fre_top.odb),final,place)
+TOP_STAGE_DIR = build/fre_top/$(TOP_STAGE)
+SLICE_STAGE_DIR := build/fre_slice/final
+SLICE_RUN := build/signoff/fre_slice
+TOP_RUN := build/signoff/fre_top
+CHECKS_DIR := build/checks
+
+# flat timing sessions
+FLAT_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS_fre_slice) $(MACRO_LIBS_fre_top)
+FLAT_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS_fre_slice) $(MACRO_LIBS_fre_top)
+FLAT_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS_fre_slice) $(MACRO_LIBS_fre_top)
+run_files = $(wildcard $(1)/report.json $(1)/layout/final.v $(1)/parasitics/*.spef)
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+# Sessions of one folder: $(1) the folder, $(2) the slice's stage folder,
+# $(3) the slice's sign-off run. A session runs again when a file that it
+# reads changes size or date.
+define flat_rules
+$(1)/inputs.txt: FORCE
+	@mkdir -p $$(@D)
+	@{ stat -c '%n %s %Y' $(2)/fre_slice.v $(2)/fre_slice.def $(2)/fre_slice.spef \
+	     $$(TOP_STAGE_DIR)/fre_top.v $$(TOP_STAGE_DIR)/fre_top.def $$(wildcard $$(TOP_STAGE_DIR)/fre_top.spef) \
+	     $$(call run_files,$(3)) $$(call run_files,$$(TOP_RUN)) constraints/fre_top*.sdc; \
+	   echo "$$(PNR_CMD) $$(TOP_STAGE)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/fre_top.estimate_ss.spef: $(1)/inputs.txt scripts/estimate_parasitics.tcl
+	@echo "flat: estimating the wires of the $$(TOP_STAGE) top"
+	@$$(call flow_env,fre_top) ESTIMATE_STAGE_DIR=$$(TOP_STAGE_DIR) ESTIMATE_SPEF=$(1)/fre_top.estimate.spef \
+	  $$(PNR_CMD) scripts/estimate_parasitics.tcl > $(1)/estimate.log 2>&1 || { tail -20 $(1)/estimate.log; exit 1; }
+
+$(1)/%.slack: $(1)/inputs.txt scripts/flat_timing.tcl \
+  $$(if $$(wildcard $$(TOP_STAGE_DIR)/fre_top.spef),,$(1)/fre_top.estimate_ss.spef)
+	@FLAT_MODE=$$(call flat_mode,$$*) FLAT_CORNER=$$(call flat_corner,$$*) \
+	  FLAT_LIBS="$$(FLAT_LIBS_$$(call flat_corner,$$*))" FLAT_SDC=constraints/fre_top.$$(call flat_mode,$$*).sdc \
+	  FLAT_SLICE_STAGE_DIR=$(2) FLAT_SLICE_RUN=$(3) FLAT_TOP_STAGE_DIR=$$(TOP_STAGE_DIR) FLAT_TOP_RUN=$$(TOP_RUN) \
+	  FLAT_TOP_ESTIMATE=$(1)/fre_top.estimate_ss.spef FLAT_OUT=$(1) \
+	  $$(PNR_CMD) scripts/flat_timing.tcl > $(1)/$$*.log 2>&1 || { tail -20 $(1)/$$*.log; exit 1; }
+	@grep '^flat:' $(1)/$$*.log
+
+$(1)/func_%.sinks: $(1)/func_%.slack ;
+
+.PRECIOUS: $(1)/%.slack $(1)/%.sinks
+endef
+$(eval $(call flat_rules,$(CHECKS_DIR)/flat,$(SLICE_STAGE_DIR),$(SLICE_RUN)))
+
+# flat timing against the level runs
+FLAT_TIMING_RESULTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(CHECKS_DIR)/flat/$(mode)_$(corner).slack))
+
+check-flat-timing: $(FLAT_TIMING_RESULTS)
+	@FLAT_SLICE_RUN=$(SLICE_RUN) FLAT_TOP_RUN=$(TOP_RUN) tclsh scripts/check_flat_timing.tcl $^
+
+# clock insertion and skew over every level
+CLOCK_SINKS := $(foreach corner,ss tt ff,$(CHECKS_DIR)/flat/func_$(corner).sinks)
+
+check-clock-skew: $(CLOCK_SINKS)
+	@CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	  tclsh scripts/check_clock_skew.tcl $^
+
+# print a check's own lines and any error from its log: $(1) log, $(2) prefix
+show_log = grep -E '^($(2):|Error)' $(1) || tail -5 $(1)
+
+# SLVT share of each level: $(1) level, $(2) database or DEF, $(3) log
+slvt_share = $(call flow_env,$(1)) SLVT_INPUT=$(2) SLVT_SHARE_LIMIT_PCT=$(SLVT_SHARE_LIMIT_PCT) \
+  $(PNR_CMD) scripts/check_slvt_share.tcl > $(3) 2>&1
+
+check-slvt-share:
+	@mkdir -p $(CHECKS_DIR)/slvt
+	@status=0; \
+	$(call slvt_share,fre_slice,$(SLICE_STAGE_DIR)/fre_slice.odb,$(CHECKS_DIR)/slvt/fre_slice.log) || status=1; \
+	$(call show_log,$(CHECKS_DIR)/slvt/fre_slice.log,slvt); \
+	$(call slvt_share,fre_top,$(TOP_STAGE_DIR)/fre_top.odb,$(CHECKS_DIR)/slvt/fre_top.log) || status=1; \
+	$(call show_log,$(CHECKS_DIR)/slvt/fre_top.log,slvt); \
+	exit $$status
+
+# slice utilisation and the channels between the slices, on the final levels
+floorplan_check = $(call flow_env,$(1)) FLOW_CHECK_INPUT=$(2) $(PNR_CMD) scripts/check_floorplan.tcl > $(3) 2>&1
+slice_channels = $(call flow_env,fre_top) CHANNEL_INPUT=$(1) SLICE_CHANNEL_LIMIT_UM=$(SLICE_CHANNEL_LIMIT_UM) \
+  $(PNR_CMD) scripts/check_slice_channels.tcl > $(2) 2>&1
+
+check-slice-outline:
+	@mkdir -p $(CHECKS_DIR)/outline
+	@status=0; \
+	$(call floorplan_check,fre_slice,$(SLICE_STAGE_DIR)/fre_slice.odb,$(CHECKS_DIR)/outline/fre_slice.log) || status=1; \
+	$(call show_log,$(CHECKS_DIR)/outline/fre_slice.log,check); \
+	$(call floorplan_check,fre_top,$(TOP_STAGE_DIR)/fre_top.odb,$(CHECKS_DIR)/outline/fre_top.log) || status=1; \
+	$(call show_log,$(CHECKS_DIR)/outline/fre_top.log,check); \
+	$(call slice_channels,$(TOP_STAGE_DIR)/fre_top.odb,$(CHECKS_DIR)/outline/channels.log) || status=1; \
+	$(call show_log,$(CHECKS_DIR)/outline/channels.log,channels); \
+	exit $$status
+
+# bad inputs that each check must fail on
+TESTS_DIR := $(CHECKS_DIR)/tests
+LATE_CLOCK_DIR := $(TESTS_DIR)/flat_late_slice_clock
+
+$(LATE_CLOCK_DIR)/slice/fre_slice.spef: $(SLICE_STAGE_DIR)/fre_slice.spef tests/cases/flat_late_slice_clock/slow_clock.sh
+	@mkdir -p $(@D)
+	@ln -sf $(abspath $(SLICE_STAGE_DIR))/fre_slice.v $(abspath $(SLICE_STAGE_DIR))/fre_slice.def $(@D)/
+	@tests/cases/flat_late_slice_clock/slow_clock.sh $< $@.new
+	@mv $@.new $@
+
+$(LATE_CLOCK_DIR)/inputs.txt: $(LATE_CLOCK_DIR)/slice/fre_slice.spef
+$(eval $(call flat_rules,$(LATE_CLOCK_DIR),$(LATE_CLOCK_DIR)/slice,none))
+
+# pass a test only when the check fails for the planted fault: $(1) check, $(2) log, $(3) pattern
+expect_failure = if grep -Eq '$(3)' $(2); then echo "test: the $(1) check failed on the bad input, as it must"; \
+  else echo "test: the $(1) check failed, but not for the planted fault"; exit 1; fi
+
+test-flat-timing: $(LATE_CLOCK_DIR)/func_ss.slack
+	@if FLAT_SLICE_RUN=none FLAT_TOP_RUN=$(TOP_RUN) tclsh scripts/check_flat_timing.tcl $^ > $(LATE_CLOCK_DIR)/check_flat_timing.log; then \
+	  echo "test: the flat timing check passed slices with a late clock"; exit 1; fi
+	@grep 'FAIL' $(LATE_CLOCK_DIR)/check_flat_timing.log | head -8
+	@$(call expect_failure,flat timing,$(LATE_CLOCK_DIR)/check_flat_timing.log,^flat_timing: FAIL func ss (setup|hold) u_slice[0-9])
+
+test-clock-skew: $(LATE_CLOCK_DIR)/func_ss.sinks
+	@if CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	  tclsh scripts/check_clock_skew.tcl $^ > $(LATE_CLOCK_DIR)/check_clock_skew.log; then \
+	  echo "test: the clock check passed slices with a late clock"; exit 1; fi
+	@grep -E 'FAIL' $(LATE_CLOCK_DIR)/check_clock_skew.log
+	@$(call expect_failure,clock skew,$(LATE_CLOCK_DIR)/check_clock_skew.log,^clock: FAIL clk ss insertion u_slice[0-9])
+
+SLVT_CASE_DIR := $(TESTS_DIR)/slvt_share_swapped_cells
+
+test-slvt-share: $(SLICE_STAGE_DIR)/fre_slice.def
+	@mkdir -p $(SLVT_CASE_DIR)
+	@tests/cases/slvt_share_swapped_cells/swap_vt.sh $< $(SLVT_CASE_DIR)/fre_slice.def
+	@if $(call slvt_share,fre_slice,$(SLVT_CASE_DIR)/fre_slice.def,$(SLVT_CASE_DIR)/check.log); then \
+	  echo "test: the SLVT check passed a slice with swapped cells"; exit 1; fi
+	@$(call show_log,$(SLVT_CASE_DIR)/check.log,slvt)
+	@$(call expect_failure,SLVT share,$(SLVT_CASE_DIR)/check.log,^slvt: FAIL fre_slice SLVT share)
+
+CHANNEL_CASE_DIR := $(TESTS_DIR)/slice_outline_wide_channel
+
+test-slice-outline: $(TOP_STAGE_DIR)/fre_top.def
+	@mkdir -p $(CHANNEL_CASE_DIR)
+	@tests/cases/slice_outline_wide_channel/move_slice.sh $< $(CHANNEL_CASE_DIR)/fre_top.def
+	@if $(call slice_channels,$(CHANNEL_CASE_DIR)/fre_top.def,$(CHANNEL_CASE_DIR)/check.log); then \
+	  echo "test: the channel check passed a slice moved east"; exit 1; fi
+	@$(call show_log,$(CHANNEL_CASE_DIR)/check.log,channels)
+	@$(call expect_failure,slice channels,$(CHANNEL_CASE_DIR)/check.log,^channels: FAIL u_slice2 to u_slice3)
+
+test-signoff-scripts: test-flat-timing test-clock-skew test-slvt-share test-slice-outline
 
 # checks of every landing
 ci:

@@ -33,9 +33,14 @@ module fre_table
   output fre_key_t         key
 );
 
-  // Arm the checks at the first reset, because the state is random before it.
-  logic checks_armed = 1'b0;
-  always @(posedge clk) if (!rst_n) checks_armed <= 1'b1;
+  // Arm the checks after eight cycles in reset. Before the first reset the state
+  // is random, and a copy of the reset can read low by chance for a few cycles.
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'(!reset_cycles[3]);
+    if (reset_cycles[3]) checks_armed <= 1'b1;
+  end
 
   logic [11:0][127:0] rdata;
   fre_entry_t [3:0]   row;

@@ -17,6 +17,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$c
 # whole clock path.
 stitch_scan_chains [scan_chain_ports] $reset_ports $scan_chain_limit $reports/scan_chains.rpt order_strip_by_leaf
 puts "scan: [remove_unloaded_buffers] buffers without loads removed after the restitch"
+global_connect
 
 set ::clock_tree_built 1
 read_sdc $sdc_file

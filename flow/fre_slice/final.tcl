@@ -24,6 +24,11 @@ foreach corner {ss ff} {
   read_spef -corner $corner $spef_file
 }
 report_corner_timing $reports routed
+
+# report slew and load against their limits
+report_check_types -max_slew -max_capacitance > $reports/limits.rpt
+report_check_types -max_slew -max_capacitance -violators >> $reports/limits.rpt
+puts "timing: [sta::max_slew_violation_count] pins over the slew limit, [sta::max_capacitance_violation_count] over the capacitance limit"
 report_setup_groups $reports $timing_groups
 tee -file $reports/clock_ss.rpt [list report_clock_skew -corner ss]
 tee -append -file $reports/clock_ss.rpt [list report_clock_latency -corner ss]

@@ -21,6 +21,17 @@ stitch_scan_chains $chain_ports $reset_ports $scan_chain_limit $reports/scan_cha
 buffer_port_tree scan_en $scan_enable_buffer $scan_enable_fanout
 report_port_tree scan_en
 
+# buffer every port but the clock
+# The port nets are then held, because later repairs otherwise hang logic and
+# their own buffers straight on them.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "clk" && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+global_connect
+
 # repair slew and load
 estimate_parasitics -placement
 repair_design

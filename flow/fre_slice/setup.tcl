@@ -32,6 +32,7 @@ set growth_allowance 1.10
 # pins
 set pin_layers {M3 M5}
 set pin_span {0.2 0.8}
+set port_buffer BUFx4_ASAP7_75t_SL
 
 # power grid
 set strap_pitch 5.4

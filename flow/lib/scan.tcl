@@ -237,28 +237,63 @@ proc flop_output_net {flop} {
   return $net
 }
 
-# Put a scan output port on a net, removing the tie cell and buffers that held it low
+# The buffer that stands alone between a port and the logic, or "" where the port has none
+proc own_port_buffer {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+    return ""
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Net that feeds a chain from its scan input port, behind the port's own buffer if it has one
+proc scan_input_net {port_name} {
+  set buffer [own_port_buffer $port_name]
+  if {$buffer eq ""} {
+    return [port_net $port_name]
+  }
+  return [[$buffer findITerm Y] getNet]
+}
+
+# Put a scan output port on a net, removing the tie cell and buffers that held it low.
+# The port's own buffer stays, and only its input moves.
 proc connect_scan_output {port_name net} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
-  set old [$bterm getNet]
-  if {$old ne "NULL"} {
-    $bterm disconnect
+  set buffer [own_port_buffer $port_name]
+  if {$buffer ne ""} {
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+  } else {
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+      $bterm disconnect
+    }
   }
-  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+  while {$old ne "NULL" && $old ne $net && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
     set driver [[lindex [$old getITerms] 0] getInst]
     set master [[$driver getMaster] getName]
     if {![regexp {^(TIE|BUF|INV|HB)} $master]} {
       break
     }
-    set input "NULL"
+    set input_net "NULL"
     if {![string match TIE* $master]} {
-      set input [[$driver findITerm A] getNet]
+      set input_net [[$driver findITerm A] getNet]
     }
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $old
-    set old $input
+    set old $input_net
   }
-  $bterm connect $net
+  if {$buffer ne ""} {
+    $input connect $net
+  } else {
+    $bterm connect $net
+  }
 }
 
 # Stitch the scan flops into chains by location, one clock a chain.
@@ -330,7 +365,7 @@ proc stitch_scan_chains {chain_ports reset_ports limit report_file {order_proc o
 
       # connect port, flops and port
       set index [lindex [lindex $ports $chain] 0]
-      set net [port_net "scan_in\[$index\]"]
+      set net [scan_input_net "scan_in\[$index\]"]
       foreach flop $order {
         connect_scan_input $flop $net
         set net [flop_output_net $flop]

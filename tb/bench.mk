@@ -7,7 +7,7 @@ BENCH_RUNS := workload latency late_first same_bucket full overlap ageing core_r
 BENCH_DESIGN ?= rtl/fre_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/models/*.sv) \
                 $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_SOURCES := tb/fre_ref_pkg.sv tb/fre_stim_pkg.sv tb/fre_tb.sv
-BENCH_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps --top-module fre_tb -Wno-fatal -Wno-lint -Wno-style
+BENCH_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps --top-module fre_tb -Wno-fatal -Wno-lint -Wno-style
 BENCH_BIN := $(BENCH_DIR)/obj/Vfre_tb
 
 $(BENCH_BIN): $(BENCH_DESIGN) $(BENCH_SOURCES)

@@ -322,7 +322,12 @@ package fre_stim_pkg;
           end
           continue;
         end
+        // once stopping, drop a datagram whose next outcome is still open
         if (!model.decided(candidate)) begin
+          if (stopping) begin
+            active.delete(index);
+            abandoned++;
+          end
           continue;
         end
         datagram.sent++;

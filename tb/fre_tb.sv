@@ -75,6 +75,13 @@ module fre_tb;
   fre_desc_t out_pending_data;
   bit reset_took;
   int stalls_after_slice[4];
+  int measured_cycles;
+  int egress_idle_cycles;
+  int stalls_egress_busy;
+  int stalls_egress_idle;
+  int stalls_lookup_stopped;
+  int held_in_window;
+  int walked_in_window;
   int release_cycle;
   int last_in_slice;
 
@@ -115,6 +122,13 @@ module fre_tb;
     for (int slice = 0; slice < 4; slice++) begin
       stalls_after_slice[slice] = 0;
     end
+    measured_cycles = 0;
+    egress_idle_cycles = 0;
+    stalls_egress_busy = 0;
+    stalls_egress_idle = 0;
+    stalls_lookup_stopped = 0;
+    held_in_window = 0;
+    walked_in_window = 0;
   end
 
   // Clocks
@@ -225,17 +239,35 @@ module fre_tb;
     if (checks_on && in_taken) begin
       transfers_in++;
       model.accept(in_data, cycle, $realtime);
+      if (measuring && model.records.exists(int'(in_data.handle)) &&
+          model.records[int'(in_data.handle)].state == ST_HELD) begin
+        held_in_window++;
+      end
     end
     if (checks_on && out_taken) begin
       transfers_out++;
       last_out_cycle = cycle;
       model.observe(out_data, cycle, $realtime);
+      if (measuring && model.records.exists(int'(out_data.handle)) && model.records[int'(out_data.handle)].walked) begin
+        walked_in_window++;
+      end
     end
+
+    // throughput counters, with every stall sorted by what egress did in that cycle
     if (measuring) begin
+      measured_cycles++;
       offered_cycles += int'(in_valid);
       taken_cycles += int'(in_taken);
+      egress_idle_cycles += int'(!out_taken && transfers_out > 0);
       if (in_valid && !in_taken) begin
         stalls_after_slice[last_in_slice]++;
+        if (!out_ready) begin
+          stalls_lookup_stopped++;
+        end else if (out_taken) begin
+          stalls_egress_busy++;
+        end else begin
+          stalls_egress_idle++;
+        end
       end
     end
     if (in_taken && in_data.kind != KIND_CONFIG) begin
@@ -434,6 +466,10 @@ module fre_tb;
     while (traffic.active.size() > 0 && cycle - start < limit) begin
       @(negedge clk);
     end
+    if (traffic.active.size() > 0) begin
+      note($sformatf("traffic stopped with %0d datagrams unfinished, the first %s: %s", traffic.active.size(),
+                     key_label(traffic.active[0].key), model.describe(traffic.active[0].key)));
+    end
     source = null;
     wait_sent(limit);
   endtask
@@ -517,6 +553,11 @@ module fre_tb;
     int total;
     int warm;
     real figure;
+    int backlog_held;
+    int backlog_moving;
+    int backlog_start;
+    int in_start;
+    int out_start;
     total = 30000;
     void'($value$plusargs("cycles=%d", total));
     warm = 1500;
@@ -526,6 +567,9 @@ module fre_tb;
     void'($value$plusargs("late_percent=%d", traffic.late_percent));
     source = traffic;
     cycles(warm);
+    backlog_start = model.pending();
+    in_start = transfers_in;
+    out_start = transfers_out;
     measuring = 1'b1;
     for (int done = 0; done < total; done += 5000) begin
       cycles(5000);
@@ -533,12 +577,22 @@ module fre_tb;
                model.pending_held));
     end
     measuring = 1'b0;
+    backlog_held = model.pending_held;
+    backlog_moving = model.pending_expect;
+    in_start = transfers_in - in_start;
+    out_start = transfers_out - out_start;
     stop_traffic(traffic, 20000);
     drain();
     figure = real'(taken_cycles) / real'(offered_cycles > 0 ? offered_cycles : 1);
     note($sformatf("%0d of %0d offered cycles took a descriptor", taken_cycles, offered_cycles));
     note($sformatf("stalled cycles by the slice of the descriptor taken last: %0d %0d %0d %0d",
                    stalls_after_slice[0], stalls_after_slice[1], stalls_after_slice[2], stalls_after_slice[3]));
+    note($sformatf("egress idle in %0d of %0d measured cycles", egress_idle_cycles, measured_cycles));
+    note($sformatf("ingress stalled %0d cycles: %0d with a descriptor leaving, %0d with egress idle, %0d with lookup not ready",
+                   offered_cycles - taken_cycles, stalls_egress_busy, stalls_egress_idle, stalls_lookup_stopped));
+    note($sformatf("%0d fragments held and %0d released by walks while measuring", held_in_window, walked_in_window));
+    note($sformatf("%0d descriptors in and %0d out while measuring, backlog %0d at the start and %0d at the end (%0d held, %0d on their way out)",
+                   in_start, out_start, backlog_start, backlog_held + backlog_moving, backlog_held, backlog_moving));
     $display("FIGURE ingress_per_cycle %0.3f", figure);
   endtask
 
@@ -588,13 +642,28 @@ module fre_tb;
         ports = random_ports(rng);
         handle = send(fragment(key, 0, 800, 1, ports));
         wait_record(handle, 400);
-        cycles(trial == 0 ? 5 : 3000);
+        cycles(trial == 0 ? 5 : 300);
         handle = send(fragment(key, 800, 800, 1, 32'd0));
         wait_record(handle, 400);
         value = latency(handle, 2, trial == 0 ? 2 : 0);
         if (value > slice_worst[slice]) slice_worst[slice] = value;
         cycles(41);
       end
+
+      // window hit with ten other slots in use, once the window is empty again
+      cycles(100);
+      for (int index = 0; index < 10; index++) begin
+        void'(send(fragment(key_for(slice), 0, 800, 1, random_ports(rng))));
+      end
+      key = key_for(slice);
+      ports = random_ports(rng);
+      handle = send(fragment(key, 0, 800, 1, ports));
+      wait_record(handle, 400);
+      cycles(5);
+      handle = send(fragment(key, 800, 800, 1, 32'd0));
+      wait_record(handle, 400);
+      void'(latency(handle, 2, 2));
+      cycles(40);
 
       // reserved kind
       handle = send(reserved_kind(key_for(slice), 2'd2, rng));
@@ -673,6 +742,25 @@ module fre_tb;
       wait_out(20000);
     end
 
+    // The first fragment completes a datagram with 20 held, and a copy of a held piece right
+    // behind it starts a new entry without ports in the pinned slot while the walk runs.
+    for (int variant = 0; variant < 2; variant++) begin
+      note($sformatf("case walk-ports-from-copy: a late copy behind the completing first fragment, lookup ready %0d%%",
+                     variant == 0 ? 100 : 40));
+      ready_percent = variant == 0 ? 100 : 40;
+      key_a = key_for(0, 60 + variant);
+      ports_a = random_ports(rng);
+      for (int index = 1; index <= 20; index++) begin
+        void'(send(piece(key_a, index, 21, 600, ports_a)));
+      end
+      wait_sent(2000);
+      cycles(20);
+      void'(send(piece(key_a, 0, 21, 600, ports_a)));
+      void'(send(piece(key_a, 5, 21, 600, ports_a)));
+      wait_out(5000);
+    end
+    ready_percent = 100;
+
     // 2 to 40 held, first last
     foreach (counts[index]) begin
       key_a = key_for(index % 4);
@@ -706,7 +794,7 @@ module fre_tb;
     for (int index = 0; index < 3; index++) begin
       active[index] = null;
     end
-    for (int step = 0; step < 120; step++) begin
+    for (int step = 0; step < 90; step++) begin
       pick = rng.below(3);
       if (active[pick] == null || active[pick].done()) begin
         key = key_for(slice, bucket);
@@ -756,7 +844,98 @@ module fre_tb;
       note($sformatf("runs of %0d done, %0d checked", count, model.checked));
     end
     wait_out(us_cycles(20.0));
+    ready_percent = 100;
+    pipeline_cases();
     drain();
+  endtask
+
+  // Cases from the counterexamples of the slice pipeline model, all in slice 0.
+  task automatic pipeline_cases();
+    fre_key_t key;
+    fre_key_t other;
+    logic [31:0] ports;
+    ready_percent = 100;
+
+    // A held fragment, then its first fragment in every cycle around the slot's idle
+    // write-back, so that the first fragment is between S2 and S5 when the slot is proposed.
+    note("case writeback-in-flight: first fragments around the idle write-back of a held one");
+    for (int gap = 58; gap <= 74; gap++) begin
+      key = key_for(0, gap);
+      ports = random_ports(rng);
+      void'(send(span(key, 1480, 2000, 0, 32'd0)));
+      wait_sent(200);
+      cycles(gap);
+      void'(send(span(key, 0, 1480, 1, ports)));
+      wait_out(2000);
+    end
+
+    // a forwarded entry, then its last fragment around the idle write-back
+    note("case early-uncompare: last fragments around the idle write-back of a forwarded entry");
+    for (int gap = 56; gap <= 72; gap++) begin
+      key = key_for(0, 80 + gap);
+      ports = random_ports(rng);
+      void'(send(span(key, 0, 1480, 1, ports)));
+      void'(send(span(key, 1480, 2960, 1, 32'd0)));
+      wait_sent(200);
+      cycles(gap);
+      void'(send(span(key, 2960, 3500, 0, 32'd0)));
+      wait_out(2000);
+    end
+
+    // Stop lookup with the release path full, so that the walk stalls for longer than the
+    // idle limit.
+    note("case writeback-walking: a walk held up by lookup past the idle limit");
+    key = key_for(0, 160);
+    ports = random_ports(rng);
+    for (int part = 1; part <= 20; part++) begin
+      void'(send(piece(key, part, 22, 512, ports)));
+    end
+    wait_out(2000);
+    ready_percent = 0;
+    fill_release_path(140);
+    void'(send(piece(key, 0, 22, 512, ports)));
+    cycles(400);
+    ready_percent = 100;
+    wait_out(us_cycles(5.0));
+
+    // lookup stops for a few cycles at a different point around each first fragment
+    note("case walker-first: first fragments with lookup stopping around them");
+    for (int variant = 0; variant < 8; variant++) begin
+      key = key_for(0, 170 + variant);
+      ports = random_ports(rng);
+      for (int part = 1; part <= 4; part++) begin
+        void'(send(piece(key, part, 6, 512, ports)));
+      end
+      wait_sent(200);
+      cycles(20);
+      void'(send(piece(key, 0, 6, 512, ports)));
+      wait_sent(200);
+      if (variant > 0) begin
+        cycles(2 * variant);
+        ready_percent = 0;
+        cycles(6);
+        ready_percent = 100;
+      end
+      wait_out(2000);
+    end
+
+    // A new key is held, and a second new key of the same bucket misses in every cycle
+    // around the idle write-back of the first one's slot, so that its row read and way
+    // select fall on either side of the write-back.
+    note("case unmask-at-writeback: a second key of the bucket around the idle write-back of the first");
+    for (int gap = 58; gap <= 74; gap++) begin
+      key = key_for(0, 122 + gap);
+      other = key_for(0, 122 + gap);
+      void'(send(fragment(key, 1480, 100, 0, 32'd0)));
+      wait_sent(200);
+      cycles(gap);
+      void'(send(fragment(other, 1480, 100, 0, 32'd0)));
+      wait_sent(200);
+      cycles(100);
+      void'(send(fragment(key, 0, 1480, 1, random_ports(rng))));
+      void'(send(fragment(other, 0, 1480, 1, random_ports(rng))));
+      wait_out(2000);
+    end
   endtask
 
   // Fill the release path from slices 1 to 3 while lookup is stopped.
@@ -774,6 +953,48 @@ module fre_tb;
     logic [31:0] ports[$];
     fre_key_t extra;
     int slots;
+    int pieces[$];
+    int free_words;
+    fre_key_t refill[$];
+    logic [31:0] refill_ports[$];
+
+    // Fill ways 0 to 3 of a bucket in order and let the slots write back. Key 2 is loaded
+    // into slot 2 and completes, and a new key right behind it must take over way 2 while
+    // the walk pins the freed slot. The other owners must still find their entries.
+    note("freed way taken over by a miss on a full bucket");
+    for (int slice = 0; slice < 4; slice++) begin
+      fre_key_t owners[4];
+      logic [31:0] owner_ports[4];
+      fre_key_t others[2];
+      for (int index = 0; index < 4; index++) begin
+        owners[index] = key_for(slice, 203);
+        owner_ports[index] = random_ports(rng);
+        for (int part = 1; part < 4; part++) begin
+          void'(send(piece(owners[index], part, 4, 512, owner_ports[index])));
+        end
+      end
+      wait_sent(2000);
+      cycles(200);
+      for (int index = 0; index < 2; index++) begin
+        others[index] = key_for(slice);
+        void'(send(fragment(others[index], 1480, 100, 0, 32'd0)));
+      end
+      void'(send(piece(owners[2], 0, 4, 512, owner_ports[2])));
+      extra = key_for(slice, 203);
+      void'(send(fragment(extra, 1480, 100, 0, 32'd0)));
+      wait_out(5000);
+      cycles(200);
+      foreach (owners[index]) begin
+        if (index != 2) begin
+          void'(send(piece(owners[index], 0, 4, 512, owner_ports[index])));
+        end
+      end
+      void'(send(fragment(extra, 0, 1480, 1, random_ports(rng))));
+      foreach (others[index]) begin
+        void'(send(fragment(others[index], 0, 1480, 1, random_ports(rng))));
+      end
+      wait_out(5000);
+    end
 
     // full bucket: four held entries, then a fifth key
     note("bucket");
@@ -831,13 +1052,22 @@ module fre_tb;
     for (int round = 0; round < 2; round++) begin
       note($sformatf("hold store of %0d words in every slice, round %0d", HOLD_WORDS, round));
 
-      // hold 16 fragments of each of 64 keys in every slice
+      // Hold 16 fragments of each of 64 keys in every slice. In the second round key 1 holds
+      // 15 and the last key 17, so that from key 2 on every list starts in the last column of
+      // a bitmap row and ends in the next row.
       for (int index = 0; index < HOLD_WORDS / 16; index++) begin
+        pieces.push_back(16);
+        if (round == 1 && index == 1) begin
+          pieces[index] = 15;
+        end
+        if (round == 1 && index == HOLD_WORDS / 16 - 1) begin
+          pieces[index] = 17;
+        end
         for (int slice = 0; slice < 4; slice++) begin
           keys.push_back(key_for(slice, (index * 4 + round) % 256));
           ports.push_back(random_ports(rng));
-          for (int part = 1; part <= 16; part++) begin
-            void'(send(piece(keys[$], part, 17, 600, ports[$])));
+          for (int part = 1; part <= pieces[index]; part++) begin
+            void'(send(piece(keys[$], part, pieces[index] + 1, 600, ports[$])));
           end
         end
       end
@@ -874,15 +1104,47 @@ module fre_tb;
           void'(send(fragment(extras[slice], 0, 1600, 1, random_ports(rng))));
         end
         wait_out(5000);
+
+        // Walk every second list of slice 0 from key 2 on and fill the store again. A word
+        // freed at the start of a row then sits beside one still in use, so exactly the
+        // walked words must come back, and one fragment more is refused.
+        note("every second list of slice 0 walked, then the store filled again");
+        for (int index = 2; index < HOLD_WORDS / 16; index += 2) begin
+          void'(send(piece(keys[4 * index], 0, pieces[index] + 1, 600, ports[4 * index])));
+        end
+        wait_out(us_cycles(10.0));
+        free_words = HOLD_WORDS - model.held_in_slice(0);
+        for (int index = 0; index < free_words; index += 16) begin
+          refill.push_back(key_for(0, (index / 4 + 2) % 256));
+          refill_ports.push_back(random_ports(rng));
+          for (int part = 1; part <= 16 && index + part <= free_words; part++) begin
+            void'(send(piece(refill[$], part, 17, 600, refill_ports[$])));
+          end
+        end
+        void'(send(fragment(key_for(0, 3), 1600, 100, 0, 32'hCAFE_0002)));
+        wait_out(5000);
+        if (model.held_in_slice(0) != HOLD_WORDS) begin
+          model.fail($sformatf("bench: %0d held in slice 0 after the refill, expected %0d", model.held_in_slice(0),
+                               HOLD_WORDS));
+        end
       end
 
       // release the rest
       for (int index = round == 1 ? 4 : 0; index < keys.size(); index++) begin
-        void'(send(piece(keys[index], 0, 17, 600, ports[index])));
+        if (round == 1 && index % 4 == 0 && (index / 4) % 2 == 0) begin
+          continue;
+        end
+        void'(send(piece(keys[index], 0, pieces[index / 4] + 1, 600, ports[index])));
+      end
+      foreach (refill[index]) begin
+        void'(send(piece(refill[index], 0, 17, 600, refill_ports[index])));
       end
       wait_out(us_cycles(20.0));
       keys.delete();
       ports.delete();
+      pieces.delete();
+      refill.delete();
+      refill_ports.delete();
 
       // stop after a round that went wrong, since the next one needs an empty store
       if (model.errors > 0) begin
@@ -944,6 +1206,21 @@ module fre_tb;
       end
       wait_out(10000);
     end
+
+    // An odd count of bytes reaches the 65,535 limit exactly, which is allowed, and one byte
+    // more poisons the entry.
+    note("exactly 65,535 bytes before the last fragment");
+    for (int slice = 0; slice < 4; slice++) begin
+      key = key_for(slice);
+      ports = random_ports(rng);
+      void'(send(span(key, 0, 1023, 1, ports)));
+      for (int copy = 0; copy < 63; copy++) begin
+        void'(send(span(key, 1024, 2048, 1, 32'd0)));
+      end
+      void'(send(span(key, 2048, 2049, 1, 32'd0)));
+      void'(send(span(key, 2048, 3072, 0, 32'd0)));
+    end
+    wait_out(10000);
 
     // each poison rule
     note("second first, second last, past 65,535, past the total, total below received");
@@ -1067,6 +1344,104 @@ module fre_tb;
     end
   endtask
 
+  // index of a handle that has left, or -1
+  function automatic int first_done(ref int handles[$]);
+    foreach (handles[index]) begin
+      if (model.records.exists(handles[index]) && model.records[handles[index]].state == ST_DONE) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Cases from the counterexamples of the slice pipeline model that need the ager, all in
+  // slice 0 under a timeout of one unit.
+  task automatic ageing_cases();
+    int handles[$];
+    int extras[$];
+    fre_key_t keys[$];
+    fre_key_t key;
+    int late;
+    int first;
+    int start;
+    int last_out;
+    int offsets[7] = '{-6, -4, -2, 0, 2, 4, 6};
+
+    // The next fragment of a key arrives once its timeout walk of 40 has begun to leave.
+    note("case append-to-walk: a fragment of the key while its timeout walk runs");
+    key = key_for(0, 200);
+    for (int part = 1; part <= 40; part++) begin
+      handles.push_back(send(piece(key, part, 42, 300, 32'd0)));
+    end
+    wait_sent(2000);
+    start = cycle;
+    while (first_done(handles) < 0 && cycle - start < us_cycles(4.0)) begin
+      @(negedge clk);
+    end
+    late = send(piece(key, 41, 42, 300, 32'd0));
+    wait_all(handles, us_cycles(2.0));
+    wait_record(late, us_cycles(4.0));
+    foreach (handles[index]) begin
+      if (model.records[handles[index]].out_cycle >= model.records[late].out_cycle) begin
+        model.fail($sformatf("append-to-walk: handle %0d of the walk left after the new entry's handle %0d",
+                             handles[index], late));
+      end
+    end
+    handles.delete();
+
+    // Sixteen held keys in buckets 16 apart expire in one sweep. From the release of one
+    // key the bench predicts the ager's read of the next row, 70 cycles on, and sends a
+    // fragment of that key to meet the read within a few cycles either way.
+    note("case expiry-skips-s2: fragments of expiring keys as the ager reads their rows");
+    while (timebase_count < 100 || timebase_count % 100 != 12) begin
+      @(posedge tb_clk);
+    end
+    @(negedge clk);
+    for (int index = 0; index < 16; index++) begin
+      keys.push_back(key_for(0, 16 * index + 5));
+      handles.push_back(send(fragment(keys[index], 1480, 200, 0, 32'd0)));
+    end
+    wait_sent(2000);
+    start = cycle;
+    while (first_done(handles) < 0 && cycle - start < us_cycles(4.0)) begin
+      @(negedge clk);
+    end
+    first = first_done(handles);
+    if (first >= 0) begin
+      last_out = model.records[handles[first]].out_cycle;
+      for (int step = 1; step < 16; step++) begin
+        int index;
+        index = (first + step) % 16;
+        while (cycle < last_out + 44 + offsets[step % 7]) begin
+          @(negedge clk);
+        end
+        extras.push_back(send(fragment(keys[index], 2960, 300, 1, 32'd0)));
+        wait_record(handles[index], us_cycles(3.0));
+        last_out = model.records[handles[index]].out_cycle;
+      end
+    end
+    wait_all(handles, us_cycles(3.0));
+    wait_all(extras, us_cycles(4.0));
+    handles.delete();
+    extras.delete();
+    keys.delete();
+
+    // A datagram completes, and a copy of its last fragment follows in every cycle around
+    // the write-back of the freed slot.
+    note("case no-same-cycle-hit-check: a fragment in every cycle around the write-back of a freed slot");
+    for (int gap = 0; gap < 16; gap++) begin
+      key = key_for(0, 220 + gap);
+      void'(send(span(key, 0, 800, 1, random_ports(rng))));
+      void'(send(span(key, 800, 1600, 0, 32'd0)));
+      wait_sent(200);
+      cycles(gap);
+      extras.push_back(send(span(key, 800, 1600, 0, 32'd0)));
+      wait_sent(200);
+    end
+    wait_all(extras, us_cycles(4.0));
+    extras.delete();
+  endtask
+
   // Expiry while fragments arrive, setting changes, and expiry under steady misses.
   task automatic run_ageing();
     fre_traffic_source traffic;
@@ -1074,9 +1449,28 @@ module fre_tb;
     int handles[$];
     fre_key_t keys[$];
     int flood_us;
-    flood_us = 14;
+    flood_us = 10;
     void'($value$plusargs("flood_us=%d", flood_us));
     model.strict_ageing = 1;
+
+    // Stamps taken in 1 us units read about 126 units old once the unit grows to 16 us, so
+    // they are past a timeout of 70 and above 64 units. Four keys of one bucket in every
+    // slice put an entry in each way.
+    note("ages above 64 units after a unit change, in every way of a bucket");
+    configure(70, 0, 1, 1);
+    while (timebase_count < 100 || timebase_count % 100 != 12) begin
+      @(posedge tb_clk);
+    end
+    @(negedge clk);
+    for (int index = 0; index < 16; index++) begin
+      handles.push_back(send(fragment(key_for(index / 4, 210), 1480, 200, 0, 32'd0)));
+    end
+    wait_sent(2000);
+    cycles(200);
+    configure(70, 4, 1, 1);
+    wait_all(handles, us_cycles(3.0));
+    handles.delete();
+    keys.delete();
 
     // expiry with other traffic flowing
     note("timeout 8 us with traffic");
@@ -1132,6 +1526,7 @@ module fre_tb;
     check_expiry_time(handles, 1.0, 0.0, 0.0, "timeout 0");
     handles.delete();
     keys.delete();
+    ageing_cases();
 
     // ager disabled: nothing expires, then enabled again
     note("ager disabled");
@@ -1155,13 +1550,55 @@ module fre_tb;
     flood = new(rng, steer, 0);
     source = flood;
     for (int step = 0; step < flood_us; step += 2) begin
+      int released;
       cycles(us_cycles(2.0));
-      note($sformatf("%0d us of misses, %0d in, %0d out", step + 2, transfers_in, transfers_out));
+      released = 0;
+      foreach (handles[index]) begin
+        released += int'(model.records[handles[index]].state == ST_DONE);
+      end
+      note($sformatf("%0d us of misses, %0d in, %0d out, %0d of %0d tracked fragments released", step + 2,
+                     transfers_in, transfers_out, released, handles.size()));
+    end
+
+    // the ager must have released every tracked fragment under the load
+    foreach (handles[index]) begin
+      if (model.records[handles[index]].state != ST_DONE) begin
+        model.fail($sformatf("handle %0d still held after %0d us of steady misses", handles[index], flood_us));
+      end
     end
     flood.stopping = 1;
     source = null;
     wait_all(handles, us_cycles(4.0));
     drain();
+  endtask
+
+  // Leave walks running in slot 7 of every slice: seven keys with one held fragment each take
+  // slots 0 to 6, then a key with 60 held fragments, sent to the four slices in turn so that
+  // its slot never idles, and its first fragment arrives while lookup is stopped.
+  task automatic stall_walks();
+    fre_key_t keys[4];
+    logic [31:0] ports[4];
+    note("walks held up by lookup in every slice");
+    cycles(200);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int index = 0; index < 7; index++) begin
+        void'(send(fragment(key_for(slice), 1480, 100, 0, 32'd0)));
+      end
+      keys[slice] = key_for(slice);
+      ports[slice] = random_ports(rng);
+    end
+    for (int part = 1; part <= 60; part++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        void'(send(piece(keys[slice], part, 62, 400, ports[slice])));
+      end
+    end
+    wait_sent(2000);
+    ready_percent = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      void'(send(piece(keys[slice], 0, 62, 400, ports[slice])));
+    end
+    wait_sent(2000);
+    cycles(400);
   endtask
 
   // Core reset alone in mid-traffic, at its minimum length.
@@ -1198,19 +1635,24 @@ module fre_tb;
     end
 
     // Resets around the flag toggle, whose crossing they meet in different cycles; the ager
-    // must keep whole microseconds afterwards.
+    // must keep whole microseconds afterwards. The first reset meets walks that lookup holds
+    // up, and every slot that had one must serve again.
     for (int offset = -8; offset <= 7; offset += 5) begin
       int handles[$];
       fre_key_t keys[$];
+      if (offset == -8) begin
+        stall_walks();
+      end
       note($sformatf("reset %0d cycles from a predicted flag toggle", offset));
       while (timebase_count < 100 || timebase_count % 100 != (offset < 0 ? 1 : 2)) begin
         @(posedge tb_clk);
       end
       repeat ((offset < 0 ? 14 : 0) + offset) @(posedge clk);
       pulse_core_reset(0.3);
+      ready_percent = 100;
       configure(2, 0, 1, 1);
       model.strict_ageing = 1;
-      make_tracked(handles, keys, 4, -1);
+      make_tracked(handles, keys, 32, -1);
       wait_all(handles, us_cycles(6.0));
       check_expiry_time(handles, 2.0, 0.0, 0.0, $sformatf("after a reset %0d cycles from a toggle", offset));
       model.strict_ageing = 0;
@@ -1255,6 +1697,12 @@ module fre_tb;
       @(negedge clk);
     end
     handle = send(fragment(key_for(0), 0, 100, 0, random_ports(rng)));
+
+    // every slice must release more than its merge buffer holds, on the credits it got back
+    note("case no-release-credits: six releases from every slice after the reset");
+    for (int index = 0; index < 24; index++) begin
+      void'(send(fragment(key_for(index % 4), 0, 100, 0, random_ports(rng))));
+    end
     wait_out(us_cycles(5.0));
     note($sformatf("the access was taken at edge D+%0d", model.records[handle].accept_cycle - release_cycle));
     drain();
@@ -1267,7 +1715,7 @@ module fre_tb;
     fre_key_t keys[$];
     int residue;
     int timeout_units;
-    timeout_units = 3;
+    timeout_units = 2;
     configure(timeout_units, 0, 1, 1);
     model.strict_ageing = 1;
     for (int phase = -3; phase <= 4; phase++) begin
@@ -1334,11 +1782,11 @@ module fre_tb;
       wait_out(us_cycles(10.0));
 
       // the timebase ticks again
-      configure(3, 0, 1, 1);
+      configure(2, 0, 1, 1);
       model.strict_ageing = 1;
       make_tracked(handles, keys, 4, -1);
       wait_all(handles, us_cycles(8.0));
-      check_expiry_time(handles, 3.0, 0.0, 0.0, "after both resets");
+      check_expiry_time(handles, 2.0, 0.0, 0.0, "after both resets");
       handles.delete();
       keys.delete();
     end

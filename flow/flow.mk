@@ -17,7 +17,9 @@ fre_slice_IMAGE_WIDTH := 1200
 fre_top_IMAGE_WIDTH := 3000
 
 # files that every stage of a level reads
-flow_common = $(wildcard $(FLOW_DIR)/lib/*.tcl) $(FLOW_DIR)/$(1)/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+fre_top_SETUP_FILES := $(FLOW_DIR)/fre_top/clocks.tcl
+flow_common = $(wildcard $(FLOW_DIR)/lib/*.tcl) $(FLOW_DIR)/$(1)/setup.tcl $($(1)_SETUP_FILES) \
+  $(wildcard $(FLOW_HOOKS)/*.tcl)
 fre_slice_floorplan_INPUTS = $(fre_slice_NETLIST) $(fre_slice_SDC) $(wildcard constraints/fre_slice.sdc)
 fre_top_floorplan_INPUTS = $(fre_top_NETLIST) $(fre_top_SDC) $(wildcard constraints/fre_top.sdc) \
   $(SLICE_VIEWS)/fre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).lib)
@@ -27,12 +29,14 @@ flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$($(1)_N
   FLOW_SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS)
 
 # Each stage keeps a hash of its inputs, which takes in the previous stage's
-# hash, and reruns only when that hash changes.
+# hash, and reruns only when that hash changes. The thread count is left out
+# of the hash, so that a level built with other threads is not built again.
+pnr_identity = $(filter-out -threads $(THREADS),$(PNR_CMD))
 define layout_stage
 $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256: $(3) $$($(1)_$(2)_INPUTS) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(filter-out FORCE,$$^) $(FLOW_DIR)/$(1)/$(2).tcl $(call flow_common,$(1)); \
-	   echo "$(PNR_CMD)"; } | sha256sum > $$@.new
+	   echo "$(pnr_identity)"; } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(FLOW_BUILD)/$(1)/$(2)/$(1).odb: $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256 | $(if $(3),$(dir $(3))$(1).odb)
@@ -121,7 +125,8 @@ $(SLICE_VIEWS)/fre_slice.lef: $(SLICE_VIEWS)/fre_slice_ss.lib
 layout-fre_slice: place-fre_slice $(FLOW_BUILD)/fre_slice/place/layout.png gds-fre_slice \
   $(FLOW_BUILD)/fre_slice/final/layout.png \
   $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).lib)
-layout-fre_top: place-fre_top $(FLOW_BUILD)/fre_top/place/layout.png
+layout-fre_top: place-fre_top $(FLOW_BUILD)/fre_top/place/layout.png gds-fre_top \
+  $(FLOW_BUILD)/fre_top/final/layout.png
 layout: layout-fre_slice layout-fre_top
 
 # the floorplan check must fail on a slice with a turned way macro

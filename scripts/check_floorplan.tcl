@@ -247,12 +247,10 @@ foreach port [ports_matching scan_in*] {
   set net [[$block findBTerm $port] getNet]
   set flops {}
   set clocks {}
-  set end ""
+  set end {}
   for {set step 0} {$net ne "NULL" && $step < 100000} {incr step} {
     lassign [scan_loads $net] loads ports
-    if {[llength $ports] > 0} {
-      set end [lindex $ports 0]
-    }
+    set end $ports
     if {[llength $loads] != 1} {
       if {[llength $loads] > 1} {
         lappend chain_faults "$port splits into [llength $loads] scan inputs"
@@ -273,7 +271,8 @@ foreach port [ports_matching scan_in*] {
     continue
   }
   set longest [expr {max($longest, [llength $flops])}]
-  if {$end ne "scan_out\[$index\]"} {
+  # The last flop may also drive a functional port, through its own buffer.
+  if {"scan_out\[$index\]" ni $end} {
     lappend chain_faults "$port ends at '$end'"
   }
   if {[dict size $clocks] != 1} {

@@ -8,23 +8,88 @@ set reports [report_dir cts]
 
 # build the trees of clk and tb_clk
 # The slices' clock pins are sinks with the insertion delay of their timing
-# views, so the tree builder balances the top's registers against them.
+# views, so the tree builder balances the top's registers against them. The
+# FIFO macros stay sinks too. This builder makes no separate macro tree, so
+# their pins hang on branches of the register tree, which the clock report
+# below shows.
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set ::clock_tree_built 1
 read_sdc $sdc_file
-
-# repair timing on the propagated clock
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+
+# check the timebase tree
+set timebase_buffers 0
+foreach iterm [[port_net tb_clk] getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    incr timebase_buffers
+  }
+}
+if {$timebase_buffers == 0} {
+  error "clock: tb_clk drives its registers with no buffer"
+}
+
+# delay the slice clock pins toward the top's mean
+# The builder balances the top's registers against the latest sinks of the
+# slice view, which leaves them about 30 ps after the slices' mean. One
+# buffer at a time goes in front of every slice pin while that brings the
+# worst corner closer.
+set offset [worst_clock_offset $clock_balance_corners]
+puts [format "clock: top mean %.1f ps off the slices' mean at the worst corner" $offset]
+for {set stage 0} {$stage < $clock_delay_stages} {incr stage} {
+  set buffers [delay_slice_clocks $clock_delay_buffer $stage]
+  estimate_parasitics -placement
+  set next [worst_clock_offset $clock_balance_corners]
+  if {$next >= $offset} {
+    remove_slice_clock_delays $buffers
+    estimate_parasitics -placement
+    break
+  }
+  set offset $next
+  puts [format "clock: delay stage %d in front of the slice pins, worst offset %.1f ps" $stage $offset]
+}
+
+# launch the spine broadcast early
+set spine_gate [get_cells -filter "ref_name =~ ICG*" u_spine.u_req_data.*]
+if {[llength $spine_gate] != 1} {
+  error "clock: [llength $spine_gate] clock gates on the spine register, 1 expected"
+}
+advance_clock_pin [[[ord::get_db_block] findInst [get_full_name $spine_gate]] findITerm CLK] $spine_clock_advance
+
+# restitch the top's chains by clock leaf
+# Stitched by location, about 2,800 shift paths joined flops of different
+# leaves and needed hold cells. Neighbours on one leaf share their whole
+# clock path.
+stitch_scan_chains [placed_chain_ports] $reset_ports $scan_chain_limit $reports/scan_chains.rpt order_strip_by_leaf
+puts "scan: [remove_unloaded_buffers] buffers without loads removed after the restitch"
+
+# buffer the ports that meet logic directly
+# The restitch puts each chain's output port on a flop again, so this comes after it.
+buffer_bare_ports $port_buffer
+detailed_placement
+global_connect
+
+# add the FIFO macros' hold margin at their clock pins
+# An uncertainty on a pin replaces the clock's own, so the macro inputs end
+# at least macro_hold_margin past the sign-off check.
+set_clock_uncertainty -hold $macro_hold_margin [macro_clock_pins]
+
+# repair setup on the propagated clock
+# Hold is repaired on the extracted wires after routing. Repaired here on
+# estimates, paths into the slices' scan inputs got 40 ps more delay than
+# they needed, which sign-off then took from their setup.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
 # report the trees and timing
+estimate_parasitics -placement
+report_clock_balance $reports placed $clock_balance_corners
 tee -file $reports/clock_ss.rpt [list report_clock_skew -corner ss -include_internal_latency]
 tee -append -file $reports/clock_ss.rpt [list report_clock_latency -corner ss -include_internal_latency]
-report_setup_timing $reports
-report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $reports/hold_ff.rpt
+report_corner_timing $reports placed
+report_setup_groups $reports $timing_groups
 report_utilisation $reports
 
 save_stage cts

@@ -70,11 +70,18 @@ set half [expr {$count / 2}]
 set east_start [expr {$width - $core_margin - $fifo_gap - $half * $fifo_width - ($half - 1) * $fifo_gap}]
 set west_start [expr {$east_start - $output_stage_width - $half * $fifo_width - ($half - 1) * $fifo_gap}]
 set orientations [macro_orientations]
+
+# The pin column of each macro stands midway between two M5 tracks. Where a
+# track ran right over the pins, the router stacked the pins' vias on it and
+# shorted neighbouring bits.
+set m5_offset 0.012
 set index 0
 foreach inst $fifo {
   set start [expr {$index < $half ? $west_start : $east_start}]
   set x [snap [expr {$start + ($index % $half) * ($fifo_width + $fifo_gap)}] 0.054]
   set orientation [dict get $orientations [$inst getName]]
+  set pin_column [expr {$orientation eq "MY" ? $x + $fifo_width - 0.012 : $x + 0.012}]
+  set x [expr {round(($x + $track_pitch / 2 - fmod($pin_column - $m5_offset, $track_pitch)) * 1000) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x $fifo_y] -orientation $orientation
   puts "floorplan: fifo macro $index [$inst getName] at $x $fifo_y $orientation"
   incr index
@@ -85,11 +92,15 @@ set middle [snap [expr {$width / 2}] $track_pitch]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
 
 # place the parser stream on the west edge and the lookup stream on the east, within the spine
+# The lookup pins stand above the FIFO row. Beside it, their wires crossed
+# the east half of the row over the macros and crowded the far macros' own
+# buses, which the detailed router could not close. That stretch is too short
+# for the data bits in order on one layer, so they take both layers unordered.
 set spine_top [spine_top]
+set fifo_top [expr {$fifo_y + [microns [[[lindex $fifo 0] getMaster] getHeight]] + $macro_halo}]
 set_io_pin_constraint -pin_names [ports_matching in_*] -region left:$core_margin-$spine_top
 set_io_pin_constraint -pin_names [ports_matching in_data*] -group -order
-set_io_pin_constraint -pin_names [ports_matching out_*] -region right:$core_margin-$spine_top
-set_io_pin_constraint -pin_names [ports_matching out_data*] -group -order
+set_io_pin_constraint -pin_names [ports_matching out_*] -region right:$fifo_top-$spine_top
 
 # place each slice's scan ports under the slice
 # A slice's chains are wires from the ports straight down to the slice.

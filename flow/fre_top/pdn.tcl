@@ -19,8 +19,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch $upper_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $top_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $top_strap_pitch -offset 2.0
+# Straps of 1.6 um on M8 and M9 need 1.0 um to the next one, by the wide-metal spacing table.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $top_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $top_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

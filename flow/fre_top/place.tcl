@@ -22,8 +22,22 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $chain_ports $reset_ports $scan_chain_limit $reports/scan_chains.rpt
 
 # buffer scan_en
+# Keep the tree's cells as built. On a net that case analysis holds constant,
+# repair had shrunk some to BUFx2 and broke the slew limit.
 buffer_port_tree scan_en $scan_enable_buffer $scan_enable_fanout
 report_port_tree scan_en
+set_dont_touch [get_cells scan_en_tree_*]
+
+# give each slice's scan_en pin a buffer of its own beside it
+# The slice view limits the slew there to 0.16 ns, which a shared leaf of
+# the tree missed.
+foreach inst [slice_insts] {
+  set box [[$inst findITerm scan_en] getBBox]
+  set location [list [microns [$box xMin]] [expr {[microns [$box yMin]] - 2.0}]]
+  set_dont_touch [insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins [$inst getName]/scan_en] \
+    -location $location -buffer_name scan_en_slice -net_name scan_en_slice_net]
+}
+global_connect
 
 # repair slew and load
 estimate_parasitics -placement

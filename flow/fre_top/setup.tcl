@@ -5,7 +5,9 @@ set macro_masters {fakeregfile_128x64}
 set block_lefs [list $slice_views/fre_slice.lef]
 set block_views [dict create ss $slice_views/fre_slice_ss.lib ff $slice_views/fre_slice_ff.lib \
   tt $slice_views/fre_slice_tt.lib]
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops stay usable, so that repair can size the ones that the floorplan
+# put in. The spine register's SDFHx1 took 126 ps from clock to output.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # floorplan
 set aspect_ratio 2.0
@@ -33,6 +35,10 @@ set strap_pitch 5.4
 set upper_strap_pitch 10.8
 set top_strap_pitch 21.6
 
+# resistance of the power layers in kilohm per micron, from the extraction rules
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
 # placement
 set place_density 0.60
 
@@ -41,9 +47,9 @@ set place_density 0.60
 set spine_region_height 20.0
 set spine_region_width 60.0
 
-# Setup is repaired this far past zero, because global routing reads the
-# spine broadcast to the outer slices up to about 100 ps worse than the
-# placement estimate.
+# Setup is repaired this far past zero before routing, because the first
+# routed wires read the spine broadcast to the outer slices up to about
+# 100 ps worse than the placement estimate.
 set setup_margin 60
 
 # timing report groups: the spine to and from each slice, and the top's own units
@@ -67,12 +73,32 @@ set timing_groups {
 # 280 ps from the clock port to each slice pin, and the top's own sinks are
 # balanced to the slices' mean sink arrival.
 set clock_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+# The tree uses the slice's SLVT buffers, so that both levels move alike
+# between corners. With RVT buffers the top's mean sat 29 ps after the
+# slices' mean at SS and 39 ps before it at FF.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Options that only one tool takes, such as a bound on skew, come from its cts hook.
 set clock_tree_options {}
 set clock_spread 30
+set clock_balance_corners {ss ff}
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_delay_stages 4
+
+# The spine register launches the broadcast to all four slices, the longest
+# wires of the top, and its own inputs have about 200 ps of setup to spare.
+# Its clock gate hangs this many buffers higher on the tree than the builder
+# put it, about 20 ps each.
+set spine_clock_advance 2
 set hold_margin 10
+
+# The platform bars the delay cells with the other weak cells. Hold repair may use them.
+set hold_cells */HB*xp67_ASAP7_75t_*
+
+# The register files have a typical view only, so hold at their inputs is
+# repaired to this margin rather than the registers' one.
+set macro_hold_margin 50
 
 # routing
 # Most nets that count at the top run along the spine on the upper layers,
@@ -82,12 +108,31 @@ set signal_wire_layers {M4 M5}
 set min_layer M2
 set min_clock_layer M4
 set max_layer M7
+# The sign-off's own extraction reads the long spine wires about 5% slower
+# than the router's, about 20 ps on the broadcast, so repair on routed wires
+# aims this far past zero.
+set route_setup_margin 35
+set broadcast_repeater_size x6f
+set macro_edge_strip 0.1
+
+# The filler placer matches the threshold voltage of the cells beside each gap,
+# so every flavour needs its own fillers.
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # scan
 set reset_ports {rst_n tb_rst_n}
 set scan_chain_limit 1000
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+
+# ports
+set clock_ports {clk tb_clk}
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Slice instances, west to east
 proc slice_insts {} {
@@ -111,6 +156,23 @@ proc scan_chain_ports {} {
     error "flow: [llength $own] scan ports left for the top's own chains"
   }
   return [dict create clk [lrange $own 0 end-1] tb_clk [lrange $own end end]]
+}
+
+# Chain ports by clock as the placement stitched them. Once the ports that
+# lead to a slice carry buffers, scan_chain_ports can no longer tell them.
+proc placed_chain_ports {} {
+  set file [open $::results_dir/place/reports/scan_chains.rpt]
+  set chains {}
+  foreach line [lrange [split [read $file] "\n"] 1 end] {
+    if {[llength $line] >= 2} {
+      dict lappend chains [lindex $line 1] [lindex $line 0]
+    }
+  }
+  close $file
+  dict for {clock indices} $chains {
+    dict set chains $clock [lsort -integer $indices]
+  }
+  return $chains
 }
 
 # Region of the spine register: name, box and instance patterns
@@ -176,3 +238,109 @@ proc top_regions {} {
     spine_middle [list [expr {$left + $third}] $bottom [expr {$left + 2 * $third}] $spine] \
     spine_east [list [expr {$left + 2 * $third}] $bottom $right $spine]]
 }
+
+# Size the weak repeaters between the spine register and the slices'
+# request pins up to a master of the same threshold voltage
+proc upsize_broadcast_repeaters {size} {
+  set seen {}
+  set count 0
+  foreach inst [slice_insts] {
+    foreach iterm [$inst getITerms] {
+      if {![string match req_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "" || [dict exists $seen [$driver getName]]} {
+          break
+        }
+        dict set seen [$driver getName] 1
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
+          break
+        }
+        if {[regexp {^BUFx(2|3|4f?)_ASAP7_75t_(\w+)$} $master -> old vt]} {
+          replace_cell [get_cells [list [$driver getName]]] BUF${size}_ASAP7_75t_$vt
+          incr count
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  puts "route: $count repeaters of the spine broadcast sized to $size"
+}
+
+# Put a buffer beside every port whose net meets logic or a block pin with
+# no buffer between
+proc buffer_bare_ports {master_name} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $::clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set buffer [insert_buffer -buffer_cell $master_name -net [get_nets -of_objects [get_ports [list [$bterm getName]]]] \
+      -location $location -buffer_name port_buffer -net_name port_buffer_net]
+    set_dont_touch $buffer
+    incr count
+  }
+  puts "flow: $count ports buffered"
+}
+
+# Stop on a global route that overflows, from its log
+proc check_overflow {route_log} {
+  foreach line [split $route_log "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} {
+      puts "congestion: $line"
+      if {$total > 0} {
+        error "route: global routing overflows on $total tracks"
+      }
+      return
+    }
+  }
+  error "route: no congestion total in the global route log"
+}
+
+# Extract the routed wires and give the timer their parasitics at both corners
+proc annotate_extracted {spef_file} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Routing obstructions on one layer over both side strips of every macro of
+# a master, each a given width in microns
+proc block_macro_edges {master_name layer_name width} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set blockages {}
+  foreach inst [insts_of_master $master_name] {
+    set box [$inst getBBox]
+    set strip [dbu $width]
+    foreach {x0 x1} [list [$box xMin] [expr {[$box xMin] + $strip}] [expr {[$box xMax] - $strip}] [$box xMax]] {
+      lappend blockages [odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]]
+    }
+  }
+  return $blockages
+}
+
+source [file join [file dirname [info script]] clocks.tcl]

@@ -10,7 +10,7 @@ platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 design = os.environ["FLOW_LEVEL"]
 def_file = os.environ["FLOW_DEF"]
 gds_file = os.environ["FLOW_GDS"]
-lef_files = os.environ["FLOW_LEFS"].split()
+lef_files = [os.path.abspath(name) for name in os.environ["FLOW_LEFS"].split()]
 cell_layouts = os.environ["FLOW_CELL_GDS"].split()
 allowed_empty = re.compile(os.environ.get("FLOW_EMPTY_CELLS", "fakeram_.*|fakeregfile_.*"))
 drawn_pins = os.environ.get("FLOW_DRAWN_PINS", "0") == "1"
@@ -24,13 +24,19 @@ layout = pya.Layout()
 layout.read(def_file, options)
 print(f"gds: read {def_file}")
 
-# empty the cells that the DEF made from LEF, and fill them from the layouts
+# Empty the cells that the DEF made from LEF and fill each from the first
+# layout that has it. Marked as ghost cells, they are the only ones that a
+# later layout fills, so the cells that a block's GDS brings again are not
+# drawn twice, and its vias stay the DEF's, which have the same names.
 top_index = layout.cell(design).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for file_name in cell_layouts:
-    layout.read(file_name)
+    layout.read(file_name, merge_options)
     print(f"gds: merged {file_name}")
 
 # keep the design's own tree

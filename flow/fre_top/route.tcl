@@ -1,0 +1,88 @@
+# Top routing
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_stage cts
+set_clock_uncertainty -hold $macro_hold_margin [macro_clock_pins]
+run_hook route
+set reports [report_dir route]
+
+# cover the edge strips of the FIFO macros on M4
+# The register file's abstract leaves 0.1 um at each edge of M4 open, where
+# its supply stripes end 24 nm from the signal pins. Wires that reached the
+# pins through that strip broke spacing to the stripes, so the strips are
+# blocked while routing, as the SRAM abstracts block them, and cleared after.
+set edge_blockages [block_macro_edges fakeregfile_128x64 M4 $macro_edge_strip]
+
+# route globally
+tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
+check_overflow $route_log
+estimate_parasitics -global_routing
+report_corner_timing $reports global
+report_clock_balance $reports global $clock_balance_corners
+
+# repair slew and load on the global routes
+# Timing is repaired on the extracted wires once they are routed. The global
+# routes read the clock nets with about 60% more capacitance than extraction
+# does, which put the top's registers 50 ps late against the slices and drew
+# some 4,500 hold cells that extraction did not need.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# fill the rows before detailed routing, so that no filler meets a wire
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# route in detail
+detailed_route -output_drc $reports/drc_blocked.rpt -verbose 1
+
+# clear the edge strips and route again where that leaves violations
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+detailed_route -output_drc $reports/drc_cleared.rpt -verbose 1
+
+# repair timing on the extracted wires
+set spef_file $results_dir/route/$design.spef
+annotate_extracted $spef_file
+report_corner_timing $reports extracted
+remove_fillers
+global_route -start_incremental
+
+# size up the broadcast's repeaters
+# Repair on routed wires left stages of BUFx2 with 100 ps slews on the
+# 300 um runs to the outer slices, since it stopped at the port paths that
+# it could not mend, and the sign-off's extraction read these stages 20 ps
+# slower again.
+upsize_broadcast_repeaters $broadcast_repeater_size
+
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+
+# repair slew again
+# Hold repair ends some chains on a weak delay cell that drives the long
+# wires to two FIFO macros, up to 0.41 ns of slew against 0.32.
+repair_design
+detailed_placement
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# route the repairs in detail
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+report_route_violations $reports/drc.rpt
+
+# time the routed wires
+annotate_extracted $spef_file
+report_corner_timing $reports routed
+report_clock_balance $reports routed $clock_balance_corners
+report_utilisation $reports
+
+save_stage route

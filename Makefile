@@ -95,11 +95,12 @@ synth: $(addprefix synth-,$(LEVELS))
 EQUIV_LIBS_fre_slice = $(SS_LIBS) $(MACRO_LIBS_fre_slice)
 EQUIV_LIBS_fre_top = $(SS_LIBS) $(MACRO_LIBS_fre_top)
 EQUIV_BLACKBOXES_fre_top = fre_slice
-EQUIV_NETLIST_fre_slice ?= build/fre_slice/place/fre_slice.v
-EQUIV_NETLIST_fre_top ?= build/fre_top/place/fre_top.v
+EQUIV_NETLIST_fre_slice ?= build/fre_slice/final/fre_slice.v
+EQUIV_NETLIST_fre_top ?= build/fre_top/final/fre_top.v
 
-# the placement stage writes its netlist beside its database
-$(foreach level,$(LEVELS),$(eval build/$(level)/place/$(level).v: build/$(level)/place/$(level).odb ;))
+# the layout stages write their netlists beside their databases
+$(foreach level,$(LEVELS),$(foreach stage,place final,\
+  $(eval build/$(level)/$(stage)/$(level).v: build/$(level)/$(stage)/$(level).odb ;)))
 
 define equiv_rules
 equiv-$(1): $$(EQUIV_NETLIST_$(1))

@@ -24,6 +24,13 @@ fre_slice_floorplan_INPUTS = $(fre_slice_NETLIST) $(fre_slice_SDC) $(wildcard co
 fre_top_floorplan_INPUTS = $(fre_top_NETLIST) $(fre_top_SDC) $(wildcard constraints/fre_top.sdc) \
   $(SLICE_VIEWS)/fre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).lib)
 
+# Layout runs repeat exactly only at a fixed thread count, so each level's
+# stages are pinned to the count that its recorded runs used.
+LAYOUT_THREADS_fre_slice := 4
+LAYOUT_THREADS_fre_top := 8
+$(foreach level,fre_slice fre_top,$(foreach stage,floorplan pdn place cts route final,\
+  $(eval $(FLOW_BUILD)/$(level)/$(stage)/%: THREADS = $(LAYOUT_THREADS_$(level)))))
+
 # environment of a level's scripts
 flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) \
   FLOW_SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOOKS=$(FLOW_HOOKS)

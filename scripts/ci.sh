@@ -5,11 +5,9 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+rm -f "$log_dir"/*.result
 
-# run one named step, keep its log, and go on after a failure
+# run one named step, keep its log and its result, and go on after a failure
 step() {
   local name=$1
   shift
@@ -17,22 +15,44 @@ step() {
   local start=$SECONDS
   echo "ci: $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$log_dir/$name.result"
     echo "ci: $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo FAIL > "$log_dir/$name.result"
     echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/    /'
   fi
 }
 
-# configuration, lock, design, testbench and mutants at both levels
-step config make check-config
-step bench-fre_top signoff run signoff/fre_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci.fre_top
-step bench-fre_slice signoff run signoff/fre_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci.fre_slice
+# A check of the project's own whose key has a row in signoff/pending may fail:
+# its miss is listed with its figure and cause.
+listed_step() {
+  local name=$1
+  shift
+  step "$name" "$@"
+  if grep -q FAIL "$log_dir/$name.result" && grep -Eq "^$name[[:space:]]" signoff/pending; then
+    echo listed > "$log_dir/$name.result"
+    echo "ci: $name: the miss is listed in signoff/pending"
+  fi
+}
 
-# synthesis and layout at full size, as far as the flow goes
+# Sign-off checks that the layout must meet. The command fails only on what
+# signoff/pending doesn't list.
+LAYOUT_CHECKS=placement,macros,grid,routing,slack,constrained,exceptions,sdc
+
+# configuration
+step config make check-config
+
+# The testbench and mutant checks run beside the flow, on their own threads.
+{
+  step bench-fre_top signoff run signoff/fre_top.toml --only lock,design,bench,mutants -j 4 \
+    --out build/signoff/ci.fre_top
+  step bench-fre_slice signoff run signoff/fre_slice.toml --only lock,design,bench,mutants -j 4 \
+    --out build/signoff/ci.fre_slice
+} &
+bench_job=$!
+
+# synthesis and layout at full size, to GDS at both levels
 # The top is synthesized against the slice's timing views, which the slice's layout writes.
 step synth-fre_slice make synth-fre_slice
 step layout-fre_slice make layout-fre_slice
@@ -40,20 +60,44 @@ step synth-fre_top make synth-fre_top
 step layout-fre_top make layout-fre_top
 
 # constraints and taps on the placed databases
-step early-fre_slice signoff run signoff/fre_slice.toml --early build/fre_slice/place/fre_slice.def --out build/signoff/ci.fre_slice.early
-step early-fre_top signoff run signoff/fre_top.toml --early build/fre_top/place/fre_top.def --out build/signoff/ci.fre_top.early
+step early-fre_slice signoff run signoff/fre_slice.toml --early build/fre_slice/place/fre_slice.def \
+  --out build/signoff/ci.fre_slice.early
+step early-fre_top signoff run signoff/fre_top.toml --early build/fre_top/place/fre_top.def \
+  --out build/signoff/ci.fre_top.early
+
+# routed levels: supplies, macros, wires, constraints and slack
+step routed-fre_slice signoff run signoff/fre_slice.toml --only "$LAYOUT_CHECKS" -j 4 \
+  --out build/signoff/ci.fre_slice.routed
+step routed-fre_top signoff run signoff/fre_top.toml --only "$LAYOUT_CHECKS" -j 4 \
+  --out build/signoff/ci.fre_top.routed
 
 # floorplan and scan targets, and the check's own bad input
 step floorplan-fre_slice make check-floorplan-fre_slice
 step floorplan-fre_top make check-floorplan-fre_top
 step floorplan-bad-input make test-check-floorplan
 
+# the project's own checks across the levels, and their bad inputs
+listed_step flat_timing make check-flat-timing TOP_STAGE=final
+listed_step clock_insertion_skew make check-clock-skew TOP_STAGE=final
+listed_step slvt_share make check-slvt-share TOP_STAGE=final
+listed_step slice_outline make check-slice-outline TOP_STAGE=final
+listed_step scan_shift make scan-shift
+listed_step four_state_reset make four-state
+step checks-bad-input make test-signoff-scripts test-scan-shift test-four-state
+
 # last netlist of each level against the RTL
 step equiv-fre_slice make equiv-fre_slice
 step equiv-fre_top make equiv-fre_top
 
+wait "$bench_job"
+
+# count the results
+passed=$(grep -l pass "$log_dir"/*.result | wc -l)
+listed=$(grep -l listed "$log_dir"/*.result | wc -l)
+failures=$(grep -l FAIL "$log_dir"/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
+failed=$(grep -l FAIL "$log_dir"/*.result | wc -l)
 if [ "$failed" -gt 0 ]; then
-  echo "ci: failed steps: ${failures[*]}"
+  echo "ci: failed steps: $failures"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $listed listed in signoff/pending, $failed failed"
 [ "$failed" -eq 0 ]

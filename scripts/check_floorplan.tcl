@@ -201,7 +201,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
     if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_number} {
       incr high_wires
     }

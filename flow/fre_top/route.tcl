@@ -65,6 +65,11 @@ repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 
+# repair setup again around the hold cells
+# Hold repair put delay cells on the parser inputs that sign-off read 3 ps
+# short of setup at SS, where a second setup pass resized them and found 60 ps.
+repair_timing -setup -setup_margin $route_setup_margin
+
 # repair slew again
 # Hold repair ends some chains on a weak delay cell that drives the long
 # wires to two FIFO macros, up to 0.41 ns of slew against 0.32.

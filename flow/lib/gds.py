@@ -72,6 +72,9 @@ if drawn_pins:
 
 options = pya.SaveLayoutOptions()
 options.format = "GDS2"
+
+# write no dates, so that a rebuilt level gives the same GDS
+options.gds2_write_timestamps = False
 result.write(gds_file, options)
 print(f"gds: wrote {gds_file} with {errors} errors")
 sys.exit(1 if errors else 0)

@@ -58,3 +58,14 @@ scheme = "synchroniser"
 from = ["u_timebase.flag"]
 modes = ["func"]
 reason = "the timebase flag toggles once a microsecond and enters a two-flop synchroniser on clk, so one bit crosses"
+
+# descriptor fields that the block neither reads nor drives
+[[allow]]
+what = "unread_input"
+names = ["in_data[0]", "in_data[1]", "in_data[2]", "in_data[3]", "in_data[4]", "in_data[5]", "in_data[6]", "in_data[7]", "in_data[8]", "in_data[9]", "in_data[10]", "in_data[11]", "in_data[12]", "in_data[13]", "in_data[14]", "in_data[15]", "in_data[16]", "in_data[17]", "in_data[18]", "in_data[19]", "in_data[20]", "in_data[21]", "in_data[22]", "in_data[23]", "in_data[24]", "in_data[25]", "in_data[26]", "in_data[27]", "in_data[28]", "in_data[29]", "in_data[30]"]
+reason = "in_data[26:0] is the descriptor's reserved field and in_data[30:27] its code, which only the egress stream carries, so ingress reads neither"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]", "out_data[4]", "out_data[5]", "out_data[6]", "out_data[7]", "out_data[8]", "out_data[9]", "out_data[10]", "out_data[11]", "out_data[12]", "out_data[13]", "out_data[14]", "out_data[15]", "out_data[16]", "out_data[17]", "out_data[18]", "out_data[19]", "out_data[20]", "out_data[21]", "out_data[22]", "out_data[23]", "out_data[24]", "out_data[25]", "out_data[26]"]
+reason = "out_data[26:0] is the descriptor's reserved field, which the block drives to zero on every release"

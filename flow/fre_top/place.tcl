@@ -29,7 +29,7 @@ report_port_tree scan_en
 set_dont_touch [get_cells scan_en_tree_*]
 
 # give each slice's scan_en pin a buffer of its own beside it
-# The slice view limits the slew there to 0.16 ns, which a shared leaf of
+# The slice view limits the slew there to 0.16 ns, which a common leaf of
 # the tree missed.
 foreach inst [slice_insts] {
   set box [[$inst findITerm scan_en] getBBox]

@@ -59,7 +59,7 @@ proc read_layout_libraries {} {
   }
 }
 
-# Settings shared by every stage after the netlist is linked
+# Settings of every stage after the netlist is linked
 proc apply_design_settings {} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl

@@ -93,6 +93,37 @@ paths, the causes and the fixes.
      - 56.4%
      - 13,271
 
+   * - R0
+     - fre_slice
+     - GDS
+     - +12.7 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 56.0%
+     - 13,024
+   * - R1
+     - fre_slice
+     - GDS, sign-off PASS
+     - +15.1 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 56.1%
+     - 12,860
+   * - R2
+     - fre_top
+     - GDS
+     - +13.2 (flow extraction)
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - n/a
+     - 7,925
+
 Synthesis slack (S1, S2) is by ideal clocks and wires by fan-out alone,
 before any repair. The top's utilisation counts the four slices as macros, so
 it is not a target figure. DRC is not run before detailed routing.
@@ -102,3 +133,5 @@ Records
 
 - `First synthesis and the window size <synthesis_first.rst>`_ (S1, S2)
 - `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)
+- `First routing and sign-off of both levels <routing_first.rst>`_ (R0 to R2)
+- Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_

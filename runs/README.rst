@@ -135,3 +135,6 @@ Records
 - `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)
 - `First routing and sign-off of both levels <routing_first.rst>`_ (R0 to R2)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
+
+``signoff.csv`` is generated: each whole sign-off run made with ``--record``
+writes its level's main figures there, and later runs compare theirs with it.

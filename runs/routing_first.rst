@@ -159,3 +159,16 @@ before the reset had reached it. The RTL assertions now arm after eight
 cycles in reset (commit dbf0ebd). After the fixes the diagnostic run of the
 slice failed only record, and its mutant check was still short of the bar
 with the testbench of that time.
+
+RTL freeze
+==========
+
+These runs called for one RTL change, the arming of the assertions after
+eight cycles in reset (commits a933ebb and dbf0ebd, from the gate simulations
+of the slice's whole run). The RTL is frozen from there on, with
+``PENDING_SLOTS`` at 16, 60,312 cells a slice and 26,862 at the top after
+synthesis. At 56% utilisation the slice is 183.276 x 321.570 um (die
+58,936 um2), and the block is 768.4 x 384.2 um (2:1, 295,221 um2) with four
+slices in a row and channels of 10.26, 9.83 and 9.83 um. Later RTL changes
+need a reason from a report, a review or a failing test. The top's crossing
+finding (the reset synchroniser's bypass) is such a reason, and is still open.

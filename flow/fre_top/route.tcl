@@ -80,8 +80,13 @@ global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# route the repairs in detail
+# route the repairs in detail, and again where that leaves violations
+# With the straps at 2.7 um the repairs' routing left four violations at a FIFO macro's corner and on M2; the
+# router clears such leftovers from the routed state.
 detailed_route -output_drc $reports/drc.rpt -verbose 1
+for {set pass 1} {$pass <= 2 && [report_route_violations $reports/drc.rpt] > 0} {incr pass} {
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+}
 report_route_violations $reports/drc.rpt
 
 # time the routed wires

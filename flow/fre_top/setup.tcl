@@ -31,9 +31,14 @@ set stream_layers {M4 M6}
 set south_layers {M3 M5}
 
 # power grid
-set strap_pitch 5.4
-set upper_strap_pitch 10.8
-set top_strap_pitch 21.6
+# The top's whole sign-off run read a drop of 2.54% at the release FIFO's register files, with straps at 5.4 um
+# on M5 and M6, 10.8 um on M7 and 21.6 um on M8 and M9. With M5 and M6 at 2.7 um the spine read 0.8%, but the
+# slices, each drawing its own run's 130 mW through its M6 pins from the M7 straps above, read 2.1% (run
+# s7.top_check). M7 carries 1% of the top's routing, so its straps go to 2.7 um as well, and the power-only M8
+# and M9 to 5.4 um, which leaves 4.2 um of each 5.4 um to the straps and 1.2 um between pairs.
+set strap_pitch 2.7
+set upper_strap_pitch 2.7
+set top_strap_pitch 5.4
 
 # resistance of the power layers in kilohm per micron, from the extraction rules
 set m8_resistance 8.4e-3

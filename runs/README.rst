@@ -123,6 +123,26 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,925
+   * - R3
+     - fre_top
+     - GDS, straps at 2.7 um on M5 and M6
+     - +0.1 (flow extraction), +7.9 (sign-off)
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - n/a
+     - 7,828
+   * - R4
+     - fre_top
+     - GDS, straps at 2.7 um on M5 to M7, 5.4 um on M8 and M9
+     - +8.3 (flow extraction), +3.4 (sign-off)
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - n/a
+     - 7,779
 
 Synthesis slack (S1, S2) is by ideal clocks and wires by fan-out alone,
 before any repair. The top's utilisation counts the four slices as macros, so
@@ -134,6 +154,7 @@ Records
 - `First synthesis and the window size <synthesis_first.rst>`_ (S1, S2)
 - `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)
 - `First routing and sign-off of both levels <routing_first.rst>`_ (R0 to R2)
+- `Second sign-off of both levels <signoff_second.rst>`_ (R3, R4)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

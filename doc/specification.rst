@@ -1143,31 +1143,29 @@ Sizes and margins
 Slice outline
 -------------
 
-In the trial placement run, the netlist of the first synthesis at 16 slots
-has 11,544 um2 of cells after the swap to scan flops. The clock tree, repair
-and hold buffers add about a tenth by routing, so the outline is sized for
-12,698 um2. The twelve ``fakeram_256x128`` (16.72 by 84 um) take 16,854 um2
-and the four ``fakeram_256x64`` (16.72 by 42 um) 2,809 um2, together
-19,663 um2. At 56% the core needs (12,698 + 19,663) / 0.56 = 57,788 um2, and
-the tap cells raise that to about 58,600 um2 (A).
+The outline is frozen at RTL freeze and the floorplan takes it as a fixed
+figure, so that a later RTL change moves no die edge. It was derived from the
+netlist at freeze, which has 11,428 um2 of cells after the swap to scan flops.
+The clock tree, repair and hold buffers add about a tenth by routing, so the
+outline is sized for 12,571 um2. The twelve ``fakeram_256x128`` (16.72 by
+84 um) take 16,854 um2 and the four ``fakeram_256x64`` (16.72 by 42 um)
+2,809 um2, together 19,663 um2. At 56% the core needs
+(12,571 + 19,663) / 0.56 = 57,561 um2, and the tap cells raise that to about
+58,390 um2 (A).
 
-The slice width w is chosen so that the block comes out as a 2:1 rectangle.
+The slice width w is chosen so that the block comes out near a 2:1 rectangle.
 Four slices in a row with 10 um channels must be twice as wide as a slice and a
 60 um spine are high. With a 0.54 um margin between core and die on each
 side::
 
    4 (w + 1.08) + 3 x 10 = 2 (A / w + 1.08 + 60)
 
-For A = 58,600 um2 this gives w = 182.5 um and a height of 321.1 um, which is
-rounded up to whole rows of 0.27 um as 321.3 um. The slice is therefore 183.6
-by 322.4 um. The way columns, three macros high (252 um), leave a band of
-69.3 um along the spine edge, and the two channels are
-(182.5 - 4 x 16.72) / 2 = 57.8 um wide.
-
-In the trial placement the slice reaches 54.8% (12,471 um2 of cells and taps
-and 19,663 um2 of macros in 58,644 um2 of core). The band holds 4,198 um2 of
-cells, 33.7% of its rows, and the lower channels beside the hold store 45.5%
-and 47.3%.
+This gives a core width of 182.196 um (a whole number of 0.054 um sites) and
+a height of 320.490 um (whole rows of 0.27 um). The frozen slice outline is
+therefore 183.276 by 321.570 um, a die of 58,936 um2. The way columns, three
+macros high (252 um), leave a band along the spine edge, and the two channels
+are (182.196 - 4 x 16.72) / 2 = 57.66 um wide. Utilisation may move inside
+the floorplan check's band of 52% to 60%.
 
 A slice has 844 ports. Split over M3 and M5 at a pitch of 0.144 um (four M3 or
 three M5 tracks), they need about 61 um of edge and are spread over its middle
@@ -1176,19 +1174,20 @@ three M5 tracks), they need about 61 um of edge and are spread over its middle
 Block outline
 -------------
 
-Four slices, three 10 um channels and a 2 um clearance at the west and east
-edges give 4 x 183.6 + 3 x 10 + 2 x 2 = 768.4 um, and at 2:1 the block is
-384.2 um high. The slices sit 2 um or less below the north edge. Their origins
-lie on a grid of 4.32 um in y and 0.432 um in x, which all their pin layers and
-rows share. In the trial placement the spine therefore comes out at 60.5 um
-and the channels at 9.94 um (10.37 um between slices 2 and 3).
+The block outline is frozen at 768.4 by 384.2 um (2:1, 295,221 um2). It was
+derived from the plan's trial slice of 183.6 um: four slices, three 10 um
+channels and a 2 um clearance at the west and east edges give
+4 x 183.6 + 3 x 10 + 2 x 2 = 768.4 um. With the frozen slice of 183.276 um the
+row of slices takes 767.1 um, and the 1.3 um left over stands at the east
+edge. The slices sit 2 um or less below the north edge. Their origins lie on a
+grid of 4.32 um in y and 0.432 um in x, which all their pin layers and rows
+share, so the channels come out at 9.83 to 10.26 um.
 
 The spine height is set by routing rather than cells. In global routing after
 the trial placement, the plan's 43 um spine gave 16,003 overflowed horizontal
 tracks, while spines of 56 to 60 um gave none. The slice width above is
-therefore solved for a 60 um spine. The top's cells (5,434 um2 after the scan
-swap in the same run) and its eight FIFO macros (2,247 um2) fill about 17% of
-the spine.
+therefore solved for a 60 um spine. The top's cells (about 6,000 um2 after the
+scan swap) and its eight FIFO macros (2,247 um2) fill about 17% of the spine.
 
 Latency
 -------

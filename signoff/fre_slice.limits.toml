@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
+
+# Outline at RTL freeze, sized for 56% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 58940                    # 183.276 x 321.570 um

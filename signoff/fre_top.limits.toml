@@ -68,3 +68,8 @@ min = 1.0
 [[goal]]
 figure = "bench_passthrough_cycles"  # FIGURE passthrough_cycles, run without contention
 max = 18
+
+# Outline at RTL freeze: four slices in a row over the spine, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 295250                   # 768.4 x 384.2 um

@@ -14,37 +14,25 @@ run_hook floorplan
 # swap flops for scan flops
 swap_scan_flops $reset_ports
 
-# size the outline from the cell area
-# The width is chosen so that four slices in a row, the channels between
-# them and the spine below make the top a 2:1 rectangle:
-# 4 (w + 2m) + 3c = 2 (h + 2m + s) with h = area / w, solved for w.
+# take the frozen outline
 lassign [placed_areas] cell_area macro_area
 set macro_width 16.72
-set column_height [expr {3 * 84.0 + 2 * $macro_gap}]
-set row_height 0.27
 set site_width 0.054
-set tap_box [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {[microns [$tap_box getWidth]] * $row_height}]
-set core_area [expr {($cell_area * $growth_allowance + $macro_area) / $target_utilisation}]
-set linear [expr {4 * $core_margin + 3 * $top_channel - 2 * $top_spine}]
-set width [expr {(-$linear + sqrt($linear * $linear + 32 * $core_area)) / 8}]
-
-# Taps follow from the outline, so their area is added from a first estimate and the width solved again.
-set tap_count [expr {($core_area / $width / $row_height) * ($width / $tap_distance + 6)}]
-set core_area [expr {$core_area + $tap_count * $tap_area / $target_utilisation}]
-set width [expr {(-$linear + sqrt($linear * $linear + 32 * $core_area)) / 8}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil(max($core_area / $width, $column_height + $band_min_height) / $row_height) * $row_height}]
+set column_height [expr {3 * 84.0 + 2 * $macro_gap}]
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+set width [expr {$core_right - $core_margin}]
+set height [expr {$core_top - $core_margin}]
+if {$height < $column_height + $band_min_height} {
+  error "floorplan: a core of $height um leaves no band above the way columns"
+}
 set channel_width [expr {($width - 4 * $macro_width) / 2}]
 if {$channel_width < $macro_width + 2 * ($row_min_width + $macro_halo)} {
   error "floorplan: channels of $channel_width um leave no rows beside the hold store"
 }
-set core_right [expr {$core_margin + $width}]
-set core_top [expr {$core_margin + $height}]
-set die_width [expr {$core_right + $core_margin}]
-set die_height [expr {$core_top + $core_margin}]
-puts [format "floorplan: cells %.0f um2 after the scan swap, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, channels %.2f um" \
-  $cell_area $macro_area $width $height $die_width $die_height $channel_width]
+puts [format "floorplan: cells %.0f um2 after the scan swap, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, channels %.2f um, %.1f%% before the tree" \
+  $cell_area $macro_area $width $height $die_width $die_height $channel_width \
+  [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # make the die, rows and tracks
 # The core stays clear of the die edges so that the rails and their vias

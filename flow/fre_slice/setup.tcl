@@ -20,14 +20,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 14.0
 
-# The slice width follows from the top: slices in a row with channels of
-# top_channel between them, and a spine of top_spine below.
-set top_channel 10.0
-set top_spine 60.0
-
-# Cells grow by about a tenth from the scan netlist to routing (tree, repair
-# and hold buffers), so the outline is sized for that area, not the netlist's.
-set growth_allowance 1.10
+# The outline is frozen at RTL freeze, so that a later RTL change can't move
+# the die. The specification derives it.
+set die_width 183.276
+set die_height 321.570
 
 # pins
 set pin_layers {M3 M5}

@@ -14,15 +14,16 @@ run_hook floorplan
 # swap flops for scan flops
 swap_scan_flops $reset_ports
 
-# size the outline from the slice
-# Four slices and three channels set the width; the 2:1 aspect then sets the
-# height, and what is left below the slices is the spine.
+# take the frozen outline
+# Four slices, three channels and the edge margins must fit its width.
 set slice_master [[ord::get_db] findMaster fre_slice]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
-set width [expr {4 * $slice_width + 3 * $slice_channel + 2 * $edge_margin}]
-set row_height 0.27
-set height [expr {ceil($width / $aspect_ratio / $row_height) * $row_height}]
+set width $die_width
+set height $die_height
+if {4 * $slice_width + 3 * $slice_channel + 2 * $edge_margin > $width} {
+  error "floorplan: four slices of $slice_width um don't fit a die of $width um"
+}
 lassign [placed_areas] cell_area macro_area
 puts [format "floorplan: slices %.3f x %.3f um, die %.3f x %.3f um, cells %.0f um2 after the scan swap" \
   $slice_width $slice_height $width $height $cell_area]

@@ -10,7 +10,10 @@ set block_views [dict create ss $slice_views/fre_slice_ss.lib ff $slice_views/fr
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # floorplan
-set aspect_ratio 2.0
+# The outline is frozen at RTL freeze, so that a later RTL change can't move
+# the die. The specification derives it.
+set die_width 768.4
+set die_height 384.2
 set edge_margin 2.0
 set slice_channel 10.0
 set core_margin 0.54

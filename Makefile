@@ -64,8 +64,8 @@ help:
 # rewrite a hash file only when the content it sums changes
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@tmp=$$(mktemp $@.XXXXXX); { sha256sum $(1); echo '$(2)'; } > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; echo "$(@D): inputs changed"; fi
 endef
 
 # synthesis of each level
@@ -183,11 +183,11 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 define flat_rules
 $(1)/inputs.txt: FORCE
 	@mkdir -p $$(@D)
-	@{ stat -c '%n %s %Y' $(2)/fre_slice.v $(2)/fre_slice.def $(2)/fre_slice.spef \
+	@tmp=$$$$(mktemp $$@.XXXXXX); { stat -c '%n %s %Y' $(2)/fre_slice.v $(2)/fre_slice.def $(2)/fre_slice.spef \
 	     $$(TOP_STAGE_DIR)/fre_top.v $$(TOP_STAGE_DIR)/fre_top.def $$(wildcard $$(TOP_STAGE_DIR)/fre_top.spef) \
 	     $$(call run_files,$(3)) $$(call run_files,$$(TOP_RUN)) constraints/fre_top*.sdc; \
-	   echo "$$(PNR_CMD) $$(TOP_STAGE)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   echo "$$(PNR_CMD) $$(TOP_STAGE)"; } > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 
 $(1)/fre_top.estimate_ss.spef: $(1)/inputs.txt scripts/estimate_parasitics.tcl
 	@echo "flat: estimating the wires of the $$(TOP_STAGE) top"

@@ -42,9 +42,10 @@ pnr_identity = $(filter-out -threads $(THREADS),$(PNR_CMD))
 define layout_stage
 $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256: $(3) $$($(1)_$(2)_INPUTS) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $$(filter-out FORCE,$$^) $(FLOW_DIR)/$(1)/$(2).tcl $(call flow_common,$(1)); \
-	   echo "$(pnr_identity)"; } | sha256sum > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@tmp=$$$$(mktemp $$@.XXXXXX); \
+	  { sha256sum $$(filter-out FORCE,$$^) $(FLOW_DIR)/$(1)/$(2).tcl $(call flow_common,$(1)); \
+	    echo "$(pnr_identity)"; } | sha256sum > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 
 $(FLOW_BUILD)/$(1)/$(2)/$(1).odb: $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256 | $(if $(3),$(dir $(3))$(1).odb)
 	@echo "layout: $(1) $(2)"

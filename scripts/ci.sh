@@ -43,54 +43,61 @@ LAYOUT_CHECKS=placement,macros,grid,routing,slack,constrained,exceptions,sdc
 # configuration
 step config make check-config
 
-# The testbench and mutant checks run beside the flow, on their own threads.
-{
-  step bench-fre_top signoff run signoff/fre_top.toml --only lock,design,bench,mutants -j 4 \
-    --out build/signoff/ci.fre_top
-  step bench-fre_slice signoff run signoff/fre_slice.toml --only lock,design,bench,mutants -j 4 \
-    --out build/signoff/ci.fre_slice
-} &
-bench_job=$!
+# The testbench and mutant checks of each level run beside the flow, on their own threads.
+step bench-fre_top signoff run signoff/fre_top.toml --only lock,design,bench,mutants -j 3 \
+  --out build/signoff/ci.fre_top &
+jobs_running=($!)
+step bench-fre_slice signoff run signoff/fre_slice.toml --only lock,design,bench,mutants -j 3 \
+  --out build/signoff/ci.fre_slice &
+jobs_running+=($!)
 
-# synthesis and layout at full size, to GDS at both levels
-# The top is synthesized against the slice's timing views, which the slice's layout writes.
+# synthesis and layout of the slice
 step synth-fre_slice make synth-fre_slice
 step layout-fre_slice make layout-fre_slice
+
+# The slice's own checks run while the top is synthesized and laid out against the slice's views.
+{
+  step early-fre_slice signoff run signoff/fre_slice.toml --early build/fre_slice/place/fre_slice.def \
+    --out build/signoff/ci.fre_slice.early
+  step routed-fre_slice signoff run signoff/fre_slice.toml --only "$LAYOUT_CHECKS" -j 4 \
+    --out build/signoff/ci.fre_slice.routed
+  step floorplan-fre_slice make check-floorplan-fre_slice
+  step floorplan-bad-input make test-check-floorplan
+  step equiv-fre_slice make equiv-fre_slice
+} &
+jobs_running+=($!)
+
+# synthesis and layout of the top
 step synth-fre_top make synth-fre_top
 step layout-fre_top make layout-fre_top
 
-# constraints and taps on the placed databases
-step early-fre_slice signoff run signoff/fre_slice.toml --early build/fre_slice/place/fre_slice.def \
-  --out build/signoff/ci.fre_slice.early
-step early-fre_top signoff run signoff/fre_top.toml --early build/fre_top/place/fre_top.def \
-  --out build/signoff/ci.fre_top.early
-
-# routed levels: supplies, macros, wires, constraints and slack
-step routed-fre_slice signoff run signoff/fre_slice.toml --only "$LAYOUT_CHECKS" -j 4 \
-  --out build/signoff/ci.fre_slice.routed
-step routed-fre_top signoff run signoff/fre_top.toml --only "$LAYOUT_CHECKS" -j 4 \
-  --out build/signoff/ci.fre_top.routed
-
-# floorplan and scan targets, and the check's own bad input
-step floorplan-fre_slice make check-floorplan-fre_slice
-step floorplan-fre_top make check-floorplan-fre_top
-step floorplan-bad-input make test-check-floorplan
+# the top's constraints, taps and routed checks
+{
+  step early-fre_top signoff run signoff/fre_top.toml --early build/fre_top/place/fre_top.def \
+    --out build/signoff/ci.fre_top.early
+  step routed-fre_top signoff run signoff/fre_top.toml --only "$LAYOUT_CHECKS" -j 4 \
+    --out build/signoff/ci.fre_top.routed
+} &
+jobs_running+=($!)
 
 # the project's own checks across the levels, and their bad inputs
-listed_step flat_timing make check-flat-timing TOP_STAGE=final
-listed_step clock_insertion_skew make check-clock-skew TOP_STAGE=final
-listed_step slvt_share make check-slvt-share TOP_STAGE=final
-listed_step slice_outline make check-slice-outline TOP_STAGE=final
-listed_step reset_paths make check-reset-paths TOP_STAGE=final
-listed_step scan_shift make scan-shift
-listed_step four_state_reset make four-state
-step checks-bad-input make test-signoff-scripts test-scan-shift test-four-state
+{
+  step floorplan-fre_top make check-floorplan-fre_top
+  listed_step flat_timing make check-flat-timing TOP_STAGE=final
+  listed_step clock_insertion_skew make check-clock-skew TOP_STAGE=final
+  listed_step slvt_share make check-slvt-share TOP_STAGE=final
+  listed_step slice_outline make check-slice-outline TOP_STAGE=final
+  listed_step reset_paths make check-reset-paths TOP_STAGE=final
+  listed_step scan_shift make scan-shift
+  listed_step four_state_reset make four-state
+  step checks-bad-input make test-signoff-scripts test-scan-shift test-four-state
+} &
+jobs_running+=($!)
 
-# last netlist of each level against the RTL
-step equiv-fre_slice make equiv-fre_slice
+# last netlist of the top against the RTL
 step equiv-fre_top make equiv-fre_top
 
-wait "$bench_job"
+wait "${jobs_running[@]}"
 
 # count the results
 passed=$(grep -l pass "$log_dir"/*.result | wc -l)

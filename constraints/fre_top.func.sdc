@@ -8,7 +8,7 @@ create_clock -name tb_clk -period 10000 [get_ports tb_clk]
 set_clock_uncertainty -setup 300 [get_clocks tb_clk]
 set_clock_uncertainty -hold 8 [get_clocks tb_clk]
 
-# Hold scan enable and test mode low: no shift paths, and resets pass through their synchronisers.
+# hold scan enable and test mode low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -8,7 +8,7 @@ create_clock -name tb_clk -period 10000 [get_ports tb_clk]
 set_clock_uncertainty -setup 300 [get_clocks tb_clk]
 set_clock_uncertainty -hold 8 [get_clocks tb_clk]
 
-# Hold scan enable and test mode high: the chains shift, and the resets bypass their synchronisers.
+# hold scan enable and test mode high
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 

@@ -119,12 +119,33 @@ Scan
 
 The block has 112 chains of at most 1,000 flops, each on one clock. Chains 0
 to 95 are the slices' (chain c of slice s is number 24 s + c), 96 to 110 the
-top's ``clk`` chains and 111 its ``tb_clk`` chain. With ``scan_mode`` high the
-reset synchronisers are bypassed, so ``rst_n`` and ``tb_rst_n`` reset the core
-directly at the next clock edge. The synchronisers' own flops are not on any
-chain. The chains pass through the kit's scan flops, whose output inverts, so
-take the order and polarity of each chain from the hand-off netlist.
-``scan_en`` is also the test enable of the clock gates.
+top's ``clk`` chains and 111 its ``tb_clk`` chain. The chains pass through the
+kit's scan flops, whose output inverts, so take the order and polarity of each
+chain from the hand-off netlist. ``scan_en`` is also the test enable of the
+clock gates. No logic in the block reads ``scan_mode``, but drive it as the
+table shows, since the block's constraints assume it.
+
+Reset in test
+-------------
+
+Every flop of the reset path is on a chain: both stages of each reset
+synchroniser, the top's core and slice reset copies, and the four reset flops
+in each slice. ``rst_n`` and ``tb_rst_n`` reach only the D pins of the
+synchronisers' first stages, so your test program can treat them as ordinary
+inputs. All core logic resets synchronously, so the reset never disturbs a
+shift. You can reset the block in test in two ways:
+
+- Through the pins, as at power-up. With ``scan_en`` low and the test clocks
+  running, hold ``rst_n`` low for at least 4 ``clk`` cycles and ``tb_rst_n``
+  low for at least 4 ``tb_clk`` cycles. Counted from the first edge that
+  samples ``rst_n`` low, the port flops clear at the third edge and the slices
+  at the sixth, as the specification gives in section Resets.
+- From the pattern. Shift a 0 into the second stage of a synchroniser
+  (``u_reset_ctrl.u_core_sync.sync``, ``u_reset_ctrl.u_timebase_sync.sync``)
+  and into each reset copy behind it. The logic behind every copy that holds 0
+  is in reset at the next capture edge. This suits a test pattern. Before a
+  functional run use the pins, because only a reset of the specification's
+  length also clears what was in flight between the top and the slices.
 
 Power
 =====

@@ -94,7 +94,7 @@ Top-level ports
      - 1
      -
      -
-     - Test mode, bypasses the reset synchronisers
+     - Test mode, high in ``shift``. No logic in the block reads it.
    * - ``scan_in``
      - in
      - 112

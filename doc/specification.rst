@@ -991,7 +991,9 @@ Resets
 Each reset has its own synchroniser, in which both assertion and release are
 synchronous. No asynchronous edge reaches a flop that drives a port. Core
 logic uses synchronous reset because ASAP7 scan flops have no asynchronous
-reset. With ``scan_mode`` high both synchronisers are bypassed.
+reset. The synchronisers' flops are scan flops on the chains like any other,
+so in test the reset comes from the second stage, which a pattern can load,
+and ``rst_n`` reaches only the first stage's D pin. No mode bypasses them.
 
 The core reset runs through a chain of registers. Counted from the first
 ``clk`` edge that samples ``rst_n`` low (edge R):
@@ -1292,8 +1294,9 @@ Scan capacity
 A slice has 24 chains of at most 1,000 flops, room for 24,000 flops. The first
 placements put about 18,900 scan flops in a slice, so its longest chain holds
 788. The top has 15 ``clk`` chains, room for 15,000 flops, and holds about
-13,000 (longest chain 867). Its ``tb_clk`` chain holds the prescaler and the
-flag.
+13,000 (longest chain 867) with the core reset synchroniser. Its ``tb_clk``
+chain holds the prescaler, the flag and the timebase reset synchroniser, 10
+flops.
 
 Slice port budgets
 ==================

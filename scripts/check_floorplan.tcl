@@ -240,7 +240,6 @@ proc scan_loads {net} {
 
 # scan chains, traced from each scan input
 set first_stages [synchroniser_first_stages $reset_ports]
-set kept [reset_synchroniser_flops $reset_ports]
 set chained {}
 set chain_faults {}
 set chain_counts {}
@@ -290,7 +289,7 @@ foreach port [ports_matching scan_in*] {
   dict incr chain_counts [lindex [dict keys $clocks] 0]
 }
 
-# every scan flop on a chain, the reset synchronisers on none
+# every flop a scan flop on a chain, the reset synchronisers too
 set loose 0
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -299,11 +298,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $chained $inst]} {
       incr loose
     }
-  }
-}
-foreach inst $kept {
-  if {[dict exists $chained $inst] || [string match SDF* [[$inst getMaster] getName]]} {
-    lappend chain_faults "reset synchroniser [$inst getName] is a scan flop"
+  } elseif {[is_register $inst]} {
+    lappend chain_faults "[$inst getName] is no scan flop"
   }
 }
 result [expr {$chain_counts eq [dict get $target chains]}] "scan chains" \

@@ -206,8 +206,8 @@ module fre_tb;
     out_taken = out_valid && out_ready;
 
     // Ports quiet in reset, and up to edge D+2, D being the first edge that samples rst_n high
-    // after a reset of at least three edges. Test mode releases two edges earlier.
-    if (core_low_edges == 3 && !scan_mode) begin
+    // after a reset of at least three edges.
+    if (core_low_edges == 3) begin
       reset_took = 1'b1;
     end
     if (core_high_edges > 3) begin
@@ -1658,19 +1658,19 @@ module fre_tb;
       model.strict_ageing = 0;
     end
 
-    // Test mode bypasses both reset synchronisers, so the port flops clear at edge R.
-    note("reset with the synchronisers bypassed");
+    // Test mode keeps both reset synchronisers in the path, so the port flops clear at edge R+2.
+    note("reset with scan_mode high");
     scan_mode = 1'b1;
     void'(send(fragment(key_for(1), 0, 100, 0, random_ports(rng))));
     wait_out(us_cycles(2.0));
     fork
       pulse_core_reset(0.4);
     join_none
-    while (core_low_edges < 2) begin
+    while (core_low_edges < 3) begin
       @(negedge clk);
     end
     if (in_ready || out_valid) begin
-      model.fail("in_ready or out_valid high one edge after the core reset with scan_mode high");
+      model.fail("in_ready or out_valid high three edges into the core reset with scan_mode high");
     end
     tb_rst_n = 1'b0;
     #(4.0 * timebase_period_ns);
@@ -1684,7 +1684,7 @@ module fre_tb;
       fre_key_t keys[$];
       make_tracked(handles, keys, 4, -1);
       wait_all(handles, us_cycles(6.0));
-      check_expiry_time(handles, 2.0, 0.0, 0.0, "after a bypassed reset");
+      check_expiry_time(handles, 2.0, 0.0, 0.0, "after a reset with scan_mode high");
     end
     model.strict_ageing = 0;
 

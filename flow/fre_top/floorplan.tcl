@@ -12,7 +12,7 @@ apply_design_settings
 run_hook floorplan
 
 # swap flops for scan flops
-swap_scan_flops $reset_ports
+swap_scan_flops
 
 # take the frozen outline
 # Four slices, three channels and the edge margins must fit its width.

@@ -43,40 +43,18 @@ proc synchroniser_first_stages {reset_ports} {
   return $first
 }
 
-# Flops of the reset synchronisers: the first stage on a reset port and the stage behind it
-proc reset_synchroniser_flops {reset_ports} {
-  set first {}
-  foreach inst [synchroniser_first_stages $reset_ports] {
-    lassign [net_source [[$inst findITerm D] getNet]] kind source
-    if {$kind eq "port"} {
-      lappend first $inst
-    }
-  }
-  set stages $first
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_register $inst]} {
-      continue
-    }
-    lassign [net_source [[$inst findITerm D] getNet]] kind source
-    if {$kind eq "pin" && [$source getInst] in $first} {
-      lappend stages $inst
-    }
-  }
-  return $stages
-}
-
-# Swap every flop but the reset synchronisers for its scan twin, shift enable on scan_en.
-# The database has no scan commands, so each flop is made anew with the same
-# name and nets.
-proc swap_scan_flops {reset_ports} {
+# Swap every flop for its scan twin, shift enable on scan_en. The reset
+# synchronisers are swapped too, so the tester sets the core reset through
+# their second stages. The database has no scan commands, so each flop is made
+# anew with the same name and nets.
+proc swap_scan_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scan_enable [port_net scan_en]
-  set kept [reset_synchroniser_flops $reset_ports]
   set swapped 0
   set missing {}
   foreach inst [$block getInsts] {
-    if {![is_register $inst] || $inst in $kept} {
+    if {![is_register $inst]} {
       continue
     }
     set old_master [[$inst getMaster] getName]
@@ -101,10 +79,7 @@ proc swap_scan_flops {reset_ports} {
     $flop rename $name
     incr swapped
   }
-  puts "scan: $swapped flops swapped for scan flops, [llength $kept] reset synchroniser flops kept off the chains"
-  foreach name $kept {
-    puts "scan: kept [$name getName]"
-  }
+  puts "scan: $swapped flops swapped for scan flops"
   if {[llength $missing] > 0} {
     error "scan: no scan twin for [llength $missing] flops, such as [lrange $missing 0 4]"
   }

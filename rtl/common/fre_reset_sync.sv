@@ -2,7 +2,6 @@
 module fre_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic scan_mode,
   output logic rst_out_n
 );
 
@@ -10,13 +9,13 @@ module fre_reset_sync (
   logic sync;
 
   // Assertion is synchronised as well as release, so that no asynchronous
-  // edge reaches a flop that drives a port.
+  // edge reaches a flop that drives a port. Both flops are on the scan
+  // chains, so in test the second stage drives the reset.
   always_ff @(posedge clk) begin
     meta <= rst_in_n;
     sync <= meta;
   end
 
-  // bypass in test mode
-  assign rst_out_n = scan_mode ? rst_in_n : sync;
+  assign rst_out_n = sync;
 
 endmodule

@@ -6,7 +6,6 @@ module fre_reset_ctrl #(
   input  logic                   tb_clk,
   input  logic                   rst_n,
   input  logic                   tb_rst_n,
-  input  logic                   scan_mode,
   output logic                   rst_port_n,
   output logic [CORE_COPIES-1:0] rst_core_n,
   output logic [3:0]             rst_slice_n,
@@ -17,7 +16,6 @@ module fre_reset_ctrl #(
   fre_reset_sync u_core_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .scan_mode (scan_mode),
     .rst_out_n (rst_port_n)
   );
 
@@ -40,7 +38,6 @@ module fre_reset_ctrl #(
   fre_reset_sync u_timebase_sync (
     .clk       (tb_clk),
     .rst_in_n  (tb_rst_n),
-    .scan_mode (scan_mode),
     .rst_out_n (tb_rst_sync_n)
   );
 

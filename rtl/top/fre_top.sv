@@ -68,7 +68,6 @@ module fre_top
     .tb_clk        (tb_clk),
     .rst_n         (rst_n),
     .tb_rst_n      (tb_rst_n),
-    .scan_mode     (scan_mode),
     .rst_port_n    (rst_port_n),
     .rst_core_n    (rst_core_n),
     .rst_slice_n   (rst_slice_n),
@@ -183,7 +182,7 @@ module fre_top
   assign scan_out[SCAN_CHAINS-1:4*SLICE_SCAN_CHAINS] = '0;
 
   // gather inputs that no logic reads, for lint
-  assign unused_inputs = ^{scan_in[SCAN_CHAINS-1:4*SLICE_SCAN_CHAINS], chain_ready[0]};
+  assign unused_inputs = ^{scan_mode, scan_in[SCAN_CHAINS-1:4*SLICE_SCAN_CHAINS], chain_ready[0]};
 
   // Release merge, west to east
 

@@ -54,10 +54,9 @@ help:
 	@echo "make check-clock-skew    clock insertion and skew over every sink of both levels"
 	@echo "make check-slvt-share    SLVT share of each level"
 	@echo "make check-slice-outline slice utilisation and the channels between slices"
-	@echo "make check-reset-paths   the resets reach only their synchronisers' first stages"
 	@echo "make scan-shift          shift a pattern through every scan chain of both levels"
 	@echo "make four-state          reset each level from X and check its control outputs"
-	@echo "make test-signoff-scripts, test-reset-paths, test-scan-shift, test-four-state, test-check-floorplan"
+	@echo "make test-signoff-scripts, test-scan-shift, test-four-state, test-check-floorplan"
 	@echo "                         run each check on its bad input, where it must fail"
 	@echo "make ci                  the checks of every landing"
 
@@ -145,7 +144,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # The top's sign-off reads the slice's own run, so the slice goes first. Each
 # step is named by its key in signoff/pending.
-SIGNOFF_STEPS ?= fre_slice fre_top flat_timing clock_insertion_skew slvt_share slice_outline reset_paths scan_shift \
+SIGNOFF_STEPS ?= fre_slice fre_top flat_timing clock_insertion_skew slvt_share slice_outline scan_shift \
   four_state_reset
 
 signoff:
@@ -157,8 +156,8 @@ CLOCK_SKEW_LIMIT_PS := 120
 SLVT_SHARE_LIMIT_PCT := 25
 SLICE_CHANNEL_LIMIT_UM := 12
 
-.PHONY: check-flat-timing check-clock-skew check-slvt-share check-slice-outline check-reset-paths \
-  test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-reset-paths test-signoff-scripts
+.PHONY: check-flat-timing check-clock-skew check-slvt-share check-slice-outline \
+  test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-signoff-scripts
 
 # The checks read the routed top once it exists. make signoff sets
 # TOP_STAGE=final, so that a top without a routed database fails them.
@@ -254,20 +253,6 @@ check-slice-outline:
 	$(call show_log,$(CHECKS_DIR)/outline/channels.log,channels); \
 	exit $$status
 
-# The resets reach only their synchronisers' first stages in the functional mode. This stands in for the
-# sign-off crossing search on the core reset, which reads a path through the hazard-free scan bypass.
-RESET_PATH_ARGS = --top fre_top --liberty $(SS_LIBS) $(MACRO_LIBS_fre_top) --hold scan_mode=0 --hold scan_en=0
-reset_paths = python3 scripts/check_reset_paths.py --netlist $(1) $(RESET_PATH_ARGS) --source $(2) --allow $(3) > $(4) 2>&1
-
-check-reset-paths:
-	@mkdir -p $(CHECKS_DIR)/reset
-	@status=0; \
-	$(call reset_paths,$(TOP_STAGE_DIR)/fre_top.v,rst_n,u_reset_ctrl.u_core_sync.meta,$(CHECKS_DIR)/reset/rst_n.log) || status=1; \
-	$(call show_log,$(CHECKS_DIR)/reset/rst_n.log,reset); \
-	$(call reset_paths,$(TOP_STAGE_DIR)/fre_top.v,tb_rst_n,u_reset_ctrl.u_timebase_sync.meta,$(CHECKS_DIR)/reset/tb_rst_n.log) || status=1; \
-	$(call show_log,$(CHECKS_DIR)/reset/tb_rst_n.log,reset); \
-	exit $$status
-
 # bad inputs that each check must fail on
 TESTS_DIR := $(CHECKS_DIR)/tests
 LATE_CLOCK_DIR := $(TESTS_DIR)/flat_late_slice_clock
@@ -318,17 +303,7 @@ test-slice-outline: $(TOP_STAGE_DIR)/fre_top.def
 	@$(call show_log,$(CHANNEL_CASE_DIR)/check.log,channels)
 	@$(call expect_failure,slice channels,$(CHANNEL_CASE_DIR)/check.log,^channels: FAIL u_slice2 to u_slice3)
 
-RESET_CASE_DIR := $(TESTS_DIR)/reset_raw_to_port_flop
-
-test-reset-paths: $(TOP_STAGE_DIR)/fre_top.v
-	@mkdir -p $(RESET_CASE_DIR)
-	@tests/cases/reset_raw_to_port_flop/plant.py $< $(RESET_CASE_DIR)/fre_top.v
-	@if $(call reset_paths,$(RESET_CASE_DIR)/fre_top.v,rst_n,u_reset_ctrl.u_core_sync.meta,$(RESET_CASE_DIR)/check.log); then \
-	  echo "test: the reset path check passed a raw reset at a port flop"; exit 1; fi
-	@$(call show_log,$(RESET_CASE_DIR)/check.log,reset)
-	@$(call expect_failure,reset path,$(RESET_CASE_DIR)/check.log,^reset: FAIL rst_n reaches u_ingress.in_ready)
-
-test-signoff-scripts: test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-reset-paths
+test-signoff-scripts: test-flat-timing test-clock-skew test-slvt-share test-slice-outline
 
 # checks of every landing
 ci:

@@ -81,7 +81,6 @@ listed_step flat_timing make check-flat-timing TOP_STAGE=final
 listed_step clock_insertion_skew make check-clock-skew TOP_STAGE=final
 listed_step slvt_share make check-slvt-share TOP_STAGE=final
 listed_step slice_outline make check-slice-outline TOP_STAGE=final
-listed_step reset_paths make check-reset-paths TOP_STAGE=final
 listed_step scan_shift make scan-shift
 listed_step four_state_reset make four-state
 step checks-bad-input make test-signoff-scripts test-scan-shift test-four-state

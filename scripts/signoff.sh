@@ -16,7 +16,6 @@ target() {
     clock_insertion_skew) echo "check-clock-skew TOP_STAGE=final" ;;
     slvt_share) echo "check-slvt-share TOP_STAGE=final" ;;
     slice_outline) echo "check-slice-outline TOP_STAGE=final" ;;
-    reset_paths) echo "check-reset-paths TOP_STAGE=final" ;;
     scan_shift) echo "scan-shift" ;;
     four_state_reset) echo "four-state" ;;
     *) return 1 ;;

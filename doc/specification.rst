@@ -187,9 +187,11 @@ west stage comes from a flop. The stage's output is one multiplexer between
 these registers, and the next stage or the release FIFO takes it in the same
 cycle.
 
-Stage 3 feeds the release FIFO at the east end, 128 entries of 512 bits in
-eight ``fakeregfile_128x64`` macros, of which 416 bits are used. Behind the
-FIFO stand the output register, which drives ``out_valid`` and ``out_data``,
+Stage 3 feeds the release FIFO at the east end, 128 entries in eight
+``fakeregfile_128x64`` macros. The 389 bits of a release are spread over all
+eight, 49 bits in the low bits of each word, so each entry stores 392 bits, of
+which 3 are spare in the last macro. The top 15 bits of every word are written
+as zero and never read. Behind the FIFO stand the output register, which drives ``out_valid`` and ``out_data``,
 and two spare registers. When the FIFO is empty, stage 3 loads the output
 register directly, so the FIFO adds no cycle to the pass-through. The FIFO
 decides its reads and the bypass from a registered count of the releases

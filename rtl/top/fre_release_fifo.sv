@@ -29,7 +29,8 @@ module fre_release_fifo
 
   localparam int ENTRIES = 128;
   localparam int BANKS = 8;
-  localparam int ROW_W = 64 * BANKS;
+  localparam int BANK_W = 49;
+  localparam int ROW_W = BANK_W * BANKS;
 
   logic [7:0]       stored_count;
   logic             stored_empty;
@@ -105,18 +106,20 @@ module fre_release_fifo
     end
   end
 
-  // store the release in the low bits of a row
+  // Spread the release over all eight banks, 49 bits in each. A bank that
+  // held only spare bits would be unread and drop out of the design. The top
+  // 3 bits of bank 7 are spare.
   assign write_row = ROW_W'(in_data);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    fre_rf_128x64 u_rf (
+    fre_rf_128x64 #(.WIDTH(BANK_W)) u_rf (
       .clk   (clk),
       .wen   (write_enable),
       .waddr (write_address),
-      .wdata (write_row[64*b +: 64]),
+      .wdata (write_row[BANK_W*b +: BANK_W]),
       .ren   (read_enable),
       .raddr (read_address),
-      .rdata (read_row[64*b +: 64])
+      .rdata (read_row[BANK_W*b +: BANK_W])
     );
   end
 

@@ -143,6 +143,16 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,779
+   * - R5
+     - fre_top
+     - GDS, reset synchronisers on the chains, FIFO over 8 banks
+     - -8.0 (flow extraction), -5.0 (sign-off)
+     - -60.5 (flow), -9.6 (sign-off)
+     - +11.4 (flow), +11.6 (sign-off)
+     - 0
+     - not run (0 router violations)
+     - n/a
+     - 7,705
 
 Synthesis slack (S1, S2) is by ideal clocks and wires by fan-out alone,
 before any repair. The top's utilisation counts the four slices as macros, so
@@ -155,6 +165,7 @@ Records
 - `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)
 - `First routing and sign-off of both levels <routing_first.rst>`_ (R0 to R2)
 - `Second sign-off of both levels <signoff_second.rst>`_ (R3, R4)
+- `Reset synchronisers on the chains, FIFO over 8 banks <reset_scan_fifo.rst>`_ (R5)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

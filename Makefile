@@ -39,7 +39,7 @@ include tools/tools.mk
 -include sim/sim.mk
 
 .PHONY: all help ci synth equiv early check-config check-design signoff clean-synth FORCE
-all: synth
+all: synth layout eco
 
 help:
 	@echo "make synth               synthesize fre_slice and fre_top into build/LEVEL/synth"
@@ -55,9 +55,12 @@ help:
 	@echo "make check-slvt-share    SLVT share of each level"
 	@echo "make check-slice-outline slice utilisation and the channels between slices"
 	@echo "make check-reset-paths   the resets reach only their synchronisers' first stages"
+	@echo "make check-eco-changes   instances that the ECO changed at each level, against the base"
 	@echo "make scan-shift          shift a pattern through every scan chain of both levels"
 	@echo "make four-state          reset each level from X and check its control outputs"
-	@echo "make test-signoff-scripts, test-reset-paths, test-scan-shift, test-four-state, test-check-floorplan"
+	@echo "make eco                 the timing ECO of both levels on the base's final databases"
+	@echo "make test-signoff-scripts, test-reset-paths, test-scan-shift, test-four-state, test-check-floorplan,"
+	@echo "  test-eco-changes"
 	@echo "                         run each check on its bad input, where it must fail"
 	@echo "make ci                  the checks of every landing"
 
@@ -120,6 +123,8 @@ check-config:
 	signoff validate signoff/fre_top.limits.toml
 	signoff validate signoff/fre_slice.toml
 	signoff validate signoff/fre_top.toml
+	signoff validate signoff/fre_slice_eco.toml
+	signoff validate signoff/fre_top_eco.toml
 	signoff lock
 
 check-design:
@@ -137,16 +142,20 @@ early: $(addprefix early-,$(LEVELS))
 SIGNOFF_PREREQUISITES_fre_slice ?= synth-fre_slice layout-fre_slice
 SIGNOFF_PREREQUISITES_fre_top ?= synth-fre_top layout-fre_top
 
+SIGNOFF_PREREQUISITES_fre_slice_eco ?= synth-fre_slice eco-fre_slice
+SIGNOFF_PREREQUISITES_fre_top_eco ?= synth-fre_top eco-fre_top
+
 define signoff_rules
 signoff-$(1): $$(SIGNOFF_PREREQUISITES_$(1))
 	signoff run signoff/$(1).toml -j $$(THREADS)
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+$(foreach level,$(LEVELS) $(addsuffix _eco,$(LEVELS)),$(eval $(call signoff_rules,$(level))))
 
-# The top's sign-off reads the slice's own run, so the slice goes first. Each
-# step is named by its key in signoff/pending.
-SIGNOFF_STEPS ?= fre_slice fre_top flat_timing clock_insertion_skew slvt_share slice_outline reset_paths scan_shift \
-  four_state_reset
+# The top's sign-off reads the slice's own run, so the slice goes first, and
+# the ECO revision follows the base. Each step is named by its key in
+# signoff/pending.
+SIGNOFF_STEPS ?= fre_slice fre_top fre_slice_eco fre_top_eco flat_timing clock_insertion_skew slvt_share slice_outline \
+  reset_paths scan_shift four_state_reset eco_changes
 
 signoff:
 	scripts/signoff.sh $(SIGNOFF_STEPS)
@@ -157,8 +166,9 @@ CLOCK_SKEW_LIMIT_PS := 120
 SLVT_SHARE_LIMIT_PCT := 25
 SLICE_CHANNEL_LIMIT_UM := 12
 
-.PHONY: check-flat-timing check-clock-skew check-slvt-share check-slice-outline check-reset-paths \
-  test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-reset-paths test-signoff-scripts
+.PHONY: check-flat-timing check-clock-skew check-slvt-share check-slice-outline check-reset-paths check-eco-changes \
+  test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-reset-paths test-eco-changes \
+  test-signoff-scripts
 
 # The checks read the routed top once it exists. make signoff sets
 # TOP_STAGE=final, so that a top without a routed database fails them.
@@ -268,6 +278,23 @@ check-reset-paths:
 	$(call show_log,$(CHECKS_DIR)/reset/tb_rst_n.log,reset); \
 	exit $$status
 
+# instances that the ECO changed at each level, over all its rounds, against the base revision's final DEF
+ECO_CHANGE_LIMIT_PCT := 4
+ECO_CHANGES_DIR := $(CHECKS_DIR)/eco_changes
+eco_changes = python3 scripts/count_eco_changes.py --level $(1) --base $(2) --eco $(3) --lef $($(1)_LEFS) \
+  --limit-pct $(ECO_CHANGE_LIMIT_PCT) --list $(4).tsv > $(4).log 2>&1
+
+check-eco-changes:
+	@mkdir -p $(ECO_CHANGES_DIR)
+	@status=0; \
+	$(call eco_changes,fre_slice,$(SLICE_STAGE_DIR)/fre_slice.def,build/fre_slice/eco/fre_slice.def,$(ECO_CHANGES_DIR)/fre_slice) \
+	  || status=1; \
+	$(call show_log,$(ECO_CHANGES_DIR)/fre_slice.log,eco); \
+	$(call eco_changes,fre_top,build/fre_top/final/fre_top.def,build/fre_top/eco/fre_top.def,$(ECO_CHANGES_DIR)/fre_top) \
+	  || status=1; \
+	$(call show_log,$(ECO_CHANGES_DIR)/fre_top.log,eco); \
+	exit $$status
+
 # bad inputs that each check must fail on
 TESTS_DIR := $(CHECKS_DIR)/tests
 LATE_CLOCK_DIR := $(TESTS_DIR)/flat_late_slice_clock
@@ -328,7 +355,18 @@ test-reset-paths: $(TOP_STAGE_DIR)/fre_top.v
 	@$(call show_log,$(RESET_CASE_DIR)/check.log,reset)
 	@$(call expect_failure,reset path,$(RESET_CASE_DIR)/check.log,^reset: FAIL rst_n reaches u_ingress.in_ready)
 
-test-signoff-scripts: test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-reset-paths
+ECO_CASE_DIR := $(TESTS_DIR)/eco_changes_over_limit
+
+test-eco-changes: $(SLICE_STAGE_DIR)/fre_slice.def
+	@mkdir -p $(ECO_CASE_DIR)
+	@tests/cases/eco_changes_over_limit/swap_cells.sh $< $(ECO_CASE_DIR)/fre_slice.def
+	@if $(call eco_changes,fre_slice,$<,$(ECO_CASE_DIR)/fre_slice.def,$(ECO_CASE_DIR)/check); then \
+	  echo "test: the ECO change count passed a slice with 5% of its cells swapped"; exit 1; fi
+	@$(call show_log,$(ECO_CASE_DIR)/check.log,eco)
+	@$(call expect_failure,ECO change count,$(ECO_CASE_DIR)/check.log,^eco: FAIL fre_slice [0-9]+ of [0-9]+ base instances changed)
+
+test-signoff-scripts: test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-reset-paths \
+  test-eco-changes
 
 # checks of every landing
 ci:

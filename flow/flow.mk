@@ -136,6 +136,74 @@ layout-fre_top: place-fre_top $(FLOW_BUILD)/fre_top/place/layout.png gds-fre_top
   $(FLOW_BUILD)/fre_top/final/layout.png
 layout: layout-fre_slice layout-fre_top
 
+# Timing ECO of each level: one round on the base revision's final database, with the ECO constraints, into
+# build/LEVEL/eco. The top's round reads the ECO slice's views. The base stages' hashes do not take in the
+# ECO's files, so an ECO change leaves the base database as it is.
+ECO_SDC_fre_slice ?= constraints/fre_slice.eco.func.sdc
+ECO_SDC_fre_top ?= constraints/fre_top.eco.func.sdc
+ECO_SLICE_VIEWS ?= $(FLOW_BUILD)/fre_slice/eco/views
+ECO_HOOKS ?= $(FLOW_HOOKS)/eco
+ECO_THREADS := 4
+fre_slice_eco_INPUTS = $(ECO_SDC_fre_slice)
+fre_top_eco_INPUTS = $(ECO_SDC_fre_top) $(ECO_SLICE_VIEWS)/fre_slice.lef \
+  $(foreach corner,$(SLICE_VIEW_CORNERS),$(ECO_SLICE_VIEWS)/fre_slice_$(corner).lib)
+
+eco_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$(ECO_SDC_$(1)) \
+  FLOW_SLICE_VIEWS=$(ECO_SLICE_VIEWS) FLOW_HOOKS=$(ECO_HOOKS) FLOW_ECO_BASE=$(FLOW_BUILD)/$(1)/final
+
+define eco_stage
+$(FLOW_BUILD)/$(1)/eco/%: THREADS = $(ECO_THREADS)
+
+$(FLOW_BUILD)/$(1)/eco/inputs.sha256: $(FLOW_BUILD)/$(1)/final/inputs.sha256 $$($(1)_eco_INPUTS) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out FORCE,$$^) $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/eco/round.tcl \
+	     $(call flow_common,$(1)) $(wildcard $(ECO_HOOKS)/*.tcl); \
+	   echo "$(pnr_identity)"; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(FLOW_BUILD)/$(1)/eco/$(1).odb: $(FLOW_BUILD)/$(1)/eco/inputs.sha256 | $(FLOW_BUILD)/$(1)/final/$(1).odb
+	@echo "layout: $(1) eco"
+	@cd $(CURDIR) && $(call eco_env,$(1)) $(PNR_CMD) $(FLOW_DIR)/$(1)/eco.tcl \
+	  > $(FLOW_BUILD)/$(1)/eco/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco/eco.log; exit 1; }
+	@grep -E '^(flow|timing|clock|utilisation|route|eco):' $(FLOW_BUILD)/$(1)/eco/eco.log || true
+
+$(FLOW_BUILD)/$(1)/eco/$(1).v $(FLOW_BUILD)/$(1)/eco/$(1).def $(FLOW_BUILD)/$(1)/eco/$(1).spef: \
+  $(FLOW_BUILD)/$(1)/eco/$(1).odb ;
+
+$(FLOW_BUILD)/$(1)/eco/$(1).gds: $(FLOW_BUILD)/$(1)/eco/$(1).odb $(FLOW_DIR)/lib/gds.py $$(filter %.gds,$$($(1)_ECO_CELL_GDS))
+	@echo "layout: GDS of $(1) eco"
+	@cd $(CURDIR) && FLOW_LEVEL=$(1) FLOW_DEF=$(FLOW_BUILD)/$(1)/eco/$(1).def FLOW_GDS=$$@.new \
+	  FLOW_LEFS="$$($(1)_ECO_LEFS)" FLOW_CELL_GDS="$$($(1)_ECO_CELL_GDS)" FLOW_DRAWN_PINS=$$($(1)_DRAWN_PINS) \
+	  klayout -zz -r $(FLOW_DIR)/lib/gds.py > $(FLOW_BUILD)/$(1)/eco/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/eco/gds.log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^gds: [0-9w]' $(FLOW_BUILD)/$(1)/eco/gds.log
+
+.PHONY: eco-$(1)
+endef
+$(foreach level,fre_slice fre_top,$(eval $(call eco_stage,$(level))))
+
+# the GDS merge of the ECO top takes the ECO slice
+fre_slice_ECO_LEFS = $(fre_slice_LEFS)
+fre_slice_ECO_CELL_GDS = $(fre_slice_CELL_GDS)
+fre_top_ECO_LEFS = $(filter-out $(SLICE_VIEWS)/fre_slice.lef,$(fre_top_LEFS)) $(ECO_SLICE_VIEWS)/fre_slice.lef
+fre_top_ECO_CELL_GDS = $(filter-out %/fre_slice.gds,$(fre_top_CELL_GDS)) $(FLOW_BUILD)/fre_slice/eco/fre_slice.gds
+
+# views of the ECO slice, one session for each corner
+$(ECO_SLICE_VIEWS)/fre_slice_%.lib: $(FLOW_BUILD)/fre_slice/eco/fre_slice.odb $(FLOW_DIR)/fre_slice/views.tcl
+	@mkdir -p $(@D)
+	@echo "layout: fre_slice eco view $*"
+	@cd $(CURDIR) && $(call eco_env,fre_slice) FLOW_CORNER=$* FLOW_VIEWS=$(ECO_SLICE_VIEWS) FLOW_VIEW_STAGE=eco \
+	  $(PNR_CMD) $(FLOW_DIR)/fre_slice/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(ECO_SLICE_VIEWS)/fre_slice.lef: $(ECO_SLICE_VIEWS)/fre_slice_ss.lib
+
+.PHONY: eco
+eco-fre_slice: $(FLOW_BUILD)/fre_slice/eco/fre_slice.gds \
+  $(foreach corner,$(SLICE_VIEW_CORNERS),$(ECO_SLICE_VIEWS)/fre_slice_$(corner).lib)
+eco-fre_top: $(FLOW_BUILD)/fre_top/eco/fre_top.gds
+eco: eco-fre_slice eco-fre_top
+
 # the floorplan check must fail on a slice with a turned way macro
 .PHONY: test-check-floorplan
 test-check-floorplan: $(FLOW_BUILD)/fre_slice/place/fre_slice.odb

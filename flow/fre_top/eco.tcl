@@ -1,0 +1,76 @@
+# Top timing ECO
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. eco round.tcl]
+set ::clock_tree_built 1
+open_eco_base
+set_clock_uncertainty -hold $macro_hold_margin [macro_clock_pins]
+set eco_setup_options {}
+run_hook eco
+set reports [report_dir eco]
+
+# time the base at the new period, on the ECO slice's views
+report_corner_timing $reports base
+report_setup_groups $reports $timing_groups
+file rename -force $reports/setup_groups.rpt $reports/setup_groups_base.rpt
+report_endpoint_counts base
+report_clock_balance $reports base $clock_balance_corners
+set base_cells [placement_snapshot]
+
+# repair setup on the base wires
+# The sign-off extraction reads the spine wires about 5 ps slower than the
+# flow's, so setup is repaired this far past zero.
+set eco_setup_margin 10
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+
+# repair hold where it misses
+# Hold is repaired to just under zero, so that only the ends that miss get delay cells.
+set eco_hold_margin -0.01
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_design
+
+# legalise the new and resized cells alone
+set locked [lock_unchanged $base_cells]
+detailed_placement
+unlock $locked
+destroy_changed_wires $base_cells
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# fill the rows before detailed routing, so that no filler meets a wire
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# route the changed nets in detail, and again where that leaves violations
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+for {set pass 1} {$pass <= 2 && [report_route_violations $reports/drc.rpt] > 0} {incr pass} {
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+}
+report_changes $base_cells $reports/changes.tsv
+
+# save before extraction, which drops the router's patches
+save_stage eco
+
+# give M8 and M9 the extraction rules' resistance
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# report timing and the trees on extracted wires
+annotate_extracted $eco_dir/$design.spef
+report_corner_timing $reports routed
+report_group_worst $reports
+report_endpoint_counts routed
+report_clock_balance $reports routed $clock_balance_corners
+tee -file $reports/clock_ss.rpt [list report_clock_skew -corner ss -include_internal_latency]
+tee -append -file $reports/clock_ss.rpt [list report_clock_latency -corner ss -include_internal_latency]
+report_utilisation $reports
+report_design_area
+
+# analyse the static drop on the grid
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner ss
+}

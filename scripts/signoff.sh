@@ -11,7 +11,7 @@ failed=0
 # map a step to its make target
 target() {
   case $1 in
-    fre_slice | fre_top) echo "signoff-$1" ;;
+    fre_slice | fre_top | fre_slice_eco | fre_top_eco) echo "signoff-$1" ;;
     flat_timing) echo "check-flat-timing TOP_STAGE=final" ;;
     clock_insertion_skew) echo "check-clock-skew TOP_STAGE=final" ;;
     slvt_share) echo "check-slvt-share TOP_STAGE=final" ;;
@@ -19,6 +19,7 @@ target() {
     reset_paths) echo "check-reset-paths TOP_STAGE=final" ;;
     scan_shift) echo "scan-shift" ;;
     four_state_reset) echo "four-state" ;;
+    eco_changes) echo "check-eco-changes" ;;
     *) return 1 ;;
   esac
 }

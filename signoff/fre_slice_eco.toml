@@ -1,0 +1,59 @@
+include = "signoff/fre_slice.limits.toml"
+design = "designs/fre_slice.json"
+
+# ECO revision at 1.41 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.70922
+uncertainty_ns = [0.008, 0.02206]
+
+[[goal]]
+figure = "period_ns"
+max = 0.70922
+
+# The ECO round sizes, swaps and buffers cells on the base revision's routed database, and reroutes their nets.
+[frozen]
+start = "build/fre_slice/final/fre_slice.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the RTL, netlist function, floorplan, pins, macros, power grid and clock tree are frozen at the base revision"
+
+[files]
+synth = "build/fre_slice/synth/fre_slice.v"
+def = "build/fre_slice/eco/fre_slice.def"
+gds = "build/fre_slice/eco/fre_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fre_slice.eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fre_slice.shift.sdc"]
+
+# Spine interface budgets, against the mean clock arrival at the slice registers
+[[timing.port]]
+name = "*"
+input_pct = [5, 55]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# The slice is tested where it stands, so the top's release FIFO is simulated too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low"

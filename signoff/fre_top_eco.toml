@@ -1,0 +1,91 @@
+include = "signoff/fre_top.limits.toml"
+design = "design.json"
+
+# ECO revision at 1.41 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.70922
+uncertainty_ns = [0.008, 0.02206]
+
+[[goal]]
+figure = "period_ns"
+max = 0.70922
+
+# The ECO round sizes, swaps and buffers cells on the base revision's routed database, and reroutes their nets.
+# M8 and M9 carry only the power grid.
+[frozen]
+start = "build/fre_top/final/fre_top.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "the RTL, netlist function, floorplan, pins, macros, power grid and clock tree are frozen at the base revision"
+
+[files]
+synth = "build/fre_top/synth/fre_top.v"
+def = "build/fre_top/eco/fre_top.def"
+gds = "build/fre_top/eco/fre_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fre_top.eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fre_top.shift.sdc"]
+
+# hardened slice partition, from its ECO revision and that revision's own run
+[[macro]]
+name = "fre_slice"
+lef = "build/fre_slice/eco/views/fre_slice.lef"
+gds = "build/fre_slice/eco/fre_slice.gds"
+lib = { slow = "build/fre_slice/eco/views/fre_slice_ss.lib", typical = "build/fre_slice/eco/views/fre_slice_tt.lib", fast = "build/fre_slice/eco/views/fre_slice_ff.lib" }
+report = "build/signoff/fre_slice_eco/report.json"
+
+# memories, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and enters a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["tb_rst_n"]
+modes = ["func"]
+reason = "the timebase reset is asynchronous at the pin and enters a two-flop synchroniser on tb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.flag"]
+modes = ["func"]
+reason = "the timebase flag toggles once a microsecond and enters a two-flop synchroniser on clk, so one bit crosses"
+
+# descriptor fields that the block neither reads nor drives
+[[allow]]
+what = "unread_input"
+names = ["in_data[0]", "in_data[1]", "in_data[2]", "in_data[3]", "in_data[4]", "in_data[5]", "in_data[6]", "in_data[7]", "in_data[8]", "in_data[9]", "in_data[10]", "in_data[11]", "in_data[12]", "in_data[13]", "in_data[14]", "in_data[15]", "in_data[16]", "in_data[17]", "in_data[18]", "in_data[19]", "in_data[20]", "in_data[21]", "in_data[22]", "in_data[23]", "in_data[24]", "in_data[25]", "in_data[26]", "in_data[27]", "in_data[28]", "in_data[29]", "in_data[30]"]
+reason = "in_data[26:0] is the descriptor's reserved field and in_data[30:27] its code, which only the egress stream carries, so ingress reads neither"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]", "out_data[4]", "out_data[5]", "out_data[6]", "out_data[7]", "out_data[8]", "out_data[9]", "out_data[10]", "out_data[11]", "out_data[12]", "out_data[13]", "out_data[14]", "out_data[15]", "out_data[16]", "out_data[17]", "out_data[18]", "out_data[19]", "out_data[20]", "out_data[21]", "out_data[22]", "out_data[23]", "out_data[24]", "out_data[25]", "out_data[26]"]
+reason = "out_data[26:0] is the descriptor's reserved field, which the block drives to zero on every release"

@@ -20,17 +20,26 @@ set base_cells [placement_snapshot]
 
 # repair setup on the base wires
 # Setup is repaired 10 ps past zero, for the nets that the round reroutes.
+# The base stages keep the scan flops out of repair, and the ECO lets it size
+# them, since the worst paths left at 709.22 ps start on an x1 flop whose
+# clock arrives late.
 set eco_setup_margin 10
+unset_dont_use [get_lib_cells */SDFHx*]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+
+# trade hold delay for setup on the paths that are still late
+# The base's hold repair left delay cells on short port paths that now miss
+# setup while they meet hold by 40 ps or more at FF.
+unset_dont_use [get_lib_cells $hold_cells]
+trade_hold_cells $eco_setup_margin $hold_margin
 
 # repair hold where it misses
 # Hold is repaired to just under zero, so that only the ends that miss get
 # delay cells. The base meets hold at FF with less than its own margin, and
 # padding those ends to a margin drew 455 to 3,205 cells.
 set eco_hold_margin -0.01
-unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_design
 

@@ -19,17 +19,24 @@ report_clock_balance $reports base $clock_balance_corners
 set base_cells [placement_snapshot]
 
 # repair setup on the base wires
-# The sign-off extraction reads the spine wires about 5 ps slower than the
-# flow's, so setup is repaired this far past zero.
-set eco_setup_margin 10
+# Sign-off reads the parser inputs about 15 ps later than the flow, because
+# its mean clock arrival, from which the input delay counts, comes out later.
+# Setup is repaired this far past zero to cover that and the spine wires,
+# which its extraction reads about 5 ps slower.
+set eco_setup_margin 25
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 
+# trade hold delay for setup on the paths that are still late
+# The base's hold repair left delay cells on short port paths that now miss
+# setup while they meet hold by 40 ps or more at FF.
+unset_dont_use [get_lib_cells $hold_cells]
+trade_hold_cells $eco_setup_margin $hold_margin
+
 # repair hold where it misses
 # Hold is repaired to just under zero, so that only the ends that miss get delay cells.
 set eco_hold_margin -0.01
-unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_design
 

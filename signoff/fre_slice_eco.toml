@@ -18,10 +18,14 @@ start = "build/fre_slice/final/fre_slice.def"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the RTL, netlist function, floorplan, pins, macros, power grid and clock tree are frozen at the base revision"
 
+# The stage can be set to final (-D stage=final) to time the base with the ECO constraints.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/fre_slice/synth/fre_slice.v"
-def = "build/fre_slice/eco/fre_slice.def"
-gds = "build/fre_slice/eco/fre_slice.gds"
+def = "build/fre_slice/$stage/fre_slice.def"
+gds = "build/fre_slice/$stage/fre_slice.gds"
 
 [[mode]]
 name = "func"

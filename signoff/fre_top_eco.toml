@@ -20,10 +20,14 @@ keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 reason = "the RTL, netlist function, floorplan, pins, macros, power grid and clock tree are frozen at the base revision"
 
+# The stage can be set to final (-D stage=final) to time the base with the ECO constraints.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/fre_top/synth/fre_top.v"
-def = "build/fre_top/eco/fre_top.def"
-gds = "build/fre_top/eco/fre_top.gds"
+def = "build/fre_top/$stage/fre_top.def"
+gds = "build/fre_top/$stage/fre_top.gds"
 
 [[mode]]
 name = "func"

@@ -143,9 +143,30 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,779
+   * - E1
+     - fre_slice
+     - ECO trial round at 709.22 ps, GDS
+     - +13.8 (sign-off), -10.9 before
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 56.1%
+     - 13,085
+   * - E2
+     - fre_top
+     - ECO trial round at 709.22 ps, GDS
+     - -10.2 (sign-off), -10.9 before
+     - -10.2
+     - +7.0 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 7,777
 
 Synthesis slack (S1, S2) is by ideal clocks and wires by fan-out alone,
-before any repair. The top's utilisation counts the four slices as macros, so
+before any repair. The ECO rows E1 and E2 are timed at 709.22 ps, all others
+at 735.29 ps. The top's utilisation counts the four slices as macros, so
 it is not a target figure. DRC is not run before detailed routing.
 
 Records
@@ -155,6 +176,7 @@ Records
 - `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)
 - `First routing and sign-off of both levels <routing_first.rst>`_ (R0 to R2)
 - `Second sign-off of both levels <signoff_second.rst>`_ (R3, R4)
+- `First ECO round at 1.41 GHz <eco_first.rst>`_ (E1, E2)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

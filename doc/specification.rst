@@ -104,7 +104,8 @@ Three signals arrive asynchronously at a domain: the timebase flag at the core,
 and the two resets at their own domains. Each is one bit and passes a two-flop
 synchroniser, and there is no multi-bit crossing. The paths into the
 synchronisers are bounded by one core period
-(735.3 ps, clock latency ignored) and have no hold check.
+(735.3 ps, and 709.22 ps in the ECO revision, clock latency ignored) and have
+no hold check.
 
 Top
 ===

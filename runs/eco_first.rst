@@ -82,9 +82,12 @@ down (247 steps), one endpoint is left::
          u_ingress.u_overflow_data.q[142]$_DFF_P_/D; 1 of 28281 endpoints miss, by 0.0102 ns in all
 
 That input drives 300 um of wire through one BUFx2 (161 ps at SS), and
-repair did not size it. A pass that gave every late buffer a faster master
-took the flow's WNS to -12.4 ps after routing, at ``u_ingress.u_skid_data``,
-and was dropped.
+repair did not size it. Two passes that gave the late buffers faster masters
+(117 and 126 of them, the second sparing the other loads of each input net)
+read -12.4 and -14.9 ps after routing, at ``u_ingress.u_skid_data``. In the
+second the router laid the clock wires again around the larger cells: the
+four slice pins spread over 28.7 ps against 16.0 ps, and the top's registers
+came 27.5 ps after the slices' mean against 4.7 ps. Both passes were dropped.
 
 The round resized 292 cells (246 hold cells stepped down, 16 hold cells
 taken to buffers, 18 threshold swaps, 12 logic and flop sizes) and added 18
@@ -202,5 +205,8 @@ What the counted rounds need
   The hold cells on them can be stepped down, but single drivers across
   the spine, such as the BUFx2 on ``in_data[173]``, need a larger cell with
   room beside it, or a repeater halfway.
+- Compare each round's clock figures (``clock:`` lines of the ECO log) with
+  the base's before taking the round. The router may lay the clock wires
+  again where changed cells stand beside them.
 - Both levels together changed under 0.7% of their instances in this round,
   far inside the 4% that three rounds may use.

@@ -30,6 +30,7 @@ SPEF, reports and GDS to ``build/LEVEL/eco``. The steps are:
    global route, fill, connect the supplies and route in detail.
 #. Save, extract, and report timing, the tree and utilisation.
 
+The round changes no RTL and no test, so it has no patch to apply.
 ``make check-eco-changes`` then counts the instances that differ from the
 base's final DEF (fillers and decaps left out) and fails above 4% at either
 level. The list of changed instances is in

@@ -155,7 +155,7 @@ $(foreach level,$(LEVELS) $(addsuffix _eco,$(LEVELS)),$(eval $(call signoff_rule
 # the ECO revision follows the base. Each step is named by its key in
 # signoff/pending.
 SIGNOFF_STEPS ?= fre_slice fre_top fre_slice_eco fre_top_eco flat_timing clock_insertion_skew slvt_share slice_outline \
-  reset_paths scan_shift four_state_reset eco_changes
+  reset_paths scan_shift four_state_reset eco_changes eco_flat_timing eco_clock_insertion_skew eco_slvt_share
 
 signoff:
 	scripts/signoff.sh $(SIGNOFF_STEPS)
@@ -184,6 +184,8 @@ FLAT_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS_fre_slice) $(MACRO_LIBS_fre_top)
 FLAT_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS_fre_slice) $(MACRO_LIBS_fre_top)
 FLAT_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS_fre_slice) $(MACRO_LIBS_fre_top)
 run_files = $(wildcard $(1)/report.json $(1)/layout/final.v $(1)/parasitics/*.spef)
+FLAT_SDC_func ?= constraints/fre_top.func.sdc
+FLAT_SDC_shift ?= constraints/fre_top.shift.sdc
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -207,7 +209,7 @@ $(1)/fre_top.estimate_ss.spef: $(1)/inputs.txt scripts/estimate_parasitics.tcl
 $(1)/%.slack: $(1)/inputs.txt scripts/flat_timing.tcl \
   $$(if $$(wildcard $$(TOP_STAGE_DIR)/fre_top.spef),,$(1)/fre_top.estimate_ss.spef)
 	@FLAT_MODE=$$(call flat_mode,$$*) FLAT_CORNER=$$(call flat_corner,$$*) \
-	  FLAT_LIBS="$$(FLAT_LIBS_$$(call flat_corner,$$*))" FLAT_SDC=constraints/fre_top.$$(call flat_mode,$$*).sdc \
+	  FLAT_LIBS="$$(FLAT_LIBS_$$(call flat_corner,$$*))" FLAT_SDC=$$(FLAT_SDC_$$(call flat_mode,$$*)) \
 	  FLAT_SLICE_STAGE_DIR=$(2) FLAT_SLICE_RUN=$(3) FLAT_TOP_STAGE_DIR=$$(TOP_STAGE_DIR) FLAT_TOP_RUN=$$(TOP_RUN) \
 	  FLAT_TOP_ESTIMATE=$(1)/fre_top.estimate_ss.spef FLAT_OUT=$(1) \
 	  $$(PNR_CMD) scripts/flat_timing.tcl > $(1)/$$*.log 2>&1 || { tail -20 $(1)/$$*.log; exit 1; }

@@ -179,12 +179,39 @@ slice, and 18 added, 292 resized and 5 moved at the top. Its moved cells are
 resized cells that legalisation shifted, which the project's count takes as
 resized.
 
+The project's own checks ran on the ECO layouts against the ECO levels'
+slack runs, as ``make signoff`` runs them in the steps ``eco_flat_timing``,
+``eco_clock_insertion_skew`` and ``eco_slvt_share``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the ECO layouts
+     - Limit
+     - Result
+   * - Clock insertion and skew over every level, SS
+     - 640 ps, 120 ps
+     - 604.5 ps, 69.7 ps (as the base)
+   * - SLVT share
+     - 25%
+     - 11.6% slice, 16.7% top
+   * - Flat setup, func SS
+     - no worse than the level runs
+     - -10.3 ps at ``out_data[57]``, as the top's run (-10.2 ps)
+   * - Flat hold, func FF
+     - no worse than the level runs
+     - -3.4 ps at ``u_ingress.u_overflow_data.q[27]``, a miss
+
+The flat hold miss is on a parser input whose hold cells the round stepped
+down to 10 ps of hold in the top's own session. Flat, the mean clock arrival
+from which the input delay counts takes in the slices' registers and comes
+earlier, so the same path keeps less. A floor of 25 ps for the step-down was
+tried: it left sign-off hold at +1.4 ps and flat hold at -9.0 ps, because the
+hold repair and the rerouting that followed moved other inputs, and was
+dropped.
+
 Not run: the whole sign-off runs of both ECO configurations, and the
-project's own flat timing, clock, SLVT and outline checks on the ECO
-layouts. The tree's cells are unchanged, so insertion should stay near the
-base's 604.5 ps at SS, but it was not measured. The round swapped about 100
-cells to SLVT at the slice and 7 at the top, against shares of 11.5% and
-16.7%.
+outline check on the ECO layouts.
 
 A rebuild of the top at commit 9ecf7ca, which make started once in this
 work, stopped in its route stage: with the slices now 10.26 um apart, the
@@ -209,5 +236,7 @@ What the counted rounds need
 - Compare each round's clock figures (``clock:`` lines of the ECO log) with
   the base's before taking the round. The router may lay the clock wires
   again where changed cells stand beside them.
+- Time the parser inputs' hold flat, or from the flat mean arrival, before
+  stepping their hold cells down.
 - Both levels together changed under 0.7% of their instances in this round,
   far inside the 4% that three rounds may use.

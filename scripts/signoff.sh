@@ -8,6 +8,10 @@ mkdir -p "$log_dir"
 results=()
 failed=0
 
+# the project's checks on the ECO revision, against the ECO levels' own runs
+eco="TOP_STAGE=eco SLICE_STAGE_DIR=build/fre_slice/eco SLICE_RUN=build/signoff/fre_slice_eco"
+eco="$eco TOP_RUN=build/signoff/fre_top_eco CHECKS_DIR=build/checks/eco FLAT_SDC_func=constraints/fre_top.eco.func.sdc"
+
 # map a step to its make target
 target() {
   case $1 in
@@ -20,6 +24,9 @@ target() {
     scan_shift) echo "scan-shift" ;;
     four_state_reset) echo "four-state" ;;
     eco_changes) echo "check-eco-changes" ;;
+    eco_flat_timing) echo "check-flat-timing $eco" ;;
+    eco_clock_insertion_skew) echo "check-clock-skew $eco" ;;
+    eco_slvt_share) echo "check-slvt-share $eco" ;;
     *) return 1 ;;
   esac
 }

@@ -206,9 +206,8 @@ The flat hold miss is on a parser input whose hold cells the round stepped
 down to 10 ps of hold in the top's own session. Flat, the mean clock arrival
 from which the input delay counts takes in the slices' registers and comes
 earlier, so the same path keeps less. A floor of 25 ps for the step-down was
-tried: it left sign-off hold at +1.4 ps and flat hold at -9.0 ps, because the
-hold repair and the rerouting that followed moved other inputs, and was
-dropped.
+tried: it left sign-off hold at +1.4 ps and flat hold at -9.0 ps on another
+parser input, whose cause was not found, and was dropped.
 
 Not run: the whole sign-off runs of both ECO configurations, and the
 outline check on the ECO layouts.

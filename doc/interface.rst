@@ -185,8 +185,9 @@ Outcomes
      -
      - Nothing leaves
 
-"At once" means without waiting for another descriptor, within the latency
-below when nothing contends.
+"At once" means that the descriptor waits only for room in its slice's release
+path and for the walks of its own key that are already queued. When nothing
+contends, it leaves within the latency below.
 
 An entry is freed when its datagram completes or expires. A later fragment of
 the same key then starts a new entry, so a late duplicate of a non-first
@@ -243,6 +244,12 @@ happens to the key later.
 
 The lists of one key are released one after the other, in the order that
 their walks started. A fragment is never added to a list that is being walked.
+
+A slice whose release path is full parks the release in its hold store and
+sends it later through a walk, as described under Latency and throughput. The
+order in the table above holds for parked releases as well. A first fragment
+that is parked while it releases held fragments still leaves before every one
+of them.
 
 Ageing
 ------
@@ -312,10 +319,16 @@ Where requests meet
    * - One hold-store bank
      - Nothing is visible at the ports.
    * - The last free hold-store words
-     - A fragment is refused with code 3 only when no word is free. A word
-       that the walker has just popped may count as taken for a few cycles,
-       so a fragment that would be held in those cycles may leave with code 3
-       or be held. Both outcomes are correct.
+     - A fragment is refused with code 3 only when no word is free. Words that
+       hold parked releases count as taken. A word that the walker has just
+       popped may count as taken for a few cycles, so a fragment that would
+       be held in those cycles may leave with code 3 or be held. Both outcomes
+       are correct.
+   * - A slice's release path
+     - A release that finds the slice's release queue full is parked and
+       leaves later, and the slice goes on taking requests. A parked release
+       may leave after later releases of other keys, which is free as between
+       any two keys. Releases of one key keep the order given under Walks.
    * - The walker
      - Held fragments of one entry leave in any order. A fragment that arrives
        while its entry's list is walked is never added to it. It leaves
@@ -327,8 +340,9 @@ Where requests meet
      - The order between slices is free. Under full load each slice gets a
        quarter of the output.
    * - The release FIFO
-     - Backpressure from ``out_ready`` loses nothing. It stops the slices and
-       then ``in_ready``.
+     - Backpressure from ``out_ready`` loses nothing. It fills the slices'
+       release queues, then their walk queues with parked releases, and then
+       stops ``in_ready``.
    * - A configuration packet
      - As in Configuration above.
    * - An expiry and a fragment of one key
@@ -382,6 +396,14 @@ pipeline, and a table operation every second cycle, so it handles at least 15
 misses in 32 cycles while the ager takes its reserved cycle. Window hits need no
 table operation. Each slice's input FIFO of 8 entries absorbs short bursts to
 one slice.
+
+Under full load the merge chain gives each slice a quarter of the output,
+while walks can make one slice release more than that for a while. The slice
+then parks the excess in its hold store instead of stopping its requests. A
+slice stops its requests only when parked releases fill its walk queue of 32
+places, or when fewer than 8 of its hold-store words are free. Each parked
+release also keeps the window slot of its key, so a slice with many keys
+parked can make a miss wait for a free slot.
 
 Reset at the ports
 ==================

@@ -14,8 +14,8 @@ The block ``fre_top`` is built in ASAP7 from four identical slice partitions
 and a top. The top hashes each key, steers the descriptor to one slice and
 merges the releases of all slices into one stream. Each slice keeps a fragment
 table of 256 buckets by 4 ways, a hold store of 1,024 descriptors, a pending
-window of in-flight keys in flops, a walker that releases held lists and an
-ager that drops stale ones.
+window of in-flight keys in flops, a walker that releases held lists and
+parked releases, and an ager that drops stale ones.
 
 Figures that no run has measured yet are marked as estimates. Figures that
 depend on the kit's SRAM views are estimates as well, because those views are
@@ -347,7 +347,7 @@ cycle and writes the release to the release queue two cycles later, and it
 starts the next walk from idle. Walks are served one at a time, in the order
 they were queued.
 
-The walk queue holds 8 walks. Each entry carries the slot, the list top, the
+The walk queue holds 32 walks. Each entry carries the slot, the list top, the
 release code and the ports, which S5 decides in the update that starts the
 walk. The entry's ``held`` flag is cleared in the same update, so the next
 fragment to be held starts a new list. The walk then runs from its own copy,
@@ -357,9 +357,9 @@ key register can't change while the walk pins it.
 A slot can have more than one walk queued. When a request must start a walk
 for a slot whose earlier walk has not ended, the new walk is queued behind it
 with its own list, code and ports, and S5 does not wait. The slot counts its
-walks and stays pinned until the last one has ended. Because walks run in queue
-order, the lists of one slot are released in the order their walks were
-queued.
+walks in 6 bits and stays pinned until the last one has ended. Because walks
+run in queue order, the lists of one slot are released in the order their
+walks were queued.
 
 Release queue
 -------------
@@ -372,9 +372,133 @@ queue is empty, a release goes from its writer straight into the S7 register,
 if a credit is available.
 
 The queue takes a write in the cycle that its head leaves, so a full queue
-still moves one release a cycle while credits return. A place is reserved for
-each request when it leaves S2 and for each walker pop when it starts, so
-neither writer ever finds the queue full.
+still moves one release a cycle while credits return. The places are counted
+in ``release_pending``, which covers the queued releases, the releases at S6
+and the walker pops in flight. Three writers claim places, and each leaves
+room for the ones ahead of it, so the count never passes 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Claim
+     - Taken while the count is
+     - Otherwise
+   * - A release of a fragment, at the S5 apply
+     - below 8
+     - The release is parked.
+   * - A descriptor of kind 2 or 3 leaving S2, or a fragment leaving S2
+       while fewer than 8 hold words are free
+     - below 7
+     - The request waits in S2.
+   * - A walker pop, when it starts
+     - below 6
+     - The walker waits.
+
+S5 decides from the registered count alone, because S2 and the walker never
+take the last place between them. A fragment that claimed its place at S2
+and is then held gives the place back at S5. Neither writer ever finds the
+queue full.
+
+Parked releases
+---------------
+
+When the release queue has no free place, S5 doesn't wait. It parks the
+release in the hold store, and a walk sends it on when there is room. A
+fragment therefore leaves S2 without a release place while the hold store has
+at least 8 free words, and a slice whose releases come faster than the merge
+chain takes them keeps accepting requests. The backlog waits in the hold store
+instead of in the input FIFO.
+
+A parked release takes the hold word on offer, as a held fragment does. S6
+writes the word with the fragment's handle, offset, length and ``mf``, and S5
+queues a walk of that word with the code and ports of the release. The walker
+then releases it with the key of its slot and ``kind`` 0, which is exactly the
+descriptor that S6 would have sent. The walk pins the slot, so the key stays
+in its register until the word has left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Release
+     - Parked
+   * - A forwarded fragment, a fragment of a poisoned entry, and a fragment
+       that leaves with code 3 because its bucket is full
+     - On a walk of its own word
+   * - A first fragment or a poisoning fragment whose update starts the walk
+       of the entry's list
+     - On top of that list, so the one walk releases it first
+   * - Held fragments of a walk, with any code
+     - Never. They are in the hold store already, and the walker waits for
+       a place.
+   * - A descriptor of kind 2 or 3
+     - Never. It has no slot to keep its key, and its kind doesn't fit the
+       word, so it claims a place at S2.
+   * - A fragment that leaves with code 3 because the hold store is full
+     - Never. This happens only with fewer than 8 words free, when the
+       fragment has claimed its place at S2.
+
+An expiry request releases nothing of its own, and its walk waits like any
+other.
+
+A parked word on top of a list carries the ports of its own release, and the
+walk takes them from it. Held fragments of a walk with code 1 or 2 carry zero
+ports, which are the entry's, so the walker clears its ports after the first
+word of such a walk. The only such walk whose first word has ports is that of
+a first fragment which poisons an entry with held fragments.
+
+A release of a slot that has a walk queued or running is parked as well, even
+when the queue has a free place, and it leaves after that walk. No later
+release of the key can therefore overtake a parked first fragment. S5 reads
+the slot's walk count together with the walk push of the previous cycle, which
+the count doesn't show yet.
+
+Each request reserves one walk-queue place at S2, as before, and that place
+also covers a parked release, because one update queues at most one walk. In
+the same way an update takes at most one hold word, for a push or a park.
+
+The hold store counts its free words in 11 bits. The count falls by one at each
+S5 take and rises by one for each word that a pop frees, and the clear after
+reset leaves it at 1,024. At most 2 requests are between S2 and the S5 apply,
+and the registered count lags the takes by 2 cycles, in which 2 more requests
+can leave S2. A threshold of 8 free words therefore leaves a word for every
+release that must park. Below 8 the slice falls back to a reservation at S2. A
+fragment then leaves S2 only with a release place claimed, and only when its
+slot has no walk queued or running and no other request between S2 and S5, so
+that its release never parks. The fallback starts only when more than 1,016
+words are in use.
+
+A release parked at the S5 apply of edge 9 moves as follows, when the walker
+is idle and the walk is the only one queued:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Work
+   * - 9
+     - S5 takes the hold word on offer. The S6 register takes the word, and
+       the walk push register takes the slot, the word as the list top, the
+       code and the ports.
+   * - 10
+     - The word is written to its bank, and the walk enters the walk queue.
+   * - 11
+     - The walker loads the walk.
+   * - 12
+     - The walker reads the word, if fewer than 6 places are counted and no
+       push uses that bank in the cycle.
+   * - 13
+     - The walker's release register takes the descriptor, with the key of
+       the slot.
+   * - 14
+     - The release enters the release queue, or the S7 register when the
+       queue is empty and a credit is held.
+
+A parked release therefore reaches S7 at least 4 cycles later than it would
+have from S6. A one-word walk keeps the walker for 3 cycles, since the next
+walk starts from idle.
 
 Ager
 ----
@@ -445,15 +569,17 @@ miss in slice 0 that waits for its table cycle.
    * - 9
      - S5, apply
      - One read-modify-write of the slot's copy: bytes outstanding, overlap
-       check, completion, and the hold or release decision. The in-flight
-       count is lowered, and the S6 register takes the result.
+       check, completion, and the hold, release or park decision. A release
+       claims a place in the release queue, or else takes a hold word and a
+       walk. The in-flight count is lowered, and the S6 register takes the
+       result.
    * - 10
      - S7
-     - In the cycle before this edge, S6 pushes to the hold store, queues a
-       walk or passes the release to the release queue, and the walker pops
-       in parallel. The release register at the spine edge (S7) then drives
-       ``rel_valid`` and ``rel_data`` while the slice holds a release
-       credit.
+     - In the cycle before this edge, S6 pushes a held fragment or a parked
+       release to the hold store, queues a walk or passes the release to the
+       release queue, and the walker pops in parallel. The release register
+       at the spine edge (S7) then drives ``rel_valid`` and ``rel_data``
+       while the slice holds a release credit.
    * - 11
      - Merge 0
      - Stage 0 captures the release.
@@ -468,12 +594,14 @@ miss in slice 0 that waits for its table cycle.
 A window hit skips the wait and the load cycle, and a miss on its table cycle
 skips the wait. Write-backs use the odd cycles between reads.
 
-A request leaves S2 only with a place reserved in the release queue and in the
-walk queue, so nothing after S2 ever stalls and S4's
-register is always free when a read starts. When the release queue is full,
-requests wait in S2 and the walker waits for a place. The input FIFO fills
-behind them and request credits stop. Nothing is lost, because each stage holds
-its request until the next one takes it.
+A request leaves S2 only with a place reserved in the walk queue, so nothing
+after S2 ever stalls and S4's register is always free when a read starts. A
+fragment needs no release place, because S5 parks a release that finds none.
+When the release queue is full, releases are parked and requests go on.
+Requests wait in S2 when parked releases have filled the walk queue, and when
+fewer than 8 hold words are free and no release place can be claimed. The
+input FIFO then fills behind them and request credits stop. Nothing is lost,
+because each stage holds its request until the next one takes it.
 
 Formats
 =======
@@ -777,6 +905,13 @@ freed the old one. All other order is free: between datagrams, between slices,
 among held fragments (a walk releases them newest first), and between a walk
 and the fragments of its key that leave directly.
 
+Parking keeps these rules. A parked first fragment goes on top of the list
+that it releases, and a release of a slot whose walk is queued or running is
+parked behind that walk. A fragment that reaches S5 while a walk of its slot
+is queued or running therefore leaves after that walk, although the interface
+leaves that order free. Parking lets a release of one key pass a parked
+release of another key in the same slice, which is free as before.
+
 Balanced hole and overlap
 -------------------------
 
@@ -886,9 +1021,9 @@ Table
    * - A read and a write-back on one macro
      - Never in one cycle. Reads use even cycles and write-backs odd ones.
    * - Backpressure between a table read and its capture
-     - None occurs. A request leaves S2 only with its release-queue and
-       walk-queue places reserved, so the macro outputs are always captured
-       in the cycle after the read.
+     - None occurs. A request leaves S2 only with its walk-queue place
+       reserved, and S5 parks a release that finds no place, so the macro
+       outputs are always captured in the cycle after the read.
    * - A fifth key on a bucket with four valid entries
      - The fragment leaves with code 3.
    * - A new key on a bucket while one of its ways is being freed
@@ -952,15 +1087,31 @@ Walker and hold store
        slot stays pinned until both have ended.
    * - S6 and the walker release in the same cycle
      - The S6 release takes the place ahead in the release queue.
-   * - A push and a pop on one bank
+   * - A push or a park and a pop on one bank
      - The push takes a free word in another bank. If only the walker's bank
        has one, the push takes it and the pop waits a cycle.
    * - The hold store is full
      - A fragment that would be held leaves with code 3 and the entry is not
-       changed. The store is full only when no word is free. A word that the
-       walker has just popped may still count as taken for a few cycles.
+       changed. The store is full only when no word is free, and parked
+       words count as taken. A word that the walker has just popped may still
+       count as taken for a few cycles.
    * - The release queue is full
-     - Requests wait in S2 and the walker waits. Nothing is lost.
+     - Releases of fragments are parked and the walker waits. Requests go
+       on, apart from the last two cases of this table. Nothing is lost.
+   * - A first fragment releases a held list while the release queue is full
+     - The first fragment is parked on top of its list, and the walk
+       releases it before every held fragment.
+   * - A release of a key whose slot has a walk queued or running, with a
+       place free
+     - It is parked behind that walk and leaves after it.
+   * - Parked releases fill the walk queue
+     - Requests wait in S2 for a walk-queue place. The walker frees a place
+       with each walk that it starts.
+   * - Fewer than 8 hold words are free
+     - Fragments claim their release place at S2 and wait there for one, as
+       descriptors of kind 2 and 3 always do. A fragment whose slot has a
+       walk queued or running, or another request between S2 and S5, waits
+       until they have passed.
 
 Merge chain and release FIFO
 ----------------------------
@@ -976,9 +1127,10 @@ Merge chain and release FIFO
        Order between slices is free.
    * - Lookup holds ``out_ready`` low
      - The release FIFO fills, then the merge stages and their buffers, then
-       each slice's release queue, S2, and the input FIFO. The top stops
-       sending requests, decode waits and ``in_ready`` falls. Nothing is
-       lost.
+       each slice's release queue. The slice then parks its releases until
+       its walk queue is full, and S2 and the input FIFO fill after that. The
+       top stops sending requests, decode waits and ``in_ready`` falls.
+       Nothing is lost.
    * - The release FIFO is empty
      - Stage 3 loads the output register directly.
    * - The top leaves reset before the slices
@@ -1031,9 +1183,9 @@ of each bank a cycle, and then grants 8 request credits.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Clears all core state. Held fragments and entries are lost and nothing
-       is released for them. The configuration returns to its reset values and
-       ``time_us`` to zero. The timebase keeps running.
+     - Clears all core state. Held and parked fragments and entries are lost
+       and nothing is released for them. The configuration returns to its
+       reset values and ``time_us`` to zero. The timebase keeps running.
    * - ``tb_rst_n`` alone
      - Stops the flag, so ageing pauses for as long as the reset lasts. If the
        flag was high, the core sees one extra change when it clears, and the
@@ -1371,11 +1523,14 @@ chain. Most data registers sit behind clock gates, whose test enable is
 
 A Murphi model of the slice pipeline, at two slots, one bucket of two ways and
 three hold words, checks that each accepted descriptor leaves once, the first
-fragment's precedence, one way per key and freedom from deadlock. You run it
-with ``make model``, outside CI. The rules that it settled are stated above,
-under Pending window, Fragment table, Hold store and walker, and Release
-queue. The design review, section Pipeline model counterexamples, lists the
-broken variants that it rejects and the testbench cases that cover them.
+fragment's precedence, one way per key and freedom from deadlock, with
+releases parked when the release queue is full or their slot walks. You run
+it with ``make model``, outside CI. The rules that it settled are stated
+above, under Pending window, Fragment table, Hold store and walker, Release
+queue and Parked releases. The design review, section Pipeline model
+counterexamples, lists the first ten broken variants that it rejects and the
+testbench cases that cover them. The model's description, section Broken
+variants and counterexamples, gives all thirteen.
 
 Revisions
 =========
@@ -1401,7 +1556,12 @@ Open points
   more it may be found one wrap late.
 * The scan chain lengths are those of the first placements and must be checked
   again after the final netlist.
-* Three rules of the RTL are not in the pipeline model: the takeover of a
-  freed entry's way, a second walk queued for one slot, and the hit that
-  becomes a miss because its slot leaves in the same cycle. They are left to
-  the testbench.
+* Two rules of the RTL are not in the pipeline model: the takeover of a
+  freed entry's way, and the hit that becomes a miss because its slot leaves
+  in the same cycle. The model has one release place and no descriptors of
+  kinds 2 and 3, so the claim thresholds of the release queue are not in it
+  either. They are left to the testbench.
+* Parking is bounded by the walk queue and the window, not by the hold store.
+  Each parked release holds one walk-queue place and keeps its slot pinned,
+  because the 64-bit hold word has no room for the key, the ports or the
+  code. When parked releases pin most slots, misses wait in S2 for a victim.

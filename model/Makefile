@@ -17,7 +17,8 @@ DRAIN := OUTSTANDING=2 WORDS=2 DUPLICATES=0
 
 CHECKS := pipeline pipeline-ager pipeline-drain
 VARIANTS := writeback-in-flight writeback-walking append-to-walk walker-first unmask-at-writeback \
-  expiry-skips-s2 no-release-credits walk-ports-from-copy no-same-cycle-hit-check early-uncompare
+  expiry-skips-s2 no-release-credits walk-ports-from-copy no-same-cycle-hit-check early-uncompare \
+  park-overtaken park-first-at-bottom park-without-word
 
 .NOTPARALLEL:
 .PHONY: all check variants one summary rumur $(CHECKS) $(VARIANTS)
@@ -77,6 +78,15 @@ no-same-cycle-hit-check:
 
 early-uncompare:
 	-@$(RUN) $@ $(PIPELINE) "at most one way per key" $(AGEING) VARIANT=10
+
+park-overtaken:
+	-@$(RUN) $@ $(PIPELINE) "forwarded before its first fragment" $(AGEING) VARIANT=11
+
+park-first-at-bottom:
+	-@$(RUN) $@ $(PIPELINE) "forwarded before its first fragment" $(AGEING) VARIANT=12
+
+park-without-word:
+	-@$(RUN) $@ $(PIPELINE) "neither a queue place nor a hold word" $(FULL) VARIANT=13
 
 # count results, a missing result counts as a failure
 summary:

@@ -8,6 +8,7 @@ const
   FIFO_DEPTH: 1;
   RELEASE_DEPTH: 1;
   RELEASE_CREDITS: 1;
+  WALK_DEPTH: 2;
 
   -- accepted descriptors that have not left yet, at most
   OUTSTANDING: 8;
@@ -33,6 +34,9 @@ const
   V_WALK_PORTS_FROM_COPY: 8;
   V_NO_SAME_CYCLE_HIT_CHECK: 9;
   V_EARLY_UNCOMPARE: 10;
+  V_PARK_OVERTAKEN: 11;
+  V_PARK_FIRST_AT_BOTTOM: 12;
+  V_PARK_WITHOUT_WORD: 13;
 
 type
   key_t: scalarset(KEYS);
@@ -75,6 +79,7 @@ type
     found: way_or_none_t;
     found_masked: boolean;
     free_at_read: array [way_t] of boolean;
+    placed: boolean;
   end;
 
   stage_t: record
@@ -85,6 +90,7 @@ type
   outcome_t: record
     full: boolean;
     push: boolean;
+    parked: boolean;
     desc: desc_t;
     code: code_t;
     ports: ports_t;
@@ -104,10 +110,14 @@ type
     way: way_or_none_t;
     in_flight: 0..3;
     copy: entry_t;
-    walking: boolean;
-    walk_top: word_t;
-    walk_code: code_t;
-    walk_ports: ports_t;
+    walks: 0..WALK_DEPTH;
+  end;
+
+  walk_t: record
+    slot: slot_t;
+    top: word_t;
+    code: code_t;
+    ports: ports_t;
   end;
 
   hold_word_t: record
@@ -129,17 +139,19 @@ var
   table: array [way_t] of entry_t;
   hold: array [word_t] of hold_word_t;
   free: array [word_t] of boolean;
-  walk_queue: array [0..SLOTS-1] of slot_t;
-  walk_count: 0..SLOTS;
+  walk_queue: array [0..WALK_DEPTH-1] of walk_t;
+  walk_count: 0..WALK_DEPTH;
+  walk_reserved: 0..WALK_DEPTH;
   release_queue: array [0..RELEASE_DEPTH-1] of release_t;
   release_count: 0..RELEASE_DEPTH;
+  release_claimed: 0..RELEASE_DEPTH;
   credits: 0..RELEASE_CREDITS;
   credits_due: 0..RELEASE_CREDITS;
   status: array [key_t] of array [frag_t] of status_t;
   outstanding: 0..KEYS*4;
   stopped: boolean;
   just_left: boolean;
-  walk_stall: boolean;
+  parked_behind_walk: boolean;
   late_write: boolean;
   late_delay: boolean;
   late_way: way_t;
@@ -206,7 +218,7 @@ begin
     undefine slots[s];
   end;
   slots[s].state := FREE;
-  slots[s].walking := false;
+  slots[s].walks := 0;
 end;
 
 procedure release_push(d: desc_t; c: code_t; p: ports_t);
@@ -220,13 +232,14 @@ end;
 
 procedure walk_dequeue();
 begin
-  for i: 0..SLOTS-2 do
+  for i: 0..WALK_DEPTH-2 do
     if i + 1 < walk_count then
       walk_queue[i] := walk_queue[i+1];
     end;
   end;
   undefine walk_queue[walk_count-1];
   walk_count := walk_count - 1;
+  walk_reserved := walk_reserved - 1;
 end;
 
 -- Leave through S7 and check the descriptor
@@ -256,7 +269,7 @@ begin
   outstanding := outstanding - 1;
 end;
 
--- Pop one held descriptor
+-- Pop one held or parked descriptor
 procedure walk_step();
 var
   s: slot_t;
@@ -264,34 +277,72 @@ var
   link: word_t;
   p: ports_t;
 begin
-  s := walk_queue[0];
-  if !slots[s].walking then
-    -- only reached when a write-back dropped the walk
+  s := walk_queue[0].slot;
+  if slots[s].walks = 0 then
+    -- only reached when a write-back freed the slot under its walk
     walk_dequeue();
     return;
   end;
 
-  w := slots[s].walk_top;
+  w := walk_queue[0].top;
   link := hold[w].link;
   if VARIANT = V_WALK_PORTS_FROM_COPY & slots[s].copy.valid then
     -- a freed copy still has its old ports, so only a new entry shows the fault
     p := slots[s].copy.ports;
   else
-    p := slots[s].walk_ports;
+    p := walk_queue[0].ports;
   end;
-  release_push(hold[w].desc, slots[s].walk_code, p);
+  release_push(hold[w].desc, walk_queue[0].code, p);
   undefine hold[w];
   free[w] := true;
 
+  -- Only a parked first fragment on top of a list of code 1 or 2 has ports of its own.
+  if walk_queue[0].code != FORWARDED then
+    walk_queue[0].ports := no_ports();
+  end;
+
   if link = w then
-    slots[s].walking := false;
-    undefine slots[s].walk_top;
-    undefine slots[s].walk_code;
-    undefine slots[s].walk_ports;
+    slots[s].walks := slots[s].walks - 1;
     walk_dequeue();
   else
-    slots[s].walk_top := link;
+    walk_queue[0].top := link;
   end;
+end;
+
+-- Free hold words, and the fragments between S2 and S5 that may take one
+function free_words(): 0..WORDS;
+var
+  n: 0..WORDS;
+begin
+  n := 0;
+  for w: word_t do
+    if free[w] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function fragments_in_flight(): 0..3;
+var
+  n: 0..3;
+begin
+  n := 0;
+  if s3.full & !s3.request.expiry then
+    n := n + 1;
+  end;
+  if s4.full & !s4.request.expiry then
+    n := n + 1;
+  end;
+  if s5.full & !s5.request.expiry then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function place_free(): boolean;
+begin
+  return release_count + release_claimed < RELEASE_DEPTH;
 end;
 
 -- Capture the bucket row for a miss as S4 registers it. Only the hit way and the free ways
@@ -314,8 +365,8 @@ begin
   end;
 end;
 
--- S5 read-modify-write of the slot copy, false when S5 stalls
-function do_s5(): boolean;
+-- S5 read-modify-write of the slot copy
+procedure do_s5();
 var
   r: request_t;
   s: slot_t;
@@ -330,12 +381,16 @@ var
   walk_ports: ports_t;
   have_word: boolean;
   word: word_t;
+  bottom: word_t;
+  park: boolean;
+  detach: boolean;
   out: outcome_t;
 begin
   r := s5.request;
   s := r.slot;
   undefine out;
   out.full := false;
+  out.parked := false;
   walk := false;
 
   -- select the way and load the copy
@@ -462,9 +517,15 @@ begin
           out.word := word;
           if e.held then
             out.link := e.top;
-          elsif VARIANT = V_APPEND_TO_WALK & slots[s].walking then
+          elsif VARIANT = V_APPEND_TO_WALK & slots[s].walks > 0 then
             -- the broken variant continues the list being walked
-            out.link := slots[s].walk_top;
+            for i: 0..WALK_DEPTH-1 do
+              if i < walk_count then
+                if walk_queue[i].slot = s then
+                  out.link := walk_queue[i].top;
+                end;
+              end;
+            end;
           else
             out.link := word;
           end;
@@ -482,27 +543,79 @@ begin
     end;
   end;
 
-  -- a second walk of one slot waits for the first to end
-  if walk & slots[s].walking then
-    return false;
+  -- Park a release that finds no queue place, or whose slot has a walk queued or running.
+  -- A parked first fragment goes on top of the list that it releases.
+  detach := walk;
+  park := false;
+  if out.full & !out.push then
+    if r.placed then
+      assert slots[s].walks = 0 "a release with a claimed place meets a walk of its slot";
+    elsif slots[s].walks > 0 & VARIANT != V_PARK_OVERTAKEN then
+      park := true;
+      parked_behind_walk := place_free();
+    else
+      park := !place_free();
+    end;
+  end;
+  if park then
+    have_word := false;
+    for w: word_t do
+      if !have_word & free[w] then
+        have_word := true;
+        word := w;
+      end;
+    end;
+    assert have_word "a release has neither a queue place nor a hold word";
+    out.push := true;
+    out.parked := true;
+    out.word := word;
+    if walk then
+      if VARIANT = V_PARK_FIRST_AT_BOTTOM then
+        -- the broken variant links the parked word below the list
+        bottom := walk_top;
+        while hold[bottom].link != bottom do
+          bottom := hold[bottom].link;
+        end;
+        hold[bottom].link := word;
+        out.link := word;
+      else
+        out.link := walk_top;
+        walk_top := word;
+        walk_ports := out.ports;
+      end;
+    else
+      walk := true;
+      out.link := word;
+      walk_top := word;
+      walk_code := out.code;
+      walk_ports := out.ports;
+    end;
   end;
 
-  -- commit
+  -- commit, with the release place claimed at S5 or given back
+  if detach & e.valid then
+    e.held := false;
+    undefine e.top;
+  end;
   if out.full & out.push then
     free[out.word] := false;
   end;
+  if out.full & !out.push & !r.placed then
+    release_claimed := release_claimed + 1;
+  end;
+  if r.placed & !(out.full & !out.push) then
+    release_claimed := release_claimed - 1;
+  end;
   if walk then
-    slots[s].walking := true;
-    slots[s].walk_top := walk_top;
-    slots[s].walk_code := walk_code;
-    slots[s].walk_ports := walk_ports;
-    assert walk_count < SLOTS "walk queue overflow";
-    walk_queue[walk_count] := s;
+    assert walk_count < WALK_DEPTH "walk queue overflow";
+    walk_queue[walk_count].slot := s;
+    walk_queue[walk_count].top := walk_top;
+    walk_queue[walk_count].code := walk_code;
+    walk_queue[walk_count].ports := walk_ports;
     walk_count := walk_count + 1;
-    if e.valid then
-      e.held := false;
-      undefine e.top;
-    end;
+    slots[s].walks := slots[s].walks + 1;
+  else
+    walk_reserved := walk_reserved - 1;
   end;
 
   if r.miss then
@@ -523,7 +636,6 @@ begin
   end;
   undefine s5.request;
   s5.full := false;
-  return true;
 end;
 
 -- Clock
@@ -551,7 +663,7 @@ function drain_action(): 0..2;
 begin
   if odd then
     for s: slot_t do
-      if slots[s].state = LOADED & slots[s].in_flight = 0 & !slots[s].walking then
+      if slots[s].state = LOADED & slots[s].in_flight = 0 & slots[s].walks = 0 then
         if !(expiry_pending & expiry_key = slots[s].key)
            & !(!expiry_pending & fifo_count > 0 & fifo[0].key = slots[s].key) then
           return s + 1;
@@ -594,7 +706,9 @@ ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2
     read_port_taken: boolean;
     r: request_t;
     d: desc_t;
-    done: boolean;
+    admit: boolean;
+    placed: boolean;
+    walk_ready: boolean;
   begin
     for s: slot_t do
       was_free[s] := slots[s].state = FREE;
@@ -657,7 +771,7 @@ ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2
         eligible := eligible & slots[victim].in_flight = 0;
       end;
       if VARIANT != V_WRITEBACK_WALKING then
-        eligible := eligible & !slots[victim].walking;
+        eligible := eligible & slots[victim].walks = 0;
       end;
       if late_write then
         eligible := false;
@@ -692,9 +806,14 @@ ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2
       credits_due := credits_due - 1;
     end;
 
-    -- S6 push or release, then the walker
+    -- S6 push or release, then S5, then the walker. A release of S6 has had its place claimed
+    -- since S5, S5 claims a free place ahead of the walker, and the walker takes only a place
+    -- that nothing has claimed. A walk that S5 queues in this cycle waits for the next.
     if VARIANT = V_WALKER_FIRST & walk_count > 0 & release_count < RELEASE_DEPTH then
-      walk_step();
+      -- a parked word still at S6 is not in its bank yet
+      if !(s6.full & s6.push & s6.word = walk_queue[0].top) then
+        walk_step();
+      end;
     end;
     if s6.full then
       if s6.push then
@@ -704,19 +823,22 @@ ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2
         s6.full := false;
       elsif release_count < RELEASE_DEPTH then
         release_push(s6.desc, s6.code, s6.ports);
+        release_claimed := release_claimed - 1;
         undefine s6;
         s6.full := false;
+      else
+        assert VARIANT = V_WALKER_FIRST "S6 finds its claimed place taken";
       end;
     end;
-    if VARIANT != V_WALKER_FIRST & walk_count > 0 & release_count < RELEASE_DEPTH then
-      walk_step();
+    walk_ready := walk_count > 0;
+
+    parked_behind_walk := false;
+    if s5.full & !s6.full then
+      do_s5();
     end;
 
-    -- S5
-    walk_stall := false;
-    if s5.full & !s6.full then
-      done := do_s5();
-      walk_stall := !done;
+    if VARIANT != V_WALKER_FIRST & walk_ready & place_free() then
+      walk_step();
     end;
 
     -- S4 capture
@@ -765,9 +887,29 @@ ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2
         end;
       end;
 
-      if hit | alloc then
+      -- Every request reserves a walk-queue place. A fragment goes on with a hold word for
+      -- each fragment ahead of it and one for itself, or else claims a release place, which
+      -- needs its slot free of walks and of requests in flight.
+      admit := (hit | alloc) & walk_reserved < WALK_DEPTH;
+      placed := false;
+      if admit & !s2_expiry & VARIANT != V_PARK_WITHOUT_WORD then
+        if free_words() <= fragments_in_flight() then
+          placed := true;
+          admit := place_free();
+          if hit then
+            admit := admit & slots[hit_slot].walks = 0 & slots[hit_slot].in_flight = 0;
+          end;
+        end;
+      end;
+
+      if admit then
+        walk_reserved := walk_reserved + 1;
+        if placed then
+          release_claimed := release_claimed + 1;
+        end;
         undefine r;
         r.expiry := s2_expiry;
+        r.placed := placed;
         if !s2_expiry then
           r.desc := s2_desc;
         end;
@@ -785,7 +927,7 @@ ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2
           slots[alloc_slot].state := LOADING;
           slots[alloc_slot].key := s2_key;
           slots[alloc_slot].in_flight := 1;
-          slots[alloc_slot].walking := false;
+          slots[alloc_slot].walks := 0;
         end;
         s3.full := true;
         s3.request := r;
@@ -846,7 +988,7 @@ begin
   for s: slot_t do
     undefine slots[s];
     slots[s].state := FREE;
-    slots[s].walking := false;
+    slots[s].walks := 0;
   end;
   for w: way_t do
     clear_entry(table[w]);
@@ -857,8 +999,10 @@ begin
   end;
   undefine walk_queue;
   walk_count := 0;
+  walk_reserved := 0;
   undefine release_queue;
   release_count := 0;
+  release_claimed := 0;
   if VARIANT = V_NO_RELEASE_CREDITS then
     credits := 0;
   else
@@ -873,7 +1017,7 @@ begin
   outstanding := 0;
   stopped := false;
   just_left := false;
-  walk_stall := false;
+  parked_behind_walk := false;
   late_write := false;
   late_delay := false;
   undefine late_way;
@@ -901,8 +1045,8 @@ var
   p: word_t;
   next: word_t;
   steps: 0..WORDS+1;
-  head_count: 0..WAYS+2*SLOTS+1;
-  heads: array [0..WAYS+2*SLOTS] of word_t;
+  head_count: 0..WAYS+SLOTS+WALK_DEPTH+1;
+  heads: array [0..WAYS+SLOTS+WALK_DEPTH] of word_t;
   owner: array [way_t] of boolean;
 begin
   -- collect list heads
@@ -922,8 +1066,10 @@ begin
         end;
       end;
     end;
-    if slots[s].walking then
-      heads[head_count] := slots[s].walk_top;
+  end;
+  for i: 0..WALK_DEPTH-1 do
+    if i < walk_count then
+      heads[head_count] := walk_queue[i].top;
       head_count := head_count + 1;
     end;
   end;
@@ -957,7 +1103,7 @@ begin
   end;
   total := 0;
   used := 0;
-  for h: 0..WAYS+2*SLOTS do
+  for h: 0..WAYS+SLOTS+WALK_DEPTH do
     if h < head_count then
       p := heads[h];
       steps := 0;
@@ -1126,23 +1272,32 @@ cover "hold store full"
 cover "fragment refused by a full hold store"
   OUTSTANDING <= WORDS | s6.full & !s6.push & s6.code = NO_ENTRY;
 
-cover "release queue full with S6 waiting"
-  s6.full & !s6.push & release_count = RELEASE_DEPTH;
+cover "release parked with the release queue full"
+  s6.full & s6.push & s6.parked & release_count = RELEASE_DEPTH;
+
+cover "release parked behind a walk of its slot, with a place free"
+  OUTSTANDING < 3 | parked_behind_walk;
+
+cover "parked first fragment on top of its list"
+  OUTSTANDING < 3 | s6.full & s6.push & s6.parked & s6.link != s6.word;
+
+cover "fragment admitted with a claimed release place"
+  OUTSTANDING <= WORDS | s3.full & s3.request.placed;
 
 cover "window full with a request waiting"
   (forall s: slot_t do slots[s].state != FREE end) & (fifo_count > 0 | expiry_pending);
 
 cover "entry freed while its walk runs"
-  exists s: slot_t do slots[s].walking & slots[s].state = LOADED & !slots[s].copy.valid end;
+  exists s: slot_t do slots[s].walks > 0 & slots[s].state = LOADED & !slots[s].copy.valid end;
 
 cover "new list while the slot walks"
-  OUTSTANDING < 3 | exists s: slot_t do slots[s].walking & slots[s].copy.valid & slots[s].copy.held end;
+  OUTSTANDING < 3 | exists s: slot_t do slots[s].walks > 0 & slots[s].copy.valid & slots[s].copy.held end;
 
 cover "two walks queued"
-  OUTSTANDING < 4 | walk_count = 2;
+  OUTSTANDING < 3 | walk_count = 2;
 
-cover "S5 waits for the walk of its slot"
-  AGER = 0 | OUTSTANDING < 4 | walk_stall;
+cover "two walks of one slot queued"
+  OUTSTANDING < 3 | exists s: slot_t do slots[s].walks = 2 end;
 
 cover "expiry request in the pipeline"
   AGER = 0 | (s5.full & s5.request.expiry);

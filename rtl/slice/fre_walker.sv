@@ -3,7 +3,7 @@ module fre_walker
   import fre_pkg::*;
 #(
   parameter int INDEX_W = SLOT_W,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 32
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -48,10 +48,11 @@ module fre_walker
 
   localparam int PTR_W = $clog2(DEPTH);
 
+  // Codes 0 to 3 are the only ones a walk carries, so an entry keeps two bits.
   typedef struct packed {
     logic [INDEX_W-1:0] slot;
     logic [9:0]         top;
-    logic [3:0]         code;
+    logic [1:0]         code;
     logic [31:0]        ports;
   } walk_t;
 
@@ -61,7 +62,7 @@ module fre_walker
   logic [PTR_W:0]     count;
 
   logic               active;
-  logic [3:0]         code;
+  logic [1:0]         code;
   logic [31:0]        ports;
 
   // pop one word every second cycle, read then data
@@ -113,19 +114,39 @@ module fre_walker
       slot <= queue[head_ptr].slot;
       read_link <= queue[head_ptr].top;
       code <= queue[head_ptr].code;
-      ports <= queue[head_ptr].ports;
     end else if (reading) begin
       read_link <= read_word.next;
     end
   end
 
-  // write the queue entries
-  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (push && tail_ptr == PTR_W'(i)) begin
-        queue[i] <= '{slot: push_slot, top: push_top, code: push_code, ports: push_ports};
-      end
+  // Clear the ports after the first word of a walk whose code is not 0. Only
+  // a parked release on top of a list has ports of its own, and the held
+  // words below it take the entry's, which are zero.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      ports <= queue[head_ptr].ports;
+    end else if (reading && code != CODE_FORWARDED[1:0]) begin
+      ports <= '0;
     end
+  end
+
+  // write the queue entries, each behind its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic  entry_gclk;
+    walk_t entry;
+
+    fre_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && tail_ptr == PTR_W'(i)),
+      .test_enable (scan_en),
+      .gclk        (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      entry <= '{slot: push_slot, top: push_top, code: push_code[1:0], ports: push_ports};
+    end
+
+    assign queue[i] = entry;
   end
 
   // register the release
@@ -147,7 +168,7 @@ module fre_walker
       length: read_word.length,
       mf:     read_word.mf,
       ports:  ports,
-      code:   code
+      code:   {2'b00, code}
     };
   end
 
@@ -160,5 +181,6 @@ module fre_walker
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push && count == (PTR_W+1)'(DEPTH) && !load));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) push |-> push_code[3:2] == 2'b00);
 
 endmodule

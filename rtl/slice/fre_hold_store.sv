@@ -24,7 +24,10 @@ module fre_hold_store
   input  logic        read,
   input  logic [9:0]  read_link,
   input  logic        release_word,
-  output fre_hold_t   read_word
+  output fre_hold_t   read_word,
+
+  // fewer than 8 words free
+  output logic        words_low
 );
 
   // Arm the checks after eight cycles in reset. Before the first reset the state
@@ -200,6 +203,54 @@ module fre_hold_store
   end
 
   assign read_word = rdata[read_bank];
+
+  // Count the free words. A take is counted at its push, a cycle after S5,
+  // and a pop when its data is out. The clear frees four words a cycle.
+  logic [10:0] free_words;
+  logic [10:0] free_words_next;
+
+  assign free_words_next = free_words
+                           + (clear ? 11'd4 : 11'd0)
+                           + 11'(release_word)
+                           - 11'(push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_words <= '0;
+      words_low <= 1'b1;
+    end else begin
+      free_words <= free_words_next;
+      words_low <= free_words_next < 11'd8;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check the count against the bitmaps, the offers and the words on their way
+  logic [10:0] words_seen;
+  logic [1:0]  settled;
+
+  always_comb begin
+    words_seen = 11'(push);
+    for (int k = 0; k < 4; k++) begin
+      words_seen = words_seen + 11'(offer_valid[k]);
+      words_seen = words_seen + 11'(|freed_row[k]);
+      for (int i = 0; i < 256; i++) begin
+        words_seen = words_seen + 11'(free_map[k][i] && !(offer_row[k][i / 16] && offer_column[k][i % 16]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      settled <= '0;
+    end else if (settled != 2'd3) begin
+      settled <= settled + 2'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed || settled != 2'd3) free_words == words_seen);
+`endif
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) free_words <= 11'd1024);
 
   // check that a take finds a free word
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) take |-> available);

@@ -59,6 +59,11 @@ module fre_window
   input  logic [INDEX_W-1:0] walk_slot,
   output fre_key_t           walk_key,
 
+  // slots with a walk queued or running, and slots that requests count on
+  output logic [SLOTS-1:0]   walking,
+  output logic [SLOTS-1:0]   counted,
+  output logic [SLOTS-1:0]   shared,
+
   // write-back
   input  logic               victim_needed,
   output logic [SLOTS-1:0]   released_slots,
@@ -86,7 +91,7 @@ module fre_window
   logic [SLOTS-1:0] has_way;
   logic [1:0]       way [SLOTS];
   logic [2:0]       count [SLOTS];
-  logic [3:0]       walks [SLOTS];
+  logic [5:0]       walks [SLOTS];
   logic [5:0]       idle [SLOTS];
   fre_key_t         key [SLOTS];
   logic [7:0]       bucket [SLOTS];
@@ -185,6 +190,15 @@ module fre_window
 
   assign walk_key = key[walk_slot];
 
+  // A walk pushed in this cycle is not in the count until the next edge.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      walking[s] = walks[s] != 6'd0 || (walk_push && walk_push_slot == INDEX_W'(s));
+      counted[s] = count[s] != 3'd0;
+      shared[s] = count[s] > 3'd1;
+    end
+  end
+
   // Counts take a request from R2, a cycle after the compare. Proposal and
   // capture look at the registered counts only, since a later attach just
   // keeps the slot resident, but the release also waits for an attach or
@@ -194,7 +208,7 @@ module fre_window
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      quiet[s] = count[s] == 3'd0 && walks[s] == 4'd0;
+      quiet[s] = count[s] == 3'd0 && walks[s] == 6'd0;
       idle_slot[s] = quiet[s] && !attach[s] && !(walk_push && walk_push_slot == INDEX_W'(s));
     end
   end
@@ -327,7 +341,7 @@ module fre_window
         idle[s] <= '0;
       end else begin
         count[s] <= count[s] + 3'(attach[s]) - 3'(this_applied);
-        walks[s] <= walks[s] + 4'(this_push) - 4'(this_done);
+        walks[s] <= walks[s] + 6'(this_push) - 6'(this_done);
 
         if (attach[s] || this_applied) begin
           idle[s] <= '0;
@@ -402,12 +416,13 @@ module fre_window
     assign fields[s] = fields_reg;
 
     // never reuse or write back a slot that is counted or walked
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) alloc[s] |-> !resident[s] && count[s] == 3'd0 && walks[s] == 4'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) alloc[s] |-> !resident[s] && count[s] == 3'd0 && walks[s] == 6'd0);
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) unused[s] |-> count[s] == 3'd0 && !attach[s]);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) this_release |-> count[s] == 3'd0 && walks[s] == 4'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) this_release |-> count[s] == 3'd0 && walks[s] == 6'd0);
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(count[s] == 3'd7 && attach[s]));
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(count[s] == 3'd0 && this_applied && !attach[s]));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(walks[s] == 4'd0 && this_done && !this_push));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(walks[s] == 6'd0 && this_done && !this_push));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) walks[s] <= 6'd33);
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) this_write |-> resident[s]);
   end
 

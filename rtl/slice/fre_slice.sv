@@ -26,7 +26,7 @@ module fre_slice
   end
 
   localparam int RELEASE_DEPTH = 8;
-  localparam int WALK_DEPTH = 8;
+  localparam int WALK_DEPTH = 32;
 
   typedef enum logic [1:0] {
     OP_FRAGMENT,
@@ -111,6 +111,10 @@ module fre_slice
   logic [7:0]         ager_bucket;
   fre_key_t           expiry_key;
   logic               victim_needed;
+  logic               words_low;
+  logic [PENDING_SLOTS-1:0] window_walking;
+  logic [PENDING_SLOTS-1:0] window_counted;
+  logic [PENDING_SLOTS-1:0] window_shared;
 
   // hold the head of the queue in S1
 
@@ -289,6 +293,24 @@ module fre_slice
     end
   end
 
+  // With few hold words free, a hit may leave only when no walk and no
+  // other request is on its slot, so that its release never has to park.
+  // The check is registered and holds a cycle later, because only
+  // requests already past S2 can queue a walk for the slot. The request's
+  // own count is on the slot from its second cycle in R2.
+  logic [PENDING_SLOTS-1:0] slot_busy;
+  logic                     r2_fallback_ok;
+
+  assign slot_busy = window_walking | (r2_new ? window_counted : window_shared);
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || r2_free) begin
+      r2_fallback_ok <= 1'b0;
+    end else begin
+      r2_fallback_ok <= !r2_hit || (r2_hit_now && !(|(r2_match & slot_busy)));
+    end
+  end
+
   // R2 takes a plain load enable, which arrives too late for a clock gate
   always_ff @(posedge clk) begin
     if (r2_free) begin
@@ -301,7 +323,9 @@ module fre_slice
   // admit into S3
 
   logic [3:0] release_pending;
-  logic [3:0] walk_reserved;
+  logic [3:0] release_used;
+  logic       release_claimed;
+  logic [5:0] walk_reserved;
   logic       walk_unused;
   logic       walk_taken;
   logic       walker_wants;
@@ -311,6 +335,8 @@ module fre_slice
   logic [1:0] ager_way;
   logic       r2_needs_release;
   logic       r2_needs_walk;
+  logic       r2_placed;
+  logic       release_room;
   logic       space_ok;
   logic       loader_go;
   logic       other_go;
@@ -318,12 +344,19 @@ module fre_slice
   logic       table_read;
   logic [7:0] read_bucket;
 
-  // Reserve a release place and a walk-queue place before S3, so nothing
-  // after S2 ever stalls and S4's register is always free for a read.
-  assign r2_needs_release = (r2_op != OP_EXPIRY);
+  // Reserve a walk-queue place before S3, so nothing after S2 ever stalls
+  // and S4's register is always free for a read. A fragment needs no release
+  // place, since S5 parks a release that finds none, unless the hold store
+  // is low on words. Kinds 2 and 3 always claim a place here. S2 leaves the
+  // last two places to S5 and yields to a waiting walker, so that held lists
+  // and timeouts still drain while every fragment claims at S2.
+  assign release_used = release_pending + 4'(release_claimed);
+  assign release_room = (release_used + 4'(walker_wants)) < 4'(RELEASE_DEPTH - 1);
+  assign r2_needs_release = (r2_op == OP_PASS) || (r2_op == OP_FRAGMENT && words_low);
   assign r2_needs_walk = (r2_op != OP_PASS);
-  assign space_ok = (!r2_needs_release || (release_pending + 4'(walker_wants)) < 4'(RELEASE_DEPTH))
-                    && (!r2_needs_walk || walk_reserved < 4'(WALK_DEPTH));
+  assign r2_placed = r2_needs_release;
+  assign space_ok = (!r2_needs_release || (release_room && (r2_op == OP_PASS || r2_fallback_ok)))
+                    && (!r2_needs_walk || walk_reserved < 6'(WALK_DEPTH));
 
   // A miss reads on an even cycle and then holds S5 for two cycles, so
   // nothing enters S3 on the odd cycle behind it.
@@ -337,6 +370,7 @@ module fre_slice
   // register S3
 
   op_t               r3_op;
+  logic              r3_placed;
   logic [SLOT_W-1:0] r3_slot;
   logic              r3_overlap;
   request_t          r3_req;
@@ -375,6 +409,7 @@ module fre_slice
 
   always_ff @(posedge r3_gclk) begin
     r3_op <= r2_op;
+    r3_placed <= r2_placed;
     r3_slot <= r2_slot;
     r3_overlap <= r2_overlap;
     r3_req <= '{
@@ -418,6 +453,7 @@ module fre_slice
   logic [3:0]         r4_mask;
   logic [PENDING_SLOTS-1:0] r4_bucket_match;
   op_t                r4_op;
+  logic               r4_placed;
   logic [SLOT_W-1:0]  r4_slot;
   logic               r4_overlap;
   request_t           r4_req;
@@ -430,6 +466,7 @@ module fre_slice
   logic signed [18:0] r4_limit;
   logic               r4_stay;
   logic               r4_writes;
+  logic               r4_walking;
 
   assign r4_stay = r4_valid && r4_load_phase;
   assign r4_writes = r4_valid && (r4_op != OP_PASS);
@@ -462,6 +499,7 @@ module fre_slice
 
   always_ff @(posedge r4_gclk) begin
     r4_op <= r3_op;
+    r4_placed <= r3_placed;
     r4_slot <= r3_slot;
     r4_overlap <= r3_overlap;
     r4_req <= r3_req;
@@ -589,11 +627,30 @@ module fre_slice
 
   logic        slot_write;
   logic [86:0] write_fields;
+  logic        release_full;
+  logic        park;
   logic        hold_take;
 
   assign slot_write = load_phase || apply_lookup;
   assign write_fields = load_phase ? load_fields : next_fields;
-  assign hold_take = apply_lookup && hold;
+
+  // Park a release when the queue has no place, or when its slot has a walk
+  // queued or running, so that no release overtakes a parked one of its key.
+  // Both terms come from flops, which leaves one gate after the release.
+  assign release_full = release_used == 4'(RELEASE_DEPTH);
+  assign park = apply_lookup && release_valid && !r4_placed && (release_full || r4_walking);
+  assign hold_take = apply_lookup && (hold || park);
+
+  // Take the slot's walking bit with the view. A walk that S5 queues for the
+  // same slot in this cycle is not counted until two edges later, so it is
+  // forwarded here.
+  logic walk_forward;
+
+  assign walk_forward = apply_lookup && r4_slot == r3_slot && (walk || park);
+
+  always_ff @(posedge view_gclk) begin
+    r4_walking <= r4_stay ? window_walking[r4_slot] : (window_walking[r3_slot] || walk_forward);
+  end
 
   // queue a walk a cycle later, off the S5 path
   logic              walk_push;
@@ -606,15 +663,17 @@ module fre_slice
     if (!rst_local_n) begin
       walk_push <= 1'b0;
     end else begin
-      walk_push <= apply_lookup && walk;
+      walk_push <= apply_lookup && (walk || park);
     end
   end
 
+  // A parked word heads its walk, on top of the list when the same update
+  // starts one, and the walk then carries the release's code and ports.
   always_ff @(posedge clk) begin
     walk_slot <= r4_slot;
-    walk_push_top <= walk_top;
-    walk_push_code <= walk_code;
-    walk_push_ports <= walk_ports;
+    walk_push_top <= park ? hold_link : walk_top;
+    walk_push_code <= walk ? walk_code : release_code;
+    walk_push_ports <= park ? release_ports : walk_ports;
   end
 
   assign written_view = {load_phase ? load_has_way : r4_view[87], write_fields};
@@ -623,6 +682,7 @@ module fre_slice
 
   logic       r5_valid;
   logic       r5_release;
+  logic       r5_placed;
   fre_rel_t   r5_rel;
   logic       r5_push;
   logic [9:0] r5_push_link;
@@ -638,7 +698,7 @@ module fre_slice
       r5_push <= 1'b0;
     end else begin
       r5_valid <= r5_load;
-      r5_release <= r5_load && ((r4_op == OP_PASS) || release_valid);
+      r5_release <= r5_load && ((r4_op == OP_PASS) || (release_valid && !park));
       r5_push <= hold_take;
     end
   end
@@ -653,6 +713,7 @@ module fre_slice
   );
 
   always_ff @(posedge r5_gclk) begin
+    r5_placed <= r4_placed;
     r5_rel.kind <= r4_req.kind;
     r5_rel.key <= r4_req.key;
     r5_rel.handle <= r4_req.handle;
@@ -667,7 +728,7 @@ module fre_slice
       offset: r4_req.offset,
       length: r4_req.length,
       mf:     r4_req.mf,
-      next:   hold_next
+      next:   park ? (walk ? walk_top : hold_link) : hold_next
     };
   end
 
@@ -731,6 +792,9 @@ module fre_slice
     .walk_done_slot (walker_done_slot),
     .walk_slot      (walker_slot),
     .walk_key       (walker_key),
+    .walking        (window_walking),
+    .counted        (window_counted),
+    .shared         (window_shared),
     .victim_needed  (victim_needed),
     .released_slots (window_released_slots),
     .wb_write       (wb_write),
@@ -798,7 +862,8 @@ module fre_slice
     .read       (walker_read),
     .read_link  (walker_link),
     .release_word (walker_release_valid_next),
-    .read_word  (walker_word)
+    .read_word  (walker_word),
+    .words_low  (words_low)
   );
 
   fre_walker #(
@@ -818,7 +883,7 @@ module fre_slice
     .read_word     (walker_word),
     .push_busy     (r5_push),
     .push_bank     (r5_push_link[9:8]),
-    .space         (release_pending < 4'(RELEASE_DEPTH)),
+    .space         (release_used < 4'(RELEASE_DEPTH - 2)),
     .wants         (walker_wants),
     .slot          (walker_slot),
     .slot_key      (walker_key),
@@ -857,8 +922,12 @@ module fre_slice
     walker_done_slot <= walker_slot;
   end
 
-  // Count the releases that may still need a queue place: requests past S2,
-  // walker pops in flight and queued releases.
+  // Count the release places in use: claims from S2, S5 and the walker,
+  // releases at S6 and queued releases. The S5 claim is counted from the S6
+  // register, a cycle late, and release_used adds it back for the claims.
+  // A request that claimed at S2 and was then held gives its place back.
+  assign release_claimed = r5_release && !r5_placed;
+
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       release_pending <= '0;
@@ -868,15 +937,16 @@ module fre_slice
     end else begin
       release_pending <= release_pending
                          + 4'(r2_advance && r2_needs_release)
+                         + 4'(release_claimed)
                          + 4'(walker_read)
-                         - 4'(r5_valid && !r5_release)
+                         - 4'(r5_valid && r5_placed && !r5_release)
                          - 4'(sent);
-      walk_unused <= apply_lookup && !walk;
+      walk_unused <= apply_lookup && !walk && !park;
       walk_taken <= walker_started;
       walk_reserved <= walk_reserved
-                       + 4'(r2_advance && r2_needs_walk)
-                       - 4'(walk_unused)
-                       - 4'(walk_taken);
+                       + 6'(r2_advance && r2_needs_walk)
+                       - 6'(walk_unused)
+                       - 6'(walk_taken);
     end
   end
 
@@ -886,7 +956,12 @@ module fre_slice
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) table_read |-> even);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) apply_lookup && !r4_view[86] |-> r4_view[85:0] == '0);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) wb_write |-> odd);
-  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) release_pending <= 4'(RELEASE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) walk_reserved <= 4'(WALK_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) release_used <= 4'(RELEASE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) walk_reserved <= 6'(WALK_DEPTH));
+
+  // check the parking rules
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) park |-> hold_available);
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) apply_lookup && r4_placed |-> !r4_walking);
+  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) park && walk |-> walk_code == release_code);
 
 endmodule

@@ -311,6 +311,9 @@ Where requests meet
        a way of its bucket is being freed, code 3 and a new entry are both
        correct. Once a key has met a full bucket, the fragments of that key
        that follow it closely can still leave with code 3 after a way frees.
+       While the key's earlier releases are parked in its slice, this goes on
+       for as long as its fragments keep arriving before those releases have
+       left.
    * - One way
      - A way belongs to one key at a time. A fragment that meets its entry
        while the entry is written back to the table, or a miss that reads
@@ -341,8 +344,9 @@ Where requests meet
        quarter of the output.
    * - The release FIFO
      - Backpressure from ``out_ready`` loses nothing. It fills the slices'
-       release queues, then their walk queues with parked releases, and then
-       stops ``in_ready``.
+       release queues and then parks releases in their hold stores, until a
+       slice stops its requests for one of the reasons given under Latency
+       and throughput. ``in_ready`` then falls.
    * - A configuration packet
      - As in Configuration above.
    * - An expiry and a fragment of one key
@@ -400,10 +404,18 @@ one slice.
 Under full load the merge chain gives each slice a quarter of the output,
 while walks can make one slice release more than that for a while. The slice
 then parks the excess in its hold store instead of stopping its requests. A
-slice stops its requests only when parked releases fill its walk queue of 32
-places, or when fewer than 8 of its hold-store words are free. Each parked
-release also keeps the window slot of its key, so a slice with many keys
-parked can make a miss wait for a free slot.
+slice stops its requests only in these cases:
+
+- its walk queue of 32 places is reserved in full, by parked releases and
+  list walks,
+- a new key finds every window slot pinned, by requests in flight or by
+  walks (each parked release keeps the slot of its key),
+- a descriptor of kind 2 or 3 finds its release queue nearly full,
+- fewer than 8 of its hold-store words are free, and a fragment then finds no
+  release place, or its key has a walk or another fragment in flight.
+
+A fragment that arrives while a walk of its key is queued or running leaves
+after that walk, so its latency includes the walk's.
 
 Reset at the ports
 ==================

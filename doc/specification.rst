@@ -372,10 +372,13 @@ queue is empty, a release goes from its writer straight into the S7 register,
 if a credit is available.
 
 The queue takes a write in the cycle that its head leaves, so a full queue
-still moves one release a cycle while credits return. The places are counted
-in ``release_pending``, which covers the queued releases, the releases at S6
-and the walker pops in flight. Three writers claim places, and each leaves
-room for the ones ahead of it, so the count never passes 8:
+still moves one release a cycle while credits return. The places in use are
+the queued releases, the releases at S6 and the walker pops in flight.
+``release_pending`` counts them, but it takes an S5 claim from the S6 register
+one cycle late, so every threshold tests ``release_pending`` plus the claim
+that S6 holds. That sum comes from flops alone and is called the place count
+below. Three writers claim places, and each leaves room for the ones ahead of
+it, so the count never passes 8:
 
 .. list-table::
    :header-rows: 1
@@ -389,16 +392,23 @@ room for the ones ahead of it, so the count never passes 8:
      - The release is parked.
    * - A descriptor of kind 2 or 3 leaving S2, or a fragment leaving S2
        while fewer than 8 hold words are free
-     - below 7
+     - below 7, with a waiting walker counted as one more place
      - The request waits in S2.
    * - A walker pop, when it starts
      - below 6
      - The walker waits.
 
-S5 decides from the registered count alone, because S2 and the walker never
-take the last place between them. A fragment that claimed its place at S2
-and is then held gives the place back at S5. Neither writer ever finds the
-queue full.
+In one cycle the claims reach at most 8 (7 and S5, 6 and S5 and S2, 5 and
+all three), so S5 decides from the place count alone, without the claims of
+the same cycle. A fragment that claimed its place at S2 and is then held gives
+the place back from S6. Neither writer ever finds the queue full.
+
+S2 yields to the walker. Without that, a slice that is low on hold words, in
+which every fragment claims at S2 and S5 claims nothing, could keep the count
+at 6 and 7 with one credit every few cycles, and the walker, which needs fewer
+than 6, would never pop. The held lists and timeout walks that free words
+would then never run, and fragments that must be held would leave with code 3
+for as long as S2 had work.
 
 Parked releases
 ---------------
@@ -450,24 +460,69 @@ a first fragment which poisons an entry with held fragments.
 
 A release of a slot that has a walk queued or running is parked as well, even
 when the queue has a free place, and it leaves after that walk. No later
-release of the key can therefore overtake a parked first fragment. S5 reads
-the slot's walk count together with the walk push of the previous cycle, which
-the count doesn't show yet.
+release of the key can therefore overtake a parked first fragment. The slot's
+walking bit (a walk counted, or a walk push in the cycle) is registered at the
+S4 to S5 edge together with the slot view. A walk that S5 queues for the same
+slot in that cycle is forwarded into the bit, as the written copy is into the
+view. A walk that ends in the meantime leaves the bit set, and the release
+then parks although it need not. The park decision is therefore one gate
+after the entry update's release, on a full flag and a walking bit that both
+come from flops.
 
 Each request reserves one walk-queue place at S2, as before, and that place
 also covers a parked release, because one update queues at most one walk. In
 the same way an update takes at most one hold word, for a push or a park.
 
-The hold store counts its free words in 11 bits. The count falls by one at each
-S5 take and rises by one for each word that a pop frees, and the clear after
-reset leaves it at 1,024. At most 2 requests are between S2 and the S5 apply,
-and the registered count lags the takes by 2 cycles, in which 2 more requests
-can leave S2. A threshold of 8 free words therefore leaves a word for every
-release that must park. Below 8 the slice falls back to a reservation at S2. A
-fragment then leaves S2 only with a release place claimed, and only when its
+The hold store counts its free words in 11 bits. The count falls by one at
+each push from S6, a cycle after the S5 take, and rises by one for each word
+that the walker pops, in the cycle its data is out. The clear after reset
+counts it up by 4 in each of its 256 cycles, so it reads 1,024 when credits
+are first granted. A flag registered from the next count shows fewer than 8
+free words.
+
+When a request leaves S2, the flag misses at most 5 takes: those of the S5
+applies in the cycle before, the same cycle and the two after, and the
+request's own, which comes 2 cycles after it leaves S2 for a hit and 3 for a
+miss. One S5 apply happens per cycle at most. A word that the walker pops
+counts as free at once, but reaches its bank's offer 3 edges after the pop,
+which is before any request that the flag admitted on it applies. A threshold
+of 8 therefore leaves a word for every release that must park, with 3 to
+spare.
+
+Below 8 free words the slice falls back to a reservation at S2. A fragment
+then leaves S2 only with a release place claimed, and for a hit only when its
 slot has no walk queued or running and no other request between S2 and S5, so
-that its release never parks. The fallback starts only when more than 1,016
-words are in use.
+that its release never parks. The slot check is built from the registered
+one-hot match and per-slot bits of the window, and is registered itself, so a
+fallback fragment spends at least one more cycle in S2. It still holds a
+cycle later, because only requests already past S2 can queue a walk for the
+slot, and those count on it. The request carries a ``placed`` bit from S2 to
+S6, which keeps S5 from claiming or parking for it. The fallback starts only
+when more than 1,016 words are in use.
+
+Parking keeps the slice moving. A park pins a slot and takes a walk-queue
+place, so S5 can park only until the walk queue is full or every resident key
+has a walk, and then S2 waits and S5 has nothing to claim. A miss that waits
+in S2 for a victim holds no release place, because S2 claims only as it
+advances, and the at most 2 requests past S2 apply without waiting. The
+walker then waits only for places that credits free, and credits depend on
+``out_ready`` alone. Each walk therefore ends, its slot unpins and writes
+back, and the miss gets its victim. In normal operation S5 claims ahead of the
+walker, so a parked release, a held list or a timeout walk gets a place only
+in a cycle in which S5 claims none, and newer releases of other keys pass it.
+That order is free. Every such walk still starts, because S5 stops claiming
+once parks have filled the walk queue or pinned every slot.
+
+A slice stops taking requests at S2 in these cases only:
+
+- a lookup request finds the walk queue reserved in full (32 places),
+- a miss finds no slot free and no slot that can be a victim,
+- a descriptor of kind 2 or 3 finds no release place (the place count, with
+  a waiting walker, at 7 or more),
+- with fewer than 8 hold words free, a fragment finds no release place, or
+  its slot has a walk or another request.
+
+The input FIFO then fills behind S2 and request credits stop.
 
 A release parked at the S5 apply of edge 9 moves as follows, when the walker
 is idle and the walk is the only one queued:
@@ -498,7 +553,9 @@ is idle and the walk is the only one queued:
 
 A parked release therefore reaches S7 at least 4 cycles later than it would
 have from S6. A one-word walk keeps the walker for 3 cycles, since the next
-walk starts from idle.
+walk starts from idle, or 4 when its read meets a push on the same bank.
+Parked words gather in bank 0, which the bank choice prefers, so a push and
+the first read of a walk meet there more often than elsewhere.
 
 Ager
 ----
@@ -597,11 +654,9 @@ skips the wait. Write-backs use the odd cycles between reads.
 A request leaves S2 only with a place reserved in the walk queue, so nothing
 after S2 ever stalls and S4's register is always free when a read starts. A
 fragment needs no release place, because S5 parks a release that finds none.
-When the release queue is full, releases are parked and requests go on.
-Requests wait in S2 when parked releases have filled the walk queue, and when
-fewer than 8 hold words are free and no release place can be claimed. The
-input FIFO then fills behind them and request credits stop. Nothing is lost,
-because each stage holds its request until the next one takes it.
+When the release queue is full, releases are parked and requests go on. The
+cases in which requests wait in S2 are listed under Parked releases. Nothing
+is lost, because each stage holds its request until the next one takes it.
 
 Formats
 =======
@@ -1112,6 +1167,14 @@ Walker and hold store
        descriptors of kind 2 and 3 always do. A fragment whose slot has a
        walk queued or running, or another request between S2 and S5, waits
        until they have passed.
+   * - The walker waits for a place while S2 has claims to make
+     - S2 counts a waiting walker as one more place, so the walker gets the
+       next place that frees below 6 and the held lists and timeout walks
+       that free hold words keep running.
+   * - A walk of a slot ends between the S4 to S5 edge and the S5 apply of
+       its next release
+     - The registered walking bit still shows the walk, and the release is
+       parked behind nothing. It leaves a few cycles later, in order.
 
 Merge chain and release FIFO
 ----------------------------
@@ -1428,6 +1491,13 @@ slot writes back. A key with steady traffic can put that off for as long as
 the traffic lasts (see Ageing). If its slot stays resident for 128 units or
 more, the entry may look young when it is found and expire up to one wrap
 later.
+
+The bound also assumes that S2 moves, since an expiry request passes S2 like
+any other. With parked releases S2 can also wait for a walk-queue place, or
+for a victim while parked walks pin every slot. Both waits last until walks
+drain, and walks drain at the rate that ``out_ready`` allows, so lookup
+backpressure that lasts for units can delay expiry by as long. This is not
+bounded here.
 
 Bytes outstanding
 -----------------

@@ -1382,6 +1382,13 @@ macros high (252 um), leave a band along the spine edge, and the two channels
 are (182.196 - 4 x 16.72) / 2 = 57.66 um wide. Utilisation may move inside
 the floorplan check's band of 52% to 60%.
 
+Release parking adds the walk queue's 24 entries and the free-word count, so
+the slice's netlist has 60,617 cells and 20,085 flops (60,312 and 18,896 at
+freeze), and 11,869 um2 of cells after the swap to scan flops. A placement of
+that netlist in the frozen outline reads 55.5% (54.6% for the frozen netlist).
+This is an estimate until the slice is routed again. The 24 chains then hold
+836 or 837 flops each, against a limit of 1,000.
+
 A slice has 844 ports. Split over M3 and M5 at a pitch of 0.144 um (four M3 or
 three M5 tracks), they need about 61 um of edge and are spread over its middle
 110 um.
@@ -1512,8 +1519,9 @@ Scan capacity
 -------------
 
 A slice has 24 chains of at most 1,000 flops, room for 24,000 flops. The first
-placements put about 18,900 scan flops in a slice, so its longest chain holds
-788. The top has 15 ``clk`` chains, room for 15,000 flops, and holds about
+placements put about 18,900 scan flops in a slice, so its longest chain held
+788. With release parking a slice has 20,085 scan flops and its longest
+chain 837. The top has 15 ``clk`` chains, room for 15,000 flops, and holds about
 13,000 (longest chain 867). Its ``tb_clk`` chain holds the prescaler and the
 flag.
 

@@ -1248,7 +1248,11 @@ of each bank a cycle, and then grants 8 request credits.
    * - ``rst_n`` alone
      - Clears all core state. Held and parked fragments and entries are lost
        and nothing is released for them. The configuration returns to its
-       reset values and ``time_us`` to zero. The timebase keeps running.
+       reset values and ``time_us`` to zero. The timebase keeps running. If
+       the flag is high when the reset ends, the core counts that level as a
+       change, so ``time_us`` reads 1 a few cycles after the reset. The
+       first unit after a reset is partial in either case. That tick comes
+       before any request is stamped, because the table clear takes longer.
    * - ``tb_rst_n`` alone
      - Stops the flag, so ageing pauses for as long as the reset lasts. If the
        flag was high, the core sees one extra change when it clears, and the

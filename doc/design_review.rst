@@ -185,15 +185,167 @@ counterexamples of the pipeline model follow in their own section.
        they close at all four positions.
      - The flat timing script, sign-off timing at both levels
 
+Release parking
+===============
+
+The change that parks releases in the hold store was reviewed in the same way
+over its specification, its interface text and the pipeline model, before its
+RTL was written. It gave cases P1 to P16. The reviewers ran the model's
+pipeline check and two of its new variants, and nothing else. Slack figures in
+this table come from a synthesis and a placement of the RTL that resolves the
+findings, with 2 layout threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - With fewer than 8 hold words free every fragment claims its release
+       place at S2 and S5 claims none. With one credit every 4 cycles the
+       count moves between 6 and 7, and the walker, which needs fewer than
+       6, never pops. Held lists and timeout walks never run, and fragments
+       that must be held leave with code 3.
+     - High
+     - S2 claims only while the place count plus a waiting walker is below
+       7, as the frozen slice did. The claims of one cycle still never pass
+       8, and the claim order (S5, walker, S2) is the model's.
+     - The pipeline model, the ``full`` run, which fills every hold store
+       to its last word
+   * - P2
+     - The model that the specification cites was not committed, and it
+       serves the walker ahead of S2 with one release place, so its freedom
+       from deadlock did not cover the claim order of the specification.
+     - High
+     - The model is committed with the specification. With P1 its claim
+       order is the specification's, and its description says so. Variants
+       11 to 13 are listed below. No variant was added for P5, which was not
+       taken.
+     - The pipeline model
+   * - P3
+     - S5 was the slice's worst group at placement (+34.8 ps). Routing the
+       release through the park test into the hold-word take, the release
+       count and a free-word counter adds length to S5 and two endpoints.
+     - Medium
+     - The walking bit is registered with the slot view at the S4 to S5 edge,
+       with S5's own walk push forwarded, and the full flag comes from flops.
+       The S5 claim and the take are counted from the S6 registers.
+     - Placement: S5 to the hold store +84.4 ps, to the walk push +100.0 ps,
+       release count +139.2 ps, S5 group +34.2 ps (window write-back)
+   * - P4
+     - The fallback's slot test at the encoded hit slot would lengthen the S2
+       path into the table address, which was the slice's worst on
+       global-route wires (+2.6 ps).
+     - Medium
+     - The test is built from the one-hot match and per-slot bits of the
+       window and registered, so a fallback fragment spends at least one
+       more cycle in S2.
+     - Placement: S2 group +36.2 ps (window compare), the registered test
+       to the table address +151.1 ps, the free-word flag +105.6 ps
+   * - P5
+     - Every release of a slot with any walk is parked. A 44-fragment
+       datagram whose first fragment comes fifth parks its 39 later
+       fragments behind the 4-word walk, which fills the walk queue and
+       delays the last of them by about 70 cycles.
+     - Medium
+     - Not taken. Parking only behind parked walks needs a bit in each walk
+       entry, a count of parked walks per slot and a new model run, and the
+       rule as modelled is correct. The cost stays as stated.
+     - Open
+   * - P6
+     - A key that met a full bucket parks each code 3 release behind the
+       previous one, which keeps its slot pinned, so it keeps leaving with
+       code 3 after a way has freed.
+     - Medium
+     - Not taken, for the same reason as P5. The interface, row One bucket,
+       states that code 3 can recur while the key's releases are parked.
+     - Open
+   * - P7
+     - In normal operation S5 claims ahead of the walker, so parked releases
+       and walks get a place only in cycles in which S5 claims none.
+     - Medium
+     - The specification, section Parked releases, states why every walk
+       still starts. No walker turn was added.
+     - No bench case yet
+   * - P8
+     - The cost table left out the 32:1 read of the walk queue and the
+       feedback multiplexers of plainly enabled entries, and took too small a
+       mean cell area.
+     - Low
+     - Each walk-queue entry has its own clock gate and keeps 2 bits of code.
+       Synthesis gives 60,617 cells and 20,085 registers (60,312 and 18,896
+       before), placement 55.5% (54.6% before) and chains of 837 flops.
+     - Synthesis and placement of the slice
+   * - P9
+     - The throughput figures came from a copy of the RTL outside the
+       repository, without the fallback, and the fit argument did not add up.
+     - Low
+     - The branch RTL with the fallback takes a descriptor in 29,995 of
+       30,000 workload cycles, with 5 stall cycles.
+     - The ``workload`` run
+   * - P10
+     - The margin of 8 free words was stated from terms that did not match the
+       pipeline.
+     - Low
+     - The specification derives it: at most 5 takes are missing from the
+       flag. A simulation check holds the count to the bitmaps, offers and
+       words on their way, and the count rises by 4 in each clear cycle.
+     - Every bench run, through the RTL's checks
+   * - P11
+     - Progress with every slot pinned by parked walks was not argued.
+     - Low
+     - The specification, section Parked releases, gives the argument.
+     - No bench case yet
+   * - P12
+     - A push can meet the first read of a walk on one bank, so a one-word
+       walk takes 3 or 4 cycles.
+     - Low
+     - No change. The specification gives 3 or 4 cycles.
+     - None needed
+   * - P13
+     - The interface listed two reasons for a slice to stop its requests, and
+       there are more.
+     - Low
+     - The specification and the interface each list them in one place.
+     - None needed
+   * - P14
+     - The ager's sweep bound assumes that S2 moves, and parking adds two
+       reasons for S2 to wait.
+     - Low
+     - The specification, section Ager sweep, names both waits. No design
+       change.
+     - Open
+   * - P15
+     - A parked release would give back at S6 a place that it never claimed,
+       and several counts widen.
+     - High
+     - Only a request that claimed at S2 gives its place back. The walk
+       counts, the walk queue's count and the reservations have 6 bits. The
+       RTL checks the place count, the reservations, that a placed request
+       never sees its slot walking and that a release parked on top of its
+       list has the walk's code.
+     - Every bench run, through the RTL's checks
+   * - P16
+     - Reset, clear and the 32:1 walk-queue read were checked and found
+       consistent.
+     - Low
+     - No change.
+     - None needed
+
 Pipeline model counterexamples
 ==============================
 
-The slice pipeline model was checked against ten broken variants of the
+The slice pipeline model was checked against thirteen broken variants of the
 design, each of which drops one rule. Every variant fails on a property of the
 model, and its shortest trace is given in the model's description, section
 Broken variants and counterexamples. Each one would lose, duplicate or misorder
 a descriptor, or stop the slice, so all are high severity. The bench repeats
-each trace at the top's ports in a case named after the variant.
+the traces of the first ten at the top's ports in a case named after the
+variant.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +420,20 @@ each trace at the top's ports in a case named after the variant.
        come.
      - The RAM is written one cycle before the slot leaves the window.
      - The ``same_bucket`` run, case ``early-uncompare``
+   * - ``park-overtaken``
+     - A release of a slot whose walk is queued claims a free place. A
+       forwarded fragment then leaves before its parked first fragment.
+     - A release of a slot with a walk queued or running is parked behind
+       that walk.
+     - The pipeline model. No bench case yet.
+   * - ``park-first-at-bottom``
+     - A parked first fragment is linked below the held list that it
+       releases, so a held fragment leaves before it.
+     - The parked word is the top of the list walk.
+     - The pipeline model. No bench case yet.
+   * - ``park-without-word``
+     - Every fragment leaves S2 without a release place. A release then meets
+       a full release queue and an empty hold store.
+     - Below 8 free words a fragment claims its place at S2, and a hit waits
+       until its slot has no walk and no other request.
+     - The pipeline model. No bench case yet.

@@ -143,8 +143,28 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,779
+   * - S3
+     - fre_slice
+     - synthesis
+     - -188.1
+     - -31,580
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - 29,668
+   * - P5
+     - fre_slice
+     - placement
+     - +21.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 55.5%
+     - 12,759
 
-Synthesis slack (S1, S2) is by ideal clocks and wires by fan-out alone,
+Synthesis slack (S1 to S3) is by ideal clocks and wires by fan-out alone,
 before any repair. The top's utilisation counts the four slices as macros, so
 it is not a target figure. DRC is not run before detailed routing.
 
@@ -155,6 +175,7 @@ Records
 - `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)
 - `First routing and sign-off of both levels <routing_first.rst>`_ (R0 to R2)
 - `Second sign-off of both levels <signoff_second.rst>`_ (R3, R4)
+- `Trial layout of release parking <parking_trial.rst>`_ (S3, P5)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

@@ -174,7 +174,28 @@ paths, the causes and the fixes.
      - n/a
      - 7,777
 
-Synthesis slack (S1, S2) is by ideal clocks and wires by fan-out alone,
+   * - S3
+     - fre_slice
+     - synthesis
+     - -188.1
+     - -31,580
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - 29,668
+   * - P5
+     - fre_slice
+     - placement
+     - +21.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 55.5%
+     - 12,759
+
+Synthesis slack (S1 to S3) is by ideal clocks and wires by fan-out alone,
 before any repair. The ECO rows E1 and E2 are timed at 709.22 ps, all others
 at 735.29 ps. The top's utilisation counts the four slices as macros, so
 it is not a target figure. DRC is not run before detailed routing.
@@ -188,6 +209,7 @@ Records
 - `Second sign-off of both levels <signoff_second.rst>`_ (R3, R4)
 - `Reset synchronisers on the chains, FIFO over 8 banks <reset_scan_fifo.rst>`_ (R5)
 - `First ECO round at 1.41 GHz <eco_first.rst>`_ (E1, E2)
+- `Trial layout of release parking <parking_trial.rst>`_ (S3, P5)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

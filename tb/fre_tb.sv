@@ -593,7 +593,7 @@ module fre_tb;
     note($sformatf("%0d fragments held and %0d released by walks while measuring", held_in_window, walked_in_window));
     note($sformatf("%0d descriptors in and %0d out while measuring, backlog %0d at the start and %0d at the end (%0d held, %0d on their way out)",
                    in_start, out_start, backlog_start, backlog_held + backlog_moving, backlog_held, backlog_moving));
-    $display("FIGURE ingress_per_cycle %0.3f", figure);
+    $display("FIGURE ingress_per_cycle %0.5f", figure);
   endtask
 
   // Pass-through latency of every slice without contention.

@@ -300,10 +300,15 @@ Where requests meet
        leave in turn, as in Walks above.
    * - One bucket
      - Keys get ways in stream order. While four entries of other keys are
-       valid, a new key leaves with code 3. For a request that arrives while
-       a way of its bucket is being freed, code 3 and a new entry are both
-       correct. Once a key has met a full bucket, the fragments of that key
-       that follow it closely can still leave with code 3 after a way frees.
+       valid, a new key leaves with code 3. A way freed by a completion is
+       free for every fragment accepted after the one that completed the
+       entry. A way freed by expiry becomes free at a point that the ports
+       don't show, so for a fragment that arrives around an expiry in its
+       bucket, code 3 and a new entry are both correct. Two kinds of fragment
+       can still leave with code 3 after a way frees, for as long as their
+       key keeps its slot: those that closely follow a fragment of the same
+       key that met a full bucket, and those of a key whose freed way another
+       key has taken over, until the walk of the freed entry has ended.
    * - One way
      - A way belongs to one key at a time. A fragment that meets its entry
        while the entry is written back to the table, or a miss that reads

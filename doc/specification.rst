@@ -287,9 +287,19 @@ again. When the bucket has no free way, the slot gets none, and every fragment
 of its key that reaches the slot leaves with code 3 until the slot writes
 back.
 
-A miss on a full bucket can take over the way of a resident slot whose entry
-has been freed but not yet written back. The freed slot then writes nothing
-back, and fragments that still hit it leave with code 3.
+A miss on a full bucket takes over the way of a resident slot whose entry has
+been freed but not yet written back. The freed slot then writes nothing back,
+and fragments that still hit it leave with code 3. A miss takes over only when
+the bucket has no free way, and then the freed way with the lowest number.
+
+The takeover is required. Requests are applied in S2 order (see Entry update
+and outcomes), and a freed entry leaves its way free, so a miss behind the
+update that frees an entry must find a way. At its way select the freed way is
+either free in the row that it read, when the freed slot wrote back and left
+before the read, or masked by the freed slot, which is then still resident. A
+slot leaves the window only at the end of an even cycle, and way select falls
+in the even cycle after the odd one in which the mask is taken. The takeover
+gives the miss the way in the second case.
 
 An entry that completes or expires is freed in its slot's copy, but the slot
 stays pinned until the walk of its held fragments has ended. A fragment that
@@ -892,9 +902,11 @@ Table
    * - A fifth key on a bucket with four valid entries
      - The fragment leaves with code 3.
    * - A new key on a bucket while one of its ways is being freed
-     - The way can be taken over as soon as the entry is freed in its slot.
-       A request whose way select comes before that leaves with code 3.
-       Either outcome is correct.
+     - A request behind the freeing update in S2 order gets the way, by
+       takeover while the freed slot is resident. A request ahead of it
+       finds the bucket full and leaves with code 3. For a completion the
+       stream order decides, and for an expiry, whose place among the
+       requests the ports don't show, either outcome is correct.
    * - The table after reset
      - The slice writes zero to all 256 rows, and frees every hold-store
        word, before it grants request credits.

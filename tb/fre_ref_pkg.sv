@@ -13,6 +13,7 @@ package fre_ref_pkg;
   // bounds used where the specification leaves timing open
   localparam int DOUBT_MARGIN_US = 2;
   localparam real FREED_WAY_MARGIN_US = 2.0;
+  localparam int SLOT_LEAVE_CYCLES = 64;
   localparam int SWEEP_US = 7;
   localparam int IDLE_US = 2;
   localparam int SLACK_US = 2;
@@ -174,10 +175,15 @@ package fre_ref_pkg;
     bit expirable;
   endclass
 
+  // Frees holds the times of ways freed by expiry, whose place in the stream the ports don't
+  // show, and settled those freed by a completion. Completed lists the keys freed by a
+  // completion whose slot may still be resident.
   class ref_bucket;
     int sure;
     int doubtful;
     real frees[$];
+    real settled[$];
+    string completed[$];
   endclass
 
   class fre_ref_model;
@@ -207,6 +213,9 @@ package fre_ref_pkg;
     ref_entry entries[string];
     ref_record records[int];
     ref_bucket buckets[int];
+    int key_open[string];
+    int key_out_cycle[string];
+    bit key_no_way[string];
     int held_sure[4];
     int held_doubt[4];
     int walking[4];
@@ -263,6 +272,9 @@ package fre_ref_pkg;
       config_change_us = 0;
       entries.delete();
       buckets.delete();
+      key_open.delete();
+      key_out_cycle.delete();
+      key_no_way.delete();
       for (int slice = 0; slice < 4; slice++) begin
         held_sure[slice] = 0;
         held_doubt[slice] = 0;
@@ -308,15 +320,20 @@ package fre_ref_pkg;
       return buckets[index];
     endfunction
 
-    // 1: a way is free, 0: the bucket is full, -1: it depends on timing
-    function int bucket_room(int slice, int bucket);
+    // 1: a way is free, 0: the bucket is full, -1: it depends on timing. The traffic sources
+    // also wait out recent completions, which keeps their traffic as it was before a way
+    // freed by a completion counted as free at once.
+    function int bucket_room(int slice, int bucket, bit sending = 0);
       ref_bucket state;
       int recent;
       state = bucket_of(slice, bucket);
       while (state.frees.size() > 0 && now_ns - state.frees[0] > FREED_WAY_MARGIN_US * 1000.0) begin
         void'(state.frees.pop_front());
       end
-      recent = state.frees.size();
+      while (state.settled.size() > 0 && now_ns - state.settled[0] > FREED_WAY_MARGIN_US * 1000.0) begin
+        void'(state.settled.pop_front());
+      end
+      recent = state.frees.size() + (sending ? state.settled.size() : 0);
       if (state.sure + state.doubtful + recent < WAYS) begin
         return 1;
       end
@@ -339,6 +356,38 @@ package fre_ref_pkg;
         return 0;
       end
       return -1;
+    endfunction
+
+    // A key keeps its slot while a descriptor of it is in the block, and for a few cycles after
+    // the last one has left.
+    function bit key_active(string name);
+      if (key_open.exists(name) && key_open[name] > 0) begin
+        return 1;
+      end
+      return key_out_cycle.exists(name) && cycle - key_out_cycle[name] < SLOT_LEAVE_CYCLES;
+    endfunction
+
+    // Whether the key may still hit a slot without a way: one that met a full bucket, or one
+    // whose freed entry's way another key took over. Its fragments then leave with code 3.
+    function bit no_way_risk(string name);
+      if (!key_no_way.exists(name)) begin
+        return 0;
+      end
+      if (!key_active(name)) begin
+        key_no_way.delete(name);
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // bucket_room for a new entry of this key
+    function int key_room(fre_key_t key, int slice, int bucket);
+      int room;
+      room = bucket_room(slice, bucket);
+      if (room > 0 && no_way_risk(key_name(key))) begin
+        return -1;
+      end
+      return room;
     endfunction
 
     function int held_in_slice(int slice);
@@ -492,11 +541,21 @@ package fre_ref_pkg;
       entries[entry.name] = entry;
       state = bucket_of(slice, bucket);
       state.sure++;
+
+      // this key may have taken over the way of a key completed before it
+      for (int index = state.completed.size() - 1; index >= 0; index--) begin
+        if (!key_active(state.completed[index])) begin
+          state.completed.delete(index);
+        end else if (state.completed[index] != entry.name) begin
+          key_no_way[state.completed[index]] = 1;
+        end
+      end
       return entry;
     endfunction
 
-    // remove an entry; a freed way stays in doubt for a while, since its slot writes back later
-    function void remove_entry(ref_entry entry, bit existed);
+    // Remove an entry. A way freed by a completion is free for every request behind it, and one
+    // freed by expiry stays in doubt for a while, since the expiry's place in the stream is unknown.
+    function void remove_entry(ref_entry entry, bit completed, bit expired);
       ref_bucket state;
       state = bucket_of(entry.slice, entry.bucket);
       if (entry.doubt) begin
@@ -504,8 +563,13 @@ package fre_ref_pkg;
       end else begin
         state.sure--;
       end
-      if (existed) begin
+      if (expired || entry.doubt) begin
         state.frees.push_back(now_ns);
+      end else if (completed) begin
+        state.settled.push_back(now_ns);
+      end
+      if (completed) begin
+        state.completed.push_back(entry.name);
       end
       entries.delete(entry.name);
     endfunction
@@ -554,7 +618,7 @@ package fre_ref_pkg;
 
     function void expire_entry(ref_entry entry);
       walk(entry, CODE_TIMEOUT, entry.ports, null);
-      remove_entry(entry, 1);
+      remove_entry(entry, 0, 1);
     endfunction
 
     // settings from a configuration descriptor
@@ -617,10 +681,10 @@ package fre_ref_pkg;
       end
       slice = key_slice(desc.key);
       bucket = key_bucket(desc.key);
-      if (bucket_room(slice, bucket) < 0) begin
+      if (bucket_room(slice, bucket, 1) < 0) begin
         return 0;
       end
-      if (bucket_room(slice, bucket) > 0 && !first && hold_room(slice) < 0) begin
+      if (bucket_room(slice, bucket, 1) > 0 && !first && hold_room(slice) < 0) begin
         return 0;
       end
       return 1;
@@ -679,6 +743,10 @@ package fre_ref_pkg;
         expect_out(record, CODE_NO_ENTRY, desc.ports);
         return;
       end
+      if (!key_open.exists(key_name(desc.key))) begin
+        key_open[key_name(desc.key)] = 0;
+      end
+      key_open[key_name(desc.key)]++;
       apply_fragment(record);
     endfunction
 
@@ -703,8 +771,9 @@ package fre_ref_pkg;
 
       // allocate
       if (entry == null) begin
-        room = bucket_room(record.slice, record.bucket);
+        room = key_room(desc.key, record.slice, record.bucket);
         if (room == 0) begin
+          key_no_way[key_name(desc.key)] = 1;
           expect_out(record, CODE_NO_ENTRY, desc.ports);
           return;
         end
@@ -712,6 +781,7 @@ package fre_ref_pkg;
         created = 1;
         if (room < 0) begin
           record.loose = 1;
+          key_no_way[entry.name] = 1;
           mark_doubt(entry);
         end
       end else if (entry.doubt) begin
@@ -748,7 +818,7 @@ package fre_ref_pkg;
         if (room == 0) begin
           expect_out(record, CODE_NO_ENTRY, desc.ports);
           if (created) begin
-            remove_entry(entry, 0);
+            remove_entry(entry, 0, 0);
           end
           return;
         end
@@ -781,7 +851,7 @@ package fre_ref_pkg;
 
       // completion
       if (entry.first_seen && entry.last_seen && entry.outstanding == 0) begin
-        remove_entry(entry, 1);
+        remove_entry(entry, 1, 0);
       end
     endfunction
 
@@ -860,6 +930,11 @@ package fre_ref_pkg;
         if (record.walked) begin
           walking[record.slice]--;
         end
+      end
+
+      if (sent.kind == KIND_FRAGMENT && key_open.exists(key_name(sent.key))) begin
+        key_open[key_name(sent.key)]--;
+        key_out_cycle[key_name(sent.key)] = edge_count;
       end
 
       // first fragment ahead of its held ones

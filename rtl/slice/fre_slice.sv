@@ -882,11 +882,17 @@ module fre_slice
 
   // check the pipeline invariants
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) !(r3_valid && r4_stay));
-  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) load_phase |-> !(|(table_hit & r4_mask)));
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) table_read |-> even);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) apply_lookup && !r4_view[86] |-> r4_view[85:0] == '0);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) wb_write |-> odd);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) release_pending <= 4'(RELEASE_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) walk_reserved <= 4'(WALK_DEPTH));
+
+  // A loaded miss can find its own key on a masked way only when a slot of another key has
+  // taken the way over from a freed entry, whose old words the RAM still holds.
+  for (genvar s = 0; s < PENDING_SLOTS; s++) begin : g_masked_hit
+    assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed)
+      load_phase && r4_bucket_match[s] && table_hit[u_window.way[s]] |-> u_window.key[s] != r4_req.key);
+  end
 
 endmodule

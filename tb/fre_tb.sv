@@ -1651,6 +1651,10 @@ module fre_tb;
       pulse_core_reset(0.3);
       ready_percent = 100;
       configure(2, 0, 1, 1);
+
+      // Wait for the table clear, since the expiry check counts from acceptance and a
+      // fragment held up by the clear would look as if it had expired early.
+      cycles(400);
       model.strict_ageing = 1;
       make_tracked(handles, keys, 32, -1);
       wait_all(handles, us_cycles(6.0));
@@ -1678,6 +1682,7 @@ module fre_tb;
     cycles(20);
     scan_mode = 1'b0;
     configure(2, 0, 1, 1);
+    cycles(400);
     model.strict_ageing = 1;
     begin
       int handles[$];

@@ -3,7 +3,7 @@
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 0.73529
 BENCH_RUNS := workload latency late_first same_bucket full overlap ageing core_reset timebase_reset \
-              both_resets random victim
+              both_resets random victim way_takeover reset_settings release_path_full
 BENCH_DESIGN ?= rtl/fre_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/models/*.sv) \
                 $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_SOURCES := tb/fre_ref_pkg.sv tb/fre_stim_pkg.sv tb/fre_tb.sv

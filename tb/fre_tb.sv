@@ -1961,6 +1961,320 @@ module fre_tb;
     drain();
   endtask
 
+  // Fill the four ways of a bucket with held entries and give the slots time to write back.
+  task automatic fill_bucket(ref fre_key_t owners[4], ref logic [31:0] owner_ports[4], input int slice,
+                             input int bucket);
+    for (int index = 0; index < 4; index++) begin
+      owners[index] = key_for(slice, bucket);
+      owner_ports[index] = random_ports(rng);
+      for (int part = 1; part < 4; part++) begin
+        void'(send(piece(owners[index], part, 4, 512, owner_ports[index])));
+      end
+    end
+    wait_out(2000);
+    cycles(200);
+  endtask
+
+  // Complete an entry of a full bucket and send a new key of the bucket behind it. The new key
+  // must take over the freed way at once, whether the freed slot is pinned by a walk or not.
+  // Then the old key misses while the new owner still holds the way, so its row read finds
+  // its own old key on a way that the window masks.
+  task automatic run_way_takeover();
+    fre_key_t owners[4];
+    logic [31:0] owner_ports[4];
+    fre_key_t taker;
+    logic [31:0] taker_ports;
+    int bucket;
+    int taker_handle;
+
+    // the freed slot pinned by its walk, the new key right behind or a few cycles later
+    note("case takeover-behind-completion: a new key behind the completing fragment of a full bucket");
+    for (int variant = 0; variant < 8; variant++) begin
+      bucket = 20 + variant;
+      fill_bucket(owners, owner_ports, variant % 4, bucket);
+      void'(send(piece(owners[variant % 4], 0, 4, 512, owner_ports[variant % 4])));
+      if (variant >= 4) begin
+        wait_sent(200);
+        cycles(2 * variant - 7);
+      end
+      taker = key_for(variant % 4, bucket);
+      taker_handle = send(fragment(taker, 1480, 100, 0, 32'd0));
+      wait_out(2000);
+      if (model.records[taker_handle].state != ST_HELD) begin
+        model.fail($sformatf("takeover variant %0d: the new key's fragment was not held", variant));
+      end
+
+      // release the other owners and the new key
+      foreach (owners[index]) begin
+        if (index != variant % 4) begin
+          void'(send(piece(owners[index], 0, 4, 512, owner_ports[index])));
+        end
+      end
+      void'(send(fragment(taker, 0, 1480, 1, random_ports(rng))));
+      wait_out(2000);
+    end
+
+    // a freed slot that no walk pins: the last fragment completes a forwarded entry
+    note("case takeover-unpinned: a new key behind the last fragment of a full bucket");
+    for (int gap = 0; gap < 6; gap++) begin
+      bucket = 40 + gap;
+      for (int index = 0; index < 4; index++) begin
+        owners[index] = key_for(gap % 4, bucket);
+        owner_ports[index] = random_ports(rng);
+        void'(send(piece(owners[index], 0, 4, 512, owner_ports[index])));
+        void'(send(piece(owners[index], 1, 4, 512, 32'd0)));
+      end
+      wait_out(2000);
+      cycles(200);
+      void'(send(piece(owners[0], 2, 4, 512, 32'd0)));
+      void'(send(piece(owners[0], 3, 4, 512, 32'd0)));
+      wait_sent(200);
+      cycles(gap);
+      taker = key_for(gap % 4, bucket);
+      taker_handle = send(fragment(taker, 0, 800, 1, random_ports(rng)));
+      wait_out(2000);
+      if (model.records[taker_handle].seen_code != CODE_FORWARDED) begin
+        model.fail($sformatf("takeover gap %0d: the new key's first fragment left with code %0d", gap,
+                             model.records[taker_handle].seen_code));
+      end
+      for (int index = 1; index < 4; index++) begin
+        void'(send(piece(owners[index], 2, 4, 512, 32'd0)));
+        void'(send(piece(owners[index], 3, 4, 512, 32'd0)));
+      end
+      wait_out(2000);
+    end
+
+    // The new owner keeps its slot with a fragment every 40 cycles. The old key then misses
+    // and finds its stale copy on the masked way, first in a full bucket, where it leaves with
+    // code 3, then after another owner has completed, where it takes that way.
+    note("case masked-own-key: the old key misses while the new owner holds its way");
+    for (int variant = 0; variant < 8; variant++) begin
+      int old_index;
+      bucket = 60 + variant;
+      old_index = variant % 4;
+      fill_bucket(owners, owner_ports, variant % 4, bucket);
+      taker = key_for(variant % 4, bucket);
+      taker_ports = random_ports(rng);
+      void'(send(piece(owners[old_index], 0, 4, 512, owner_ports[old_index])));
+      void'(send(span(taker, 0, 800, 1, taker_ports)));
+      for (int step = 0; step < 12; step++) begin
+        wait_sent(200);
+        cycles(40);
+        void'(send(span(taker, 800 + 8 * step, 808 + 8 * step, 1, 32'd0)));
+        if (step == 2 && variant >= 4) begin
+          void'(send(piece(owners[(old_index + 1) % 4], 0, 4, 512, owner_ports[(old_index + 1) % 4])));
+        end
+        if (step == 6) begin
+          void'(send(piece(owners[old_index], 1, 4, 512, 32'd0)));
+        end
+      end
+      wait_out(2000);
+      foreach (owners[index]) begin
+        if (index != old_index && !(variant >= 4 && index == (old_index + 1) % 4)) begin
+          void'(send(piece(owners[index], 0, 4, 512, owner_ports[index])));
+        end
+      end
+      wait_out(2000);
+    end
+    drain();
+  endtask
+
+  // After a core reset the settings are their reset values, with no configuration packet:
+  // the overlap check is on and the ager expires an entry after 30 units of 1,024 us. The
+  // timebase runs at 2.2 core cycles a microsecond, so that the run takes
+  // seconds, not the 30 ms that the reset unit needs at 100 MHz.
+  task automatic run_reset_settings();
+    int handles[$];
+    fre_key_t keys[$];
+    fre_key_t key;
+    int start;
+    real tick_ns;
+
+    // settings that the reset must undo
+    configure(1, 0, 0, 0);
+    pulse_core_reset(0.3);
+    tick_ns = 2.2 * period_ns;
+    timebase_period_ns = tick_ns / 100.0;
+    note($sformatf("timebase at %0.3f ns a microsecond", tick_ns));
+    cycles(20);
+
+    // the overlap check is on again
+    key = key_for(0);
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    wait_out(2000);
+
+    // one held fragment in every slice, and nothing may leave before 29 units
+    for (int slice = 0; slice < 4; slice++) begin
+      keys.push_back(key_for(slice));
+      handles.push_back(send(fragment(keys[slice], 1480, 200, 0, 32'd0)));
+    end
+    wait_sent(2000);
+    start = cycle;
+    while (first_done(handles) < 0 && real'(cycle - start) * period_ns < 31.0 * 1024.0 * tick_ns) begin
+      cycles(1000);
+    end
+    note($sformatf("first held fragment released after %0.1f units", real'(cycle - start) * period_ns /
+                   (1024.0 * tick_ns)));
+    wait_all(handles, int'(2048.0 * tick_ns / period_ns));
+    foreach (handles[index]) begin
+      if (model.records[handles[index]].state == ST_DONE &&
+          model.records[handles[index]].seen_code != CODE_TIMEOUT) begin
+        model.fail($sformatf("handle %0d left with code %0d, expected the timeout code", handles[index],
+                             model.records[handles[index]].seen_code));
+      end
+    end
+    timebase_period_ns = 10.0;
+  endtask
+
+  // Stop lookup until slice 0's release path and the merge chain are full, and keep offering
+  // slice 0 fragments that must leave: forwarded pieces of datagrams whose first fragment has
+  // passed, first fragments that release held lists, and first fragments that complete a
+  // datagram with a copy of a held piece right behind them. The block may stall ingress or
+  // take the fragments in while the path is full, so the run counts both, and checks what
+  // leaves once lookup is ready again.
+  task automatic run_release_path_full();
+    fre_key_t held_keys[$];
+    logic [31:0] held_ports[$];
+    fre_key_t open_keys[$];
+    logic [31:0] open_ports[$];
+    int open_sent[$];
+    fre_key_t listed_keys[$];
+    logic [31:0] listed_ports[$];
+    int first_lists[$][$];
+    int second_lists[$][$];
+    int handle;
+    int held_next;
+    int listed_next;
+    int second_next;
+    int stop_cycle;
+    int full_cycles;
+    int stalled;
+    int accepted;
+    int offered;
+    int resume_cycles;
+    int queued;
+
+    // 48 datagrams with three pieces held, 24 forwarding on, and 4 with 20 held that
+    // complete on their first fragment, each in a bucket of its own
+    note("held, open and completing datagrams in slice 0");
+    for (int index = 0; index < 48; index++) begin
+      held_keys.push_back(key_for(0, index));
+      held_ports.push_back(random_ports(rng));
+      for (int part = 1; part <= 3; part++) begin
+        void'(send(piece(held_keys[index], part, 6, 512, held_ports[index])));
+      end
+    end
+    for (int index = 0; index < 24; index++) begin
+      open_keys.push_back(key_for(0, 100 + index));
+      open_ports.push_back(random_ports(rng));
+      open_sent.push_back(0);
+      void'(send(span(open_keys[index], 0, 1480, 1, open_ports[index])));
+    end
+    for (int index = 0; index < 4; index++) begin
+      int list[$];
+      listed_keys.push_back(key_for(0, 200 + index));
+      listed_ports.push_back(random_ports(rng));
+      for (int part = 1; part <= 20; part++) begin
+        list.push_back(send(piece(listed_keys[index], part, 21, 600, listed_ports[index])));
+      end
+      first_lists.push_back(list);
+      second_lists.push_back('{});
+    end
+    wait_out(5000);
+
+    // Stop lookup and offer a descriptor on every cycle, mostly forwarded pieces. Every
+    // eighth is the first fragment of a held datagram, and five later comes a forwarded
+    // piece of that datagram. Every 64 steps a listed datagram completes on its first
+    // fragment with two copies of held pieces right behind it, which start a new entry, and
+    // 24 steps later that entry's first fragment releases the copies.
+    note("lookup stopped, releasable fragments offered on every cycle");
+    ready_percent = 0;
+    stop_cycle = cycle;
+    held_next = 0;
+    listed_next = 0;
+    second_next = 0;
+    for (int step = 0; step < 2400; step++) begin
+      if (step % 64 == 40 && listed_next < listed_keys.size()) begin
+        void'(send(piece(listed_keys[listed_next], 0, 21, 600, listed_ports[listed_next])));
+        second_lists[listed_next].push_back(send(piece(listed_keys[listed_next], 5, 21, 600, 32'd0)));
+        second_lists[listed_next].push_back(send(piece(listed_keys[listed_next], 7, 21, 600, 32'd0)));
+        listed_next++;
+      end else if (step % 64 == 0 && second_next < listed_next) begin
+        void'(send(piece(listed_keys[second_next], 0, 21, 600, listed_ports[second_next])));
+        second_next++;
+      end else if (step % 8 == 3 && held_next < held_keys.size()) begin
+        void'(send(piece(held_keys[held_next], 0, 6, 512, held_ports[held_next])));
+        held_next++;
+      end else if (step % 8 == 0 && held_next > 0 && step / 8 - 1 < held_keys.size()) begin
+        void'(send(piece(held_keys[step / 8 - 1], 4, 6, 512, 32'd0)));
+      end else begin
+        int index;
+        index = step % open_keys.size();
+        void'(send(fragment(open_keys[index], 1480 + 64 * open_sent[index], 64, 1, 32'd0)));
+        open_sent[index]++;
+      end
+    end
+
+    // Count from 600 cycles after the stop, when ingress has offered more fragments than
+    // the release FIFO, the merge chain and the slice's queue hold together.
+    while (cycle < stop_cycle + 600) begin
+      @(negedge clk);
+    end
+    full_cycles = 1500;
+    stalled = 0;
+    accepted = 0;
+    offered = 0;
+    for (int step = 0; step < full_cycles; step++) begin
+      @(negedge clk);
+      offered += int'(in_valid);
+      stalled += int'(in_valid && !in_ready);
+      accepted += int'(in_valid && in_ready);
+    end
+    if (offered != full_cycles) begin
+      model.fail($sformatf("bench: ingress offered in %0d of %0d cycles while the path was full", offered,
+                           full_cycles));
+    end
+    note($sformatf("path full for %0d cycles: %0d stalled, %0d descriptors accepted", full_cycles, stalled,
+                   accepted));
+
+    // The block must take requests again soon after lookup is ready.
+    ready_percent = 100;
+    queued = send_queue.size();
+    resume_cycles = 0;
+    while (!(in_valid && in_ready) && resume_cycles < 200) begin
+      @(negedge clk);
+      resume_cycles++;
+    end
+    if (resume_cycles >= 200) begin
+      model.fail("ingress still stalled 200 cycles after lookup became ready");
+    end
+    note($sformatf("ingress took a descriptor %0d cycles after lookup became ready, %0d still queued",
+                   resume_cycles, queued));
+    wait_out(8 * queued + 5000);
+
+    // The list that completion walked leaves ahead of the new entry's list.
+    foreach (listed_keys[index]) begin
+      int latest;
+      latest = 0;
+      foreach (first_lists[index][part]) begin
+        if (model.records[first_lists[index][part]].out_cycle > latest) begin
+          latest = model.records[first_lists[index][part]].out_cycle;
+        end
+      end
+      foreach (second_lists[index][part]) begin
+        if (model.records[second_lists[index][part]].out_cycle <= latest) begin
+          model.fail($sformatf("key %s: handle %0d of the second list left at cycle %0d, before the first list ended at cycle %0d",
+                               key_label(listed_keys[index]), second_lists[index][part],
+                               model.records[second_lists[index][part]].out_cycle, latest));
+        end
+      end
+    end
+    drain();
+    $display("FIGURE release_full_stall_cycles %0d", stalled);
+    $display("FIGURE release_full_accepted %0d", accepted);
+  endtask
+
   // Run selection
 
   initial begin
@@ -2007,6 +2321,9 @@ module fre_tb;
       "both_resets": run_both_resets();
       "random": run_random();
       "victim": run_victim();
+      "way_takeover": run_way_takeover();
+      "reset_settings": run_reset_settings();
+      "release_path_full": run_release_path_full();
       default: model.fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -1987,6 +1987,29 @@ module fre_tb;
     int bucket;
     int taker_handle;
 
+    // The completing key's slot is the lowest free one, so held fragments of other keys in
+    // the slots below put it in every slot of the window in turn.
+    note("case takeover-every-slot: the freed slot at every index of the window");
+    for (int slot = 0; slot < PENDING_SLOTS - 1; slot++) begin
+      bucket = 100 + slot;
+      fill_bucket(owners, owner_ports, slot % 4, bucket);
+      for (int index = 0; index < slot; index++) begin
+        void'(send(fragment(key_for(slot % 4, 150 + index), 1480, 100, 0, 32'd0)));
+      end
+      void'(send(piece(owners[0], 0, 4, 512, owner_ports[0])));
+      taker = key_for(slot % 4, bucket);
+      taker_handle = send(fragment(taker, 1480, 100, 0, 32'd0));
+      wait_out(2000);
+      if (model.records[taker_handle].state != ST_HELD) begin
+        model.fail($sformatf("takeover from slot %0d: the new key's fragment was not held", slot));
+      end
+      for (int index = 1; index < 4; index++) begin
+        void'(send(piece(owners[index], 0, 4, 512, owner_ports[index])));
+      end
+      void'(send(fragment(taker, 0, 1480, 1, random_ports(rng))));
+      wait_out(2000);
+    end
+
     // the freed slot pinned by its walk, the new key right behind or a few cycles later
     note("case takeover-behind-completion: a new key behind the completing fragment of a full bucket");
     for (int variant = 0; variant < 8; variant++) begin
@@ -2090,8 +2113,15 @@ module fre_tb;
     int start;
     real tick_ns;
 
-    // settings that the reset must undo
+    // Settings that the reset must undo. A second first fragment in every slice, which the
+    // overlap check would poison, shows that the packet has reached the slices.
     configure(1, 0, 0, 0);
+    for (int slice = 0; slice < 4; slice++) begin
+      key = key_for(slice);
+      void'(send(span(key, 0, 800, 1, random_ports(rng))));
+      void'(send(span(key, 0, 800, 1, random_ports(rng))));
+    end
+    wait_out(2000);
     pulse_core_reset(0.3);
     tick_ns = 2.2 * period_ns;
     timebase_period_ns = tick_ns / 100.0;

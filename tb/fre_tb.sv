@@ -1151,6 +1151,7 @@ module fre_tb;
         finish_run();
       end
     end
+    takeover_every_slot();
     drain();
   endtask
 
@@ -1975,26 +1976,41 @@ module fre_tb;
     cycles(200);
   endtask
 
-  // Complete an entry of a full bucket and send a new key of the bucket behind it. The new key
-  // must take over the freed way at once, whether the freed slot is pinned by a walk or not.
-  // Then the old key misses while the new owner still holds the way, so its row read finds
-  // its own old key on a way that the window masks.
-  task automatic run_way_takeover();
+  // first bucket from start on that holds no entry in the model
+  function automatic int empty_bucket(int slice, int start);
+    for (int step = 0; step < 256; step++) begin
+      ref_bucket state;
+      state = model.bucket_of(slice, (start + step) % 256);
+      if (state.sure + state.doubtful == 0) begin
+        return (start + step) % 256;
+      end
+    end
+    return start;
+  endfunction
+
+  // A new key right behind the completing fragment of a full bucket must take over the
+  // freed way, with the freed entry in every slot of the window in turn. The completing
+  // key's slot is the lowest free one, so held fragments of other keys fill the slots below.
+  task automatic takeover_every_slot();
     fre_key_t owners[4];
     logic [31:0] owner_ports[4];
     fre_key_t taker;
-    logic [31:0] taker_ports;
     int bucket;
+    int filler;
     int taker_handle;
-
-    // The completing key's slot is the lowest free one, so held fragments of other keys in
-    // the slots below put it in every slot of the window in turn.
-    note("case takeover-every-slot: the freed slot at every index of the window");
+    note("case takeover-every-slot: the freed way of every window slot taken over");
     for (int slot = 0; slot < PENDING_SLOTS - 1; slot++) begin
-      bucket = 100 + slot;
+      bucket = empty_bucket(slot % 4, 100 + slot);
       fill_bucket(owners, owner_ports, slot % 4, bucket);
+
+      // one held fragment in each of slot empty buckets, none of them the owners'
+      filler = bucket;
       for (int index = 0; index < slot; index++) begin
-        void'(send(fragment(key_for(slot % 4, 150 + index), 1480, 100, 0, 32'd0)));
+        filler = empty_bucket(slot % 4, filler + 1);
+        if (filler == bucket) begin
+          filler = empty_bucket(slot % 4, filler + 1);
+        end
+        void'(send(fragment(key_for(slot % 4, filler), 1480, 100, 0, 32'd0)));
       end
       void'(send(piece(owners[0], 0, 4, 512, owner_ports[0])));
       taker = key_for(slot % 4, bucket);
@@ -2009,6 +2025,19 @@ module fre_tb;
       void'(send(fragment(taker, 0, 1480, 1, random_ports(rng))));
       wait_out(2000);
     end
+  endtask
+
+  // Complete an entry of a full bucket and send a new key of the bucket behind it. The new key
+  // must take over the freed way at once, whether the freed slot is pinned by a walk or not.
+  // Then the old key misses while the new owner still holds the way, so its row read finds
+  // its own old key on a way that the window masks.
+  task automatic run_way_takeover();
+    fre_key_t owners[4];
+    logic [31:0] owner_ports[4];
+    fre_key_t taker;
+    logic [31:0] taker_ports;
+    int bucket;
+    int taker_handle;
 
     // the freed slot pinned by its walk, the new key right behind or a few cycles later
     note("case takeover-behind-completion: a new key behind the completing fragment of a full bucket");

@@ -952,7 +952,6 @@ module fre_slice
 
   // check the pipeline invariants
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) !(r3_valid && r4_stay));
-  assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) load_phase |-> !(|(table_hit & r4_mask)));
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) table_read |-> even);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) apply_lookup && !r4_view[86] |-> r4_view[85:0] == '0);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) wb_write |-> odd);
@@ -963,5 +962,12 @@ module fre_slice
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) park |-> hold_available);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) apply_lookup && r4_placed |-> !r4_walking);
   assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed) park && walk |-> walk_code == release_code);
+
+  // A loaded miss can find its own key on a masked way only when a slot of another key has
+  // taken the way over from a freed entry, whose old words the RAM still holds.
+  for (genvar s = 0; s < PENDING_SLOTS; s++) begin : g_masked_hit
+    assert property (@(posedge clk) disable iff (!rst_local_n || !checks_armed)
+      load_phase && r4_bucket_match[s] && table_hit[u_window.way[s]] |-> u_window.key[s] != r4_req.key);
+  end
 
 endmodule

@@ -143,7 +143,7 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,779
-   * - R5
+   * - L1
      - fre_top
      - GDS, reset synchronisers on the chains, FIFO over 8 banks
      - -8.0 (flow extraction), -5.0 (sign-off)
@@ -207,7 +207,7 @@ Records
 - `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)
 - `First routing and sign-off of both levels <routing_first.rst>`_ (R0 to R2)
 - `Second sign-off of both levels <signoff_second.rst>`_ (R3, R4)
-- `Reset synchronisers on the chains, FIFO over 8 banks <reset_scan_fifo.rst>`_ (R5)
+- `Reset synchronisers on the chains, FIFO over 8 banks <reset_scan_fifo.rst>`_ (L1)
 - `First ECO round at 1.41 GHz <eco_first.rst>`_ (E1, E2)
 - `Trial layout of release parking <parking_trial.rst>`_ (S3, P5)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_

@@ -60,7 +60,7 @@ global_route -start_incremental
 # slower again.
 upsize_broadcast_repeaters $broadcast_repeater_size
 
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
@@ -73,7 +73,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 # repair slew again
 # Hold repair ends some chains on a weak delay cell that drives the long
 # wires to two FIFO macros, up to 0.41 ns of slew against 0.32.
-repair_design
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 filler_placement $filler_cells
 global_connect

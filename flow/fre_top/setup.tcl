@@ -50,6 +50,17 @@ set m9_resistance 8.9e-3
 # placement
 set place_density 0.60
 
+# The output ports are repaired to this slew in ps. They have no limit of
+# their own, so with the library's 320 ps alone repair left the long nets to
+# the east-edge ports on BUFx2 stages, with 155 ps of slew before the pin and
+# up to 370 ps at it.
+set max_output_slew 80
+
+# Repair on routed wires keeps this share of the library's slew limit in
+# hand, because the nets that it changes are routed again and some long ones
+# then land on the thin lower layers.
+set route_slew_margin 20
+
 # The spine register that every slice taps is kept at the top of the
 # spine, halfway between the request pins of the outer slices.
 set spine_region_height 20.0

@@ -14,9 +14,14 @@ set reports [report_dir cts]
 # below shows.
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# read the constraints on the estimated tree
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so they are read once the
+# tree's wires are estimated.
 set ::clock_tree_built 1
-read_sdc $sdc_file
 estimate_parasitics -placement
+read_sdc $sdc_file
 
 # check the timebase tree
 set timebase_buffers 0
@@ -79,6 +84,7 @@ set_clock_uncertainty -hold $macro_hold_margin [macro_clock_pins]
 # estimates, paths into the slices' scan inputs got 40 ps more delay than
 # they needed, which sign-off then took from their setup.
 estimate_parasitics -placement
+read_sdc $sdc_file
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -19,6 +19,7 @@ set edge_blockages [block_macro_edges fakeregfile_128x64 M4 $macro_edge_strip]
 tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
 check_overflow $route_log
 estimate_parasitics -global_routing
+read_sdc $sdc_file
 report_corner_timing $reports global
 report_clock_balance $reports global $clock_balance_corners
 

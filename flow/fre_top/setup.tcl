@@ -337,13 +337,16 @@ proc check_overflow {route_log} {
   error "route: no congestion total in the global route log"
 }
 
-# Extract the routed wires and give the timer their parasitics at both corners
+# Extract the routed wires, give the timer their parasitics at both corners
+# and read the constraints again, so that the port budgets count from the
+# register that is nearest the mean on these wires, as at sign-off
 proc annotate_extracted {spef_file} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef_file
   foreach corner {ss ff} {
     read_spef -corner $corner $spef_file
   }
+  read_sdc $::sdc_file
 }
 
 # Routing obstructions on one layer over both side strips of every macro of

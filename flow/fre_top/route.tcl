@@ -75,6 +75,12 @@ repair_timing -setup -setup_margin $route_setup_margin
 # Hold repair ends some chains on a weak delay cell that drives the long
 # wires to two FIFO macros, up to 0.41 ns of slew against 0.32.
 repair_design -slew_margin $route_slew_margin
+
+# size up the broadcast's repeaters once more
+# The repairs above put BUFx2 and BUFx3 stages back on the broadcast, with
+# slews of 95 to 130 ps on 20 to 35 fF, and the last of them set the path
+# to the outer slices.
+upsize_broadcast_repeaters $broadcast_repeater_size
 detailed_placement
 filler_placement $filler_cells
 global_connect

@@ -58,6 +58,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Options that only one tool takes, such as a bound on skew, come from its cts hook.
 set clock_tree_options {}
 set clock_spread 60
+
+# The leaves aim at this slew in ps at SS. Clock gates whose registers span
+# the slice set the depth of the tree, and with leaves at 37.5 ps it took
+# eleven levels and a mean of 357.5 ps. At 50 ps it takes nine, with a mean
+# of 327.1 ps and a spread of 57.9 ps after routing, and about 64 ps of slew
+# at SS, which is some 55 ps at TT against sign-off's 60 ps.
+set clock_leaf_slew 50
 set hold_margin 10
 
 # The platform bars the delay cells with the other weak cells. Hold repair may

@@ -46,6 +46,7 @@ foreach blockage $edge_blockages {
   odb::dbObstruction_destroy $blockage
 }
 detailed_route -output_drc $reports/drc_cleared.rpt -verbose 1
+close_route $reports/drc_cleared.rpt
 
 # repair timing on the extracted wires
 set spef_file $results_dir/route/$design.spef
@@ -91,9 +92,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # With the straps at 2.7 um the repairs' routing left four violations at a FIFO macro's corner and on M2; the
 # router clears such leftovers from the routed state.
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-for {set pass 1} {$pass <= 2 && [report_route_violations $reports/drc.rpt] > 0} {incr pass} {
-  detailed_route -output_drc $reports/drc.rpt -verbose 1
-}
+close_route $reports/drc.rpt
 report_route_violations $reports/drc.rpt
 
 # time the routed wires

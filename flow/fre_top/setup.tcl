@@ -134,6 +134,12 @@ set route_setup_margin 35
 set broadcast_repeater_size x6f
 set macro_edge_strip 0.1
 
+# Where further passes of the router leave violations, the nets with a pin
+# this close to one, in microns, are routed anew. Two violations at a
+# register file's pin column outlasted 20 rounds of the router, and routing
+# the 21 nets around them from scratch cleared them.
+set reroute_distance 1.5
+
 # The filler placer matches the threshold voltage of the cells beside each gap,
 # so every flavour needs its own fillers.
 set filler_cells {}
@@ -347,6 +353,64 @@ proc annotate_extracted {spef_file} {
     read_spef -corner $corner $spef_file
   }
   read_sdc $::sdc_file
+}
+
+# Boxes {x0 y0 x1 y1} in microns of the violations in a router report
+proc violation_boxes {report_file} {
+  set boxes {}
+  set file [open $report_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# Take the wires off every signal and clock net with a pin within a distance
+# in microns of a violation, and return how many nets lost theirs
+proc clear_nets_near {boxes distance} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[microns [$pin xMax]] >= $x0 - $distance && [microns [$pin xMin]] <= $x1 + $distance &&
+            [microns [$pin yMax]] >= $y0 - $distance && [microns [$pin yMin]] <= $y1 + $distance} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Route again where the router left violations: up to two more passes, and
+# then once more with the wires taken off the nets next to what is left
+proc close_route {report_file} {
+  for {set pass 1} {$pass <= 2 && [report_route_violations $report_file] > 0} {incr pass} {
+    detailed_route -output_drc $report_file -verbose 1
+  }
+  if {[report_route_violations $report_file] == 0} {
+    return
+  }
+  set count [clear_nets_near [violation_boxes $report_file] $::reroute_distance]
+  puts "route: wires of $count nets near the violations taken off"
+  detailed_route -output_drc $report_file -verbose 1
 }
 
 # Routing obstructions on one layer over both side strips of every macro of

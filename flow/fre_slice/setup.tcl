@@ -81,6 +81,10 @@ set min_clock_layer M4
 set max_layer M6
 set layer_adjustment 0.25
 
+# Repair on global routes keeps this share of the library's slew limit in
+# hand for the detailed routes and sign-off's extraction.
+set route_slew_margin 20
+
 # The filler placer matches the threshold voltage of the cells beside each gap,
 # so every flavour needs its own fillers.
 set filler_cells {}

@@ -18,15 +18,8 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $chain_ports $reset_ports $scan_chain_limit $reports/scan_chains.rpt
 
 # buffer scan_en
-# Keep the tree's cells and nets as built. Case analysis holds scan_en
-# constant, so the repairs saw no slew on it: the tree stage put inverter
-# pairs on its nets and routing shrank one to INVx1, which drove ten
-# inverters at 367 ps at sign-off.
 buffer_port_tree scan_en $scan_enable_buffer $scan_enable_fanout
 report_port_tree scan_en
-set scan_enable_tree [get_cells scan_en_tree_*]
-set_dont_touch $scan_enable_tree
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_enable_tree -filter "direction == output"]]
 
 # buffer every port but the clock
 # The port nets are then held, because later repairs otherwise hang logic and

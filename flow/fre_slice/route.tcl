@@ -17,14 +17,14 @@ report_corner_timing $reports global
 
 # repair on the global routes
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin
+repair_slew_with_scan_enable $route_slew_margin
 repair_timing -setup
 
 # repair slew again, ahead of hold
-# Setup repair builds fan-out trees of its own, and one INVx1 that drove 21
-# inverters read 361 ps of slew at sign-off against 0.32 ns. After hold
-# repair this pass cost one end 17 ps of hold at FF.
-repair_design -slew_margin $route_slew_margin
+# Setup repair builds fan-out trees of its own, and one INVx1 on the scan_en
+# tree that drove ten inverters read 367 ps of slew at sign-off against
+# 0.32 ns. After hold repair this pass cost one end 17 ps of hold at FF.
+repair_slew_with_scan_enable $route_slew_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

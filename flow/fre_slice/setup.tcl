@@ -100,6 +100,15 @@ set scan_chain_limit 1000
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 
+# Repair slew and load with scan_en free. Case analysis holds it constant,
+# so repair sees no slew on its tree, while sign-off reads the tree's slews
+# in every mode. Held as built instead, the tree read 477 ps there.
+proc repair_slew_with_scan_enable {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Scan chains by clock: every scan port of the netlist shifts on clk
 proc scan_chain_ports {} {
   return [dict create clk [bus_indices scan_in]]

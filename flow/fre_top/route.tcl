@@ -72,10 +72,14 @@ repair_timing -hold -hold_margin $hold_margin
 # short of setup at SS, where a second setup pass resized them and found 60 ps.
 repair_timing -setup -setup_margin $route_setup_margin
 
-# repair slew again
+# repair slew again, with scan_en free
 # Hold repair ends some chains on a weak delay cell that drives the long
-# wires to two FIFO macros, up to 0.41 ns of slew against 0.32.
+# wires to two FIFO macros, up to 0.41 ns of slew against 0.32. Case
+# analysis holds scan_en constant, so repair sees no slew on its tree, where
+# sign-off read 357 ps at two buffers of the tree.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # size up the broadcast's repeaters once more
 # The repairs above put BUFx2 and BUFx3 stages back on the broadcast, with

@@ -1100,8 +1100,8 @@ Clock tree
 ----------
 
 The clock enters on the south edge near the middle. The top's tree is a
-balanced trunk along the spine to the four slice clock pins. The budget at SS
-is:
+balanced trunk along the spine to the four slice clock pins. The budget at SS,
+in late arrivals with the 5% derate, is:
 
 .. list-table::
    :header-rows: 1
@@ -1110,20 +1110,34 @@ is:
    * - Segment
      - Budget
    * - Clock port to each slice pin
-     - 280 ps at most, the four pins within 30 ps
+     - 250 ps at most, the four pins within 30 ps
    * - Slice pin to its sinks
-     - 300 ps mean, 60 ps spread
+     - 330 ps mean (300 ps midway between early and late), 60 ps spread
    * - Clock port to the top's registers and macros
-     - Balanced to the mean sink arrival of the slices (about 580 ps), within
+     - Balanced to the mean sink arrival of the slices (about 550 ps), within
        30 ps
 
-With the four pins between 250 and 280 ps, each slice's sinks lie within
-30 ps of its pin plus 300 ps, so all slice sinks arrive between 520 and
+With the four pins between 220 and 250 ps, each slice's sinks lie within
+30 ps of its pin plus 330 ps, so all slice sinks arrive between 520 and
 610 ps. The mean of the slices lies between 550 and 580 ps, so the top's sinks
 stay inside the same range. The budget therefore gives at most 610 ps of
-insertion (30 ps under the limit) and 90 ps of skew (30 ps under). Because the
-top's skew report counts only its registers, the flat clock script measures
-insertion and skew over both levels.
+insertion (30 ps under the limit, which the ECO revision may spend on resized
+tree cells) and 90 ps of skew (30 ps under). Because the top's skew report
+counts only its registers, the flat clock script measures insertion and skew
+over both levels.
+
+The plan first gave the slice 300 ps and the trunk 280 ps, with the same
+totals but without saying how the arrivals count, and the slice came to 357.5
+ps in late arrivals (331 ps midway). The slice's depth is set by the clock
+gates whose registers span the whole slice (``u_release.g_store``,
+``u_window.g_slot[*].u_key_gate`` and ``u_fifo.g_store``), because the tree
+balances every other branch against their subtrees. With leaves built for 37.5
+ps of slew the slice took eleven levels and 357.5 ps. Leaves at 50 ps give
+nine levels and about 327 ps (300 ps midway), with the clock slew at TT at 56
+ps against sign-off's 60 ps. Leaves at 60 ps came to 325 ps after routing and
+leaves at 75 ps to 308 ps at the tree stage, but the slew of either at TT
+would pass that limit. The trunk to the slice pins, one delay buffer included,
+takes 220 to 250 ps.
 
 Power grid and IR drop
 ----------------------

@@ -21,20 +21,21 @@ Clocks
    * - ``clk``
      - 1.36 GHz (base), 1.41 GHz (ECO revision), 100 MHz in scan shift
      - Enters at the middle of the south edge. The block's own tree adds
-       about 580 ps on average, and at most 640 ps, to its sinks.
+       about 530 ps on average at SS, and at most 640 ps, to its sinks.
    * - ``tb_clk``
      - 100 MHz
      - The chip timebase, asynchronous to ``clk``. Ageing counts its
        microseconds, so it must run whenever entries should age.
 
-Balance the chip's tree to the block's mean insertion of about 580 ps. The
-block keeps its skew within 120 ps at every corner.
+Balance the chip's tree to the block's mean insertion of about 530 ps at SS.
+The block keeps its skew within 120 ps at every corner.
 
 Port timing
 -----------
 
 The block's constraints assume these budgets at its pins, measured from the
-clock's mean arrival at the block's port registers:
+mean clock arrival over all of the block's registers, the slices' included.
+That is the mean insertion to which you balance the chip's tree:
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +55,18 @@ clock's mean arrival at the block's port registers:
      - 40% of the period in either direction
 
 Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R`` and every output
-as loaded with 5 fF. ``in_ready`` and ``out_valid`` come straight from flops,
-and no path runs combinationally from an input to an output.
+as loaded with 5 fF, and every output switches within 80 ps at SS.
+``in_ready`` and ``out_valid`` come straight from flops, and no path runs
+combinationally from an input to an output.
+
+The block's own sign-off times the top level with the slices as timing
+models, so its mean takes in the top's registers alone, and its reference
+register shares most of its clock path with the port registers. The common
+part of that path is credited back, about 50 ps on the lookup outputs, which
+your chip's tree does not give. The flat timing of the block with its slices
+counts from the mean that you see, with a reference register inside a slice
+whose clock path leaves the top's tree near its root, so that figure is the
+one that holds at the pins.
 
 Resets
 ======

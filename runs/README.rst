@@ -143,6 +143,26 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,779
+   * - R5
+     - fre_slice
+     - GDS, clock leaves at 50 ps
+     - +14.7 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 56.1%
+     - 13,103
+   * - R6
+     - fre_top
+     - GDS, output slew 80 ps, broadcast sized after the repairs
+     - +2.6 (flow extraction), +10.8 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 7,691
 
 Synthesis slack (S1, S2) is by ideal clocks and wires by fan-out alone,
 before any repair. The top's utilisation counts the four slices as macros, so
@@ -155,6 +175,7 @@ Records
 - `Trial placement at 1.36 GHz <placement_trial.rst>`_ (P1 to P4, C1)
 - `First routing and sign-off of both levels <routing_first.rst>`_ (R0 to R2)
 - `Second sign-off of both levels <signoff_second.rst>`_ (R3, R4)
+- `Timing closure of the layout flow <closure_timing.rst>`_ (R5, R6)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

@@ -263,7 +263,7 @@ Results
      - ``make check-flat-timing``
    * - Worst slew at an output port, SS
      - 369 ps (STA)
-     - under 100 ps (STA, flat)
+     - 49.6 ps at ``out_data[77]`` (STA)
      - STA, flat
    * - Slice clock mean and spread (flow)
      - 357.5 ps, 55.8 ps

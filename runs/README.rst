@@ -173,6 +173,26 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,777
+   * - R5
+     - fre_slice
+     - GDS, clock leaves at 50 ps
+     - +14.7 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 56.1%
+     - 13,103
+   * - R6
+     - fre_top
+     - GDS, output slew 80 ps, broadcast sized after the repairs
+     - +2.6 (flow extraction), +10.8 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 7,691
 
    * - S3
      - fre_slice
@@ -210,6 +230,7 @@ Records
 - `Reset synchronisers on the chains, FIFO over 8 banks <reset_scan_fifo.rst>`_ (L1)
 - `First ECO round at 1.41 GHz <eco_first.rst>`_ (E1, E2)
 - `Trial layout of release parking <parking_trial.rst>`_ (S3, P5)
+- `Timing closure of the layout flow <closure_timing.rst>`_ (R5, R6)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

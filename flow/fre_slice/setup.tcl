@@ -58,6 +58,13 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Options that only one tool takes, such as a bound on skew, come from its cts hook.
 set clock_tree_options {}
 set clock_spread 60
+
+# The leaves aim at this slew in ps at SS. Clock gates whose registers span
+# the slice set the depth of the tree, and with leaves at 37.5 ps it took
+# eleven levels and a mean of 357.5 ps. At 50 ps it takes nine, with a mean
+# of 327.1 ps and a spread of 57.9 ps after routing, and about 64 ps of slew
+# at SS, which is some 55 ps at TT against sign-off's 60 ps.
+set clock_leaf_slew 50
 set hold_margin 10
 
 # The platform bars the delay cells with the other weak cells. Hold repair may
@@ -74,6 +81,10 @@ set min_clock_layer M4
 set max_layer M6
 set layer_adjustment 0.25
 
+# Repair on global routes keeps this share of the library's slew limit in
+# hand for the detailed routes and sign-off's extraction.
+set route_slew_margin 20
+
 # The filler placer matches the threshold voltage of the cells beside each gap,
 # so every flavour needs its own fillers.
 set filler_cells {}
@@ -88,6 +99,15 @@ set reset_ports {}
 set scan_chain_limit 1000
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+
+# Repair slew and load with scan_en free. Case analysis holds it constant,
+# so repair sees no slew on its tree, while sign-off reads the tree's slews
+# in every mode. Held as built instead, the tree read 477 ps there.
+proc repair_slew_with_scan_enable {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Scan chains by clock: every scan port of the netlist shifts on clk
 proc scan_chain_ports {} {

@@ -19,6 +19,7 @@ set edge_blockages [block_macro_edges fakeregfile_128x64 M4 $macro_edge_strip]
 tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
 check_overflow $route_log
 estimate_parasitics -global_routing
+read_sdc $sdc_file
 report_corner_timing $reports global
 report_clock_balance $reports global $clock_balance_corners
 
@@ -45,6 +46,7 @@ foreach blockage $edge_blockages {
   odb::dbObstruction_destroy $blockage
 }
 detailed_route -output_drc $reports/drc_cleared.rpt -verbose 1
+close_route $reports/drc_cleared.rpt
 
 # repair timing on the extracted wires
 set spef_file $results_dir/route/$design.spef
@@ -60,7 +62,7 @@ global_route -start_incremental
 # slower again.
 upsize_broadcast_repeaters $broadcast_repeater_size
 
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
@@ -70,10 +72,20 @@ repair_timing -hold -hold_margin $hold_margin
 # short of setup at SS, where a second setup pass resized them and found 60 ps.
 repair_timing -setup -setup_margin $route_setup_margin
 
-# repair slew again
+# repair slew again, with scan_en free
 # Hold repair ends some chains on a weak delay cell that drives the long
-# wires to two FIFO macros, up to 0.41 ns of slew against 0.32.
-repair_design
+# wires to two FIFO macros, up to 0.41 ns of slew against 0.32. Case
+# analysis holds scan_en constant, so repair sees no slew on its tree, where
+# sign-off read 357 ps at two buffers of the tree.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# size up the broadcast's repeaters once more
+# The repairs above put BUFx2 and BUFx3 stages back on the broadcast, with
+# slews of 95 to 130 ps on 20 to 35 fF, and the last of them set the path
+# to the outer slices.
+upsize_broadcast_repeaters $broadcast_repeater_size
 detailed_placement
 filler_placement $filler_cells
 global_connect
@@ -84,9 +96,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # With the straps at 2.7 um the repairs' routing left four violations at a FIFO macro's corner and on M2; the
 # router clears such leftovers from the routed state.
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-for {set pass 1} {$pass <= 2 && [report_route_violations $reports/drc.rpt] > 0} {incr pass} {
-  detailed_route -output_drc $reports/drc.rpt -verbose 1
-}
+close_route $reports/drc.rpt
 report_route_violations $reports/drc.rpt
 
 # time the routed wires

@@ -50,6 +50,17 @@ set m9_resistance 8.9e-3
 # placement
 set place_density 0.60
 
+# The output ports are repaired to this slew in ps. They have no limit of
+# their own, so with the library's 320 ps alone repair left the long nets to
+# the east-edge ports on BUFx2 stages, with 155 ps of slew before the pin and
+# up to 370 ps at it.
+set max_output_slew 80
+
+# Repair on routed wires keeps this share of the library's slew limit in
+# hand, because the nets that it changes are routed again and some long ones
+# then land on the thin lower layers.
+set route_slew_margin 20
+
 # The spine register that every slice taps is kept at the top of the
 # spine, halfway between the request pins of the outer slices.
 set spine_region_height 20.0
@@ -122,6 +133,12 @@ set max_layer M7
 set route_setup_margin 35
 set broadcast_repeater_size x6f
 set macro_edge_strip 0.1
+
+# Where further passes of the router leave violations, the nets with a pin
+# this close to one, in microns, are routed anew. Two violations at a
+# register file's pin column outlasted 20 rounds of the router, and routing
+# the 21 nets around them from scratch cleared them.
+set reroute_distance 1.5
 
 # The filler placer matches the threshold voltage of the cells beside each gap,
 # so every flavour needs its own fillers.
@@ -326,13 +343,74 @@ proc check_overflow {route_log} {
   error "route: no congestion total in the global route log"
 }
 
-# Extract the routed wires and give the timer their parasitics at both corners
+# Extract the routed wires, give the timer their parasitics at both corners
+# and read the constraints again, so that the port budgets count from the
+# register that is nearest the mean on these wires, as at sign-off
 proc annotate_extracted {spef_file} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef_file
   foreach corner {ss ff} {
     read_spef -corner $corner $spef_file
   }
+  read_sdc $::sdc_file
+}
+
+# Boxes {x0 y0 x1 y1} in microns of the violations in a router report
+proc violation_boxes {report_file} {
+  set boxes {}
+  set file [open $report_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# Take the wires off every signal and clock net with a pin within a distance
+# in microns of a violation, and return how many nets lost theirs
+proc clear_nets_near {boxes distance} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[microns [$pin xMax]] >= $x0 - $distance && [microns [$pin xMin]] <= $x1 + $distance &&
+            [microns [$pin yMax]] >= $y0 - $distance && [microns [$pin yMin]] <= $y1 + $distance} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Route again where the router left violations: up to two more passes, and
+# then once more with the wires taken off the nets next to what is left
+proc close_route {report_file} {
+  for {set pass 1} {$pass <= 2 && [report_route_violations $report_file] > 0} {incr pass} {
+    detailed_route -output_drc $report_file -verbose 1
+  }
+  if {[report_route_violations $report_file] == 0} {
+    return
+  }
+  set count [clear_nets_near [violation_boxes $report_file] $::reroute_distance]
+  puts "route: wires of $count nets near the violations taken off"
+  detailed_route -output_drc $report_file -verbose 1
 }
 
 # Routing obstructions on one layer over both side strips of every macro of

@@ -264,14 +264,16 @@ proc top_regions {} {
     spine_east [list [expr {$left + 2 * $third}] $bottom $right $spine]]
 }
 
-# Size the weak repeaters between the spine register and the slices'
-# request pins up to a master of the same threshold voltage
+# Size the weak repeaters ahead of the slices' input pins up to a master of
+# the same threshold voltage. Besides the spine's request broadcast, the
+# timebase's time_now runs the length of the spine to all four slices.
 proc upsize_broadcast_repeaters {size} {
   set seen {}
   set count 0
   foreach inst [slice_insts] {
     foreach iterm [$inst getITerms] {
-      if {![string match req_* [[$iterm getMTerm] getName]]} {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin_name eq "clk" || [string match scan_* $pin_name]} {
         continue
       }
       set net [$iterm getNet]
@@ -298,7 +300,7 @@ proc upsize_broadcast_repeaters {size} {
       }
     }
   }
-  puts "route: $count repeaters of the spine broadcast sized to $size"
+  puts "route: $count repeaters ahead of the slices' inputs sized to $size"
 }
 
 # Put a buffer beside every port whose net meets logic or a block pin with

@@ -96,7 +96,15 @@ jobs_running+=($!)
 # last netlist of the top against the RTL
 step equiv-fre_top make equiv-fre_top
 
+# the ECO revision on the base's final databases and its change count
+step eco make eco
+listed_step eco_changes make check-eco-changes
+
 wait "${jobs_running[@]}"
+
+# The ECO netlists against the RTL, once the base's proofs, which share their folders, are done.
+step equiv-eco-fre_slice make equiv-fre_slice EQUIV_NETLIST_fre_slice=build/fre_slice/eco/fre_slice.v
+step equiv-eco-fre_top make equiv-fre_top EQUIV_NETLIST_fre_top=build/fre_top/eco/fre_top.v
 
 # count the results
 passed=$(grep -l pass "$log_dir"/*.result | wc -l)

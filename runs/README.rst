@@ -231,6 +231,7 @@ Records
 - `First ECO round at 1.41 GHz <eco_first.rst>`_ (E1, E2)
 - `Trial layout of release parking <parking_trial.rst>`_ (S3, P5)
 - `Timing closure of the layout flow <closure_timing.rst>`_ (R5, R6)
+- `Slice slew after hold repair <slice_slew.rst>`_ (trial of route and final)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

@@ -193,6 +193,26 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,691
+   * - R7
+     - fre_slice
+     - GDS, release parking, whole sign-off run (commit 48af6ca)
+     - +10.2 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 56.9%
+     - 13,341
+   * - R8
+     - fre_top
+     - GDS against R7's views, whole sign-off run (commit 48af6ca)
+     - +29.4 (flow extraction), +20.2 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 7,667
 
    * - S3
      - fre_slice
@@ -232,6 +252,8 @@ Records
 - `Trial layout of release parking <parking_trial.rst>`_ (S3, P5)
 - `Timing closure of the layout flow <closure_timing.rst>`_ (R5, R6)
 - `Slice slew after hold repair <slice_slew.rst>`_ (trial of route and final)
+- `Throughput: release parking in the slice <closure_function.rst>`_ (bench and model)
+- `Whole sign-off runs after the closure <closure_signoff.rst>`_ (R7, R8)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

@@ -22,12 +22,12 @@ The slice's run passes 27 checks and fails one::
 The pin is the input of a hold buffer in front of ``wd_in[16]`` of the hold
 store's bank 2, at the far end of a write-data net that one BUFx6f drives
 across both hold-store channels. Hold repair put the buffer there after the
-flow's last slew repair, and no later step looked at slew. The fix, a slew
-pass after hold repair followed by a hold pass limited to the ends that then
-miss, is in the flow at the head of this landing (runs/slice_slew.rst). On a
-trial of route and final it passes sign-off's slack and electrical checks
-(setup +13.7 ps, hold +5.2 ps at FF, worst slew 0.2868 ns). The whole run on
-that layout is not made yet.
+flow's last slew repair, and no later step looked at slew. A slew pass after
+hold repair, followed by a hold pass limited to the ends that then miss,
+cleared it in the slice (runs/slice_slew.rst: setup +13.7 ps, hold +5.2 ps at
+FF, worst slew 0.2868 ns), but the top rebuilt against that slice failed its
+electrical check on three slew pins and a bare ``rst_n`` port, so the change
+is out of the flow and the miss stays listed.
 
 .. list-table::
    :header-rows: 1

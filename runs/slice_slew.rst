@@ -118,3 +118,28 @@ What failed or was not checked
   revision were not rebuilt against the new slice views.
 - The worst slew left is on the input ports' nets (``req_data[182]``, 286.8 ps
   at SS), which this change does not touch.
+
+The full rebuild and why the change is out of the flow
+======================================================
+
+Both levels were rebuilt from the change at commit 6f6d8ce. The slice came
+out as in the trial: ``signoff run signoff/fre_slice.toml --only
+slack,electrical -j 4`` (run ``head.slice_slack``) passed both groups with
+setup +13.7 ps, hold +5.2 ps at FF and a worst slew of 0.2868 ns. The top,
+synthesized again against the new slice views, then failed its own
+electrical check (run ``head.top_slack``), which passed on the layout of
+commit 48af6ca::
+
+    fail slew/func/SS: 3 pins over; worst _36523_/A2 0.3409 ns (at most 0.32), _36523_/A3 0.3409 ns
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+The slew is on a net that a repair buffer (a BUFx2) drives about 80 um to a
+merge stage's select, after the last repair on the top's extracted wires. The
+port buffer that ``rst_n`` had in front of the reset synchroniser was a
+repair buffer, not one of the flow's port buffers, and a later repair took it
+out. The flow buffers bare ports only once, at the clock tree. Both are
+causes in the top's flow that the slice's change only uncovered, and the
+layouts of this landing stay those of the whole runs (runs/closure_signoff.rst)
+until the top's flow buffers bare ports after its last repair and repairs
+slew on the final wires. The slice's change is taken out of the flow with
+them, and goes back in together with those two fixes.

@@ -86,6 +86,12 @@ set_case_analysis 0 [get_ports scan_en]
 # slews of 95 to 130 ps on 20 to 35 fF, and the last of them set the path
 # to the outer slices.
 upsize_broadcast_repeaters $broadcast_repeater_size
+
+# buffer the ports that the repairs left bare
+# A repair buffer stood in front of the reset synchroniser on rst_n at the
+# clock tree, so the port got none of its own there, and a later repair
+# took that buffer out.
+buffer_bare_ports $port_buffer
 detailed_placement
 filler_placement $filler_cells
 global_connect
@@ -99,9 +105,32 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1
 close_route $reports/drc.rpt
 report_route_violations $reports/drc.rpt
 
+# repair slew on the routed wires
+# A BUFx2 that the repairs put on a merge stage's select drove 80 um of wire
+# at 341 ps on the extracted wires, where its global route had read under
+# the margin. With scan_en free this pass sees both modes.
+annotate_extracted $spef_file
+report_corner_timing $reports routed_before_slew
+report_slew_violations $reports/slew_before.rpt
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+buffer_bare_ports $port_buffer
+detailed_placement
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+detailed_route -output_drc $reports/drc_slew.rpt -verbose 1
+close_route $reports/drc_slew.rpt
+report_route_violations $reports/drc_slew.rpt
+
 # time the routed wires
 annotate_extracted $spef_file
 report_corner_timing $reports routed
+report_slew_violations $reports/slew_routed.rpt
 report_clock_balance $reports routed $clock_balance_corners
 report_utilisation $reports
 

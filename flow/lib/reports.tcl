@@ -176,3 +176,18 @@ proc report_route_violations {report_file} {
   puts "route: $count violations left by the detailed router"
   return $count
 }
+
+# Pins over their slew limit, into a report and the log
+proc report_slew_violations {report_file} {
+  report_check_types -max_slew -violators > $report_file
+  set count 0
+  set file [open $report_file]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  puts "timing: $count pins over their slew limit"
+  return $count
+}

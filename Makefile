@@ -58,8 +58,11 @@ help:
 	@echo "make scan-shift          shift a pattern through every scan chain of both levels"
 	@echo "make four-state          reset each level from X and check its control outputs"
 	@echo "make eco                 the timing ECO of both levels on the base's final databases"
+	@echo "make handoff             the hand-off views of both revisions, with manifests, into build/handoff"
+	@echo "make handoff-base, handoff-eco"
+	@echo "                         the hand-off views of one revision"
 	@echo "make test-signoff-scripts, test-scan-shift, test-four-state, test-check-floorplan,"
-	@echo "  test-eco-changes"
+	@echo "  test-eco-changes, test-handoff"
 	@echo "                         run each check on its bad input, where it must fail"
 	@echo "make ci                  the checks of every landing"
 
@@ -166,7 +169,7 @@ SLVT_SHARE_LIMIT_PCT := 25
 SLICE_CHANNEL_LIMIT_UM := 12
 
 .PHONY: check-flat-timing check-clock-skew check-slvt-share check-slice-outline check-eco-changes \
-  test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-eco-changes \
+  test-flat-timing test-clock-skew test-slvt-share test-slice-outline test-eco-changes test-handoff \
   test-signoff-scripts
 
 # The checks read the routed top once it exists. make signoff sets
@@ -282,6 +285,40 @@ check-eco-changes:
 	$(call show_log,$(ECO_CHANGES_DIR)/fre_top.log,eco); \
 	exit $$status
 
+# hand-off views of each revision
+# The ECO revision's functional constraints are handed off under the base's file name, beside the shared
+# file that they source.
+HANDOFF_DIR := build/handoff
+HANDOFF_PERIOD_base := 735.29
+HANDOFF_PERIOD_eco := 709.22
+HANDOFF_FUNC_SDC_base = constraints/$(1).func.sdc
+HANDOFF_FUNC_SDC_eco = constraints/$(1).eco.func.sdc
+
+# views as NAME=SOURCE: $(1) revision, $(2) stage folder, $(3) slice views
+handoff_views = gds/fre_top.gds=build/fre_top/$(2)/fre_top.gds gds/fre_slice.gds=build/fre_slice/$(2)/fre_slice.gds \
+  lef/fre_slice.lef=$(3)/fre_slice.lef \
+  $(foreach corner,$(SLICE_VIEW_CORNERS),lib/fre_slice_$(corner).lib=$(3)/fre_slice_$(corner).lib) \
+  $(foreach level,$(LEVELS),netlist/$(level).v=build/$(level)/$(2)/$(level).v \
+    $(foreach corner,$(SLICE_VIEW_CORNERS),spef/$(level)_$(corner).spef=build/$(level)/$(2)/$(level).spef) \
+    sdc/$(level).func.sdc=$(call HANDOFF_FUNC_SDC_$(1),$(level)) sdc/$(level).shift.sdc=constraints/$(level).shift.sdc \
+    sdc/$(level).sdc=constraints/$(level).sdc)
+HANDOFF_VIEWS_base = $(call handoff_views,base,final,$(SLICE_VIEWS))
+HANDOFF_VIEWS_eco = $(call handoff_views,eco,eco,$(ECO_SLICE_VIEWS)) \
+  $(foreach level,$(LEVELS),changes/$(level)_round1.tsv=build/$(level)/eco/reports/changes.tsv)
+handoff_sources = $(sort $(foreach view,$(1),$(word 2,$(subst =, ,$(view)))))
+
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/MANIFEST: $$(call handoff_sources,$$(HANDOFF_VIEWS_$(1))) scripts/handoff.py
+	@python3 scripts/handoff.py --revision $(1) --period $(HANDOFF_PERIOD_$(1)) --out $$(@D) $$(HANDOFF_VIEWS_$(1))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_DIR)/$(1)/MANIFEST
+endef
+$(foreach revision,base eco,$(eval $(call handoff_rules,$(revision))))
+
+.PHONY: handoff
+handoff: handoff-base handoff-eco
+
 # bad inputs that each check must fail on
 TESTS_DIR := $(CHECKS_DIR)/tests
 LATE_CLOCK_DIR := $(TESTS_DIR)/flat_late_slice_clock
@@ -342,8 +379,20 @@ test-eco-changes: $(SLICE_STAGE_DIR)/fre_slice.def
 	@$(call show_log,$(ECO_CASE_DIR)/check.log,eco)
 	@$(call expect_failure,ECO change count,$(ECO_CASE_DIR)/check.log,^eco: FAIL fre_slice [0-9]+ of [0-9]+ base instances changed)
 
+HANDOFF_CASE_DIR := $(TESTS_DIR)/handoff_missing_view
+
+test-handoff:
+	@rm -rf $(HANDOFF_CASE_DIR)
+	@views=$$(tests/cases/handoff_missing_view/stand_in_views.sh $(HANDOFF_CASE_DIR)/stand_in $(HANDOFF_VIEWS_eco)); \
+	  if python3 scripts/handoff.py --revision eco --period $(HANDOFF_PERIOD_eco) --out $(HANDOFF_CASE_DIR)/eco \
+	    $$views > $(HANDOFF_CASE_DIR)/check.log 2>&1; then \
+	    echo "test: the hand-off check passed a revision without its TT Liberty"; exit 1; fi
+	@grep -E '^handoff: (FAIL|pass)' $(HANDOFF_CASE_DIR)/check.log || tail -5 $(HANDOFF_CASE_DIR)/check.log
+	@$(call expect_failure,hand-off view,$(HANDOFF_CASE_DIR)/check.log,^handoff: FAIL eco lib/fre_slice_tt.lib is not in the manifest)
+	@$(call expect_failure,hand-off period,$(HANDOFF_CASE_DIR)/check.log,^handoff: FAIL eco sdc/fre_top.func.sdc sets a clk period of 735.29 ps)
+
 test-signoff-scripts: test-flat-timing test-clock-skew test-slvt-share test-slice-outline \
-  test-eco-changes
+  test-eco-changes test-handoff
 
 # checks of every landing
 ci:

@@ -66,6 +66,9 @@ $(foreach level,fre_slice fre_top,\
   $(eval $(call layout_stage,$(level),route,$(FLOW_BUILD)/$(level)/cts/inputs.sha256))\
   $(eval $(call layout_stage,$(level),final,$(FLOW_BUILD)/$(level)/route/inputs.sha256)))
 
+# parasitics that the final stage writes beside its database
+$(foreach level,fre_slice fre_top,$(eval $(FLOW_BUILD)/$(level)/final/$(level).spef: $(FLOW_BUILD)/$(level)/final/$(level).odb ;))
+
 # libraries of the GDS merge
 PLATFORM_LAYOUT_DIR = $(FLOW_HOME)/platforms/asap7
 fre_slice_LEFS = $(PLATFORM_LAYOUT_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -168,8 +171,8 @@ $(FLOW_BUILD)/$(1)/eco/$(1).odb: $(FLOW_BUILD)/$(1)/eco/inputs.sha256 | $(FLOW_B
 	  > $(FLOW_BUILD)/$(1)/eco/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/eco/eco.log; exit 1; }
 	@grep -E '^(flow|timing|clock|utilisation|route|eco):' $(FLOW_BUILD)/$(1)/eco/eco.log || true
 
-$(FLOW_BUILD)/$(1)/eco/$(1).v $(FLOW_BUILD)/$(1)/eco/$(1).def $(FLOW_BUILD)/$(1)/eco/$(1).spef: \
-  $(FLOW_BUILD)/$(1)/eco/$(1).odb ;
+$(FLOW_BUILD)/$(1)/eco/$(1).v $(FLOW_BUILD)/$(1)/eco/$(1).def $(FLOW_BUILD)/$(1)/eco/$(1).spef \
+  $(FLOW_BUILD)/$(1)/eco/reports/changes.tsv: $(FLOW_BUILD)/$(1)/eco/$(1).odb ;
 
 $(FLOW_BUILD)/$(1)/eco/$(1).gds: $(FLOW_BUILD)/$(1)/eco/$(1).odb $(FLOW_DIR)/lib/gds.py $$(filter %.gds,$$($(1)_ECO_CELL_GDS))
 	@echo "layout: GDS of $(1) eco"

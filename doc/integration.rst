@@ -4,9 +4,63 @@ Lander-FRE integration notes
 
 Lander-FRE (``fre_top``) is one hard block, 768.4 by 384.2 um, that sits
 between the parser on its west edge and conntrack lookup on its east edge. Its
-clocks, resets and scan pins are on the south edge. These notes give what you
-must provide around it and what the project hands over. The ports are listed in
-the interface document and the limits in the specification, section Targets.
+clocks, resets and scan pins are on the south edge. The block comes in two
+revisions of the same RTL. The base revision is closed at 1.36 GHz. The ECO
+revision takes the base's routed databases to 1.41 GHz by sizing, threshold
+swaps, buffering and the moves that legalise them. It keeps the base's
+outline, pins, macros, power grid, clock tree structure and scan chains, so
+either revision drops into the same place on the chip. These notes give what you must provide around the
+block and what the project hands over. The ports are listed in the interface
+document and the limits in the specification, section Targets.
+
+Pins
+====
+
+Both revisions have the same pins in the same places. The supply pins ``VDD``
+and ``VSS`` are straps on M8 and M9 over the whole block. The signal pins are
+on the die edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 48
+
+   * - Ports
+     - Edge
+     - Layers
+     - Position
+   * - ``in_valid``, ``in_ready``, ``in_data``
+     - west
+     - M4, M6
+     - Within the spine, below the slices, ``in_data`` in bit order
+   * - ``out_valid``, ``out_ready``, ``out_data``
+     - east
+     - M4, M6
+     - Between the top of the release FIFO row and the top of the spine, not
+       in bit order
+   * - ``clk``
+     - south
+     - M5
+     - In the middle of the edge
+   * - ``tb_clk``, ``rst_n``, ``tb_rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in`` and ``scan_out`` 96 to 111
+     - south
+     - M3, M5
+     - Within 30 um of ``clk``
+   * - ``scan_in`` and ``scan_out`` 24 s to 24 s + 23
+     - south
+     - M3, M5
+     - Under slice s (``u_slice0`` in the west), between 35% and 65% of the
+       slice's width
+
+No chip signal can cross the block, because its signals use M1 to M7 and its
+grid M7 to M9. Take the exact pin shapes from the hand-off GDS, where they are
+drawn on the pin datatype of each layer.
+
+The slice's abstract and timing models come with the views, for tools that
+read the block by its hierarchy. A slice has all its signal pins on its south (spine) edge on M3 and
+M5, over the middle 60% of the edge, with ``clk`` on M5 in the middle,
+requests west of it and releases east of it. Its supply pins are on M6 and its
+signals use M1 to M6.
 
 Clocks
 ======
@@ -19,16 +73,22 @@ Clocks
      - Frequency
      - Notes
    * - ``clk``
-     - 1.36 GHz (base), 1.41 GHz (ECO revision), 100 MHz in scan shift
-     - Enters at the middle of the south edge. The block's own tree adds
-       about 530 ps on average at SS, and at most 640 ps, to its sinks.
+     - 1.36 GHz (735.29 ps) in the base revision, 1.41 GHz (709.22 ps) in
+       the ECO revision, 100 MHz in scan shift
+     - Enters at the middle of the south edge
    * - ``tb_clk``
-     - 100 MHz
+     - 100 MHz in both revisions
      - The chip timebase, asynchronous to ``clk``. Ageing counts its
        microseconds, so it must run whenever entries should age.
 
-Balance the chip's tree to the block's mean insertion of about 530 ps at SS.
-The block keeps its skew within 120 ps at every corner.
+The block's own tree runs from the ``clk`` pin to every register and macro of
+both levels. Its latest insertion must stay within 640 ps and its skew within
+120 ps at every corner. The measured figures of each revision are in Measured
+figures below. Balance the chip's tree to the block's mean sink arrival, which
+``make check-clock-skew`` prints for each level and corner. The plan puts it at
+550 to 580 ps at SS in late arrivals (specification, section Clock tree). The
+ECO revision may resize tree cells within the 640 ps, so take its own figure
+rather than the base's.
 
 Port timing
 -----------
@@ -39,20 +99,38 @@ That is the mean insertion to which you balance the chip's tree:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 34 20 20
 
    * - Ports
      - Budget outside the block
+     - Base
+     - ECO revision
    * - ``in_valid``, ``in_data``
      - The parser's path to the pin takes at most 45% of the period.
+     - 330.9 ps
+     - 319.1 ps
    * - ``in_ready``
      - The parser's path from the pin takes at most 45% of the period.
+     - 330.9 ps
+     - 319.1 ps
    * - ``out_valid``, ``out_data``
      - Lookup's path from the pin takes at most 40% of the period.
+     - 294.1 ps
+     - 283.7 ps
    * - ``out_ready``
      - Lookup's path to the pin takes at most 40% of the period.
-   * - Other ports
+     - 294.1 ps
+     - 283.7 ps
+   * - Other ports in ``func``
      - 40% of the period in either direction
+     - 294.1 ps
+     - 283.7 ps
+
+The minimum delay of every port is 0 against the same reference. The ports of
+the timebase chain (``scan_in[111]``, ``scan_out[111]``) count against
+``tb_clk`` instead. In ``shift`` the same shares apply to the 10 ns period. The resets
+are not timed against a clock. Their path into the synchronisers is bounded to
+one period of ``clk`` (735.3 ps, or 709.22 ps in the ECO revision).
 
 Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R`` and every output
 as loaded with 5 fF, and every output switches within 80 ps at SS.
@@ -75,7 +153,7 @@ Both resets are active low and may be asserted and released at any time. The
 block synchronises both edges of each in its own domain, so you need no
 reset synchroniser outside it. Each reset needs its clock running while it is
 low, for at least 4 cycles of that clock. The specification, section Resets,
-gives the reasoning.
+gives the reasoning. The reset sequence is the same in both revisions.
 
 At power-up:
 
@@ -132,9 +210,12 @@ The block has 112 chains of at most 1,000 flops, each on one clock. Chains 0
 to 95 are the slices' (chain c of slice s is number 24 s + c), 96 to 110 the
 top's ``clk`` chains and 111 its ``tb_clk`` chain. The chains pass through the
 kit's scan flops, whose output inverts, so take the order and polarity of each
-chain from the hand-off netlist. ``scan_en`` is also the test enable of the
-clock gates. No logic in the block reads ``scan_mode``, but drive it as the
-table shows, since the block's constraints assume it.
+chain from the hand-off netlist. The ECO revision keeps every chain in the
+base's order, but its round may give a scan flop another size or threshold
+voltage, so a test program must be generated from the netlist of the revision
+that it tests. ``scan_en`` is also the test enable of the clock gates. No
+logic in the block reads ``scan_mode``, but drive it as the table shows, since
+the block's constraints assume it.
 
 Reset in test
 -------------
@@ -161,44 +242,192 @@ shift. You can reset the block in test in two ways:
 Power
 =====
 
-The block's supply pins are on M8 and M9. Its signals use M1 to M7 and its grid
-M7 to M9, so no chip signal can cross it. The block's static IR-drop limit of
-3% a rail is measured from those pins, which its analysis treats as ideal, so
-the drop up to the pins belongs to the chip's own budget. For power analysis
-the block assumes 3 mW per ``fakeram_256x128``, 2 mW per ``fakeram_256x64``
-and 1.5 mW per ``fakeregfile_128x64``.
+The block is fed over its M8 and M9 pins. Its static IR-drop limit of 3% a rail
+is measured from those pins, which its analysis treats as ideal, so the drop
+up to the pins belongs to the chip's own budget. Inside the block the 3% is
+shared out because the drops of the two levels add. The top has 1%, from its
+M9 pins down to the slices' M6 pins and to its own cells, and each slice has
+2%, from its M6 pins to its cells. Both revisions keep the same grid.
+
+For power analysis the block assumes 3 mW per ``fakeram_256x128``, 2 mW per
+``fakeram_256x64`` and 1.5 mW per ``fakeregfile_128x64``. The top's analysis
+gives each ``fre_slice`` instance the power of the slice's own sign-off run,
+and counts a slice at nothing when no passing run of the slice is there. The
+figures that it used are in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run of the top
+     - Power of each slice
+     - Power of the block
+     - Drop at the top
+   * - R4 (commit 8c21980)
+     - 130.14 mW, from the slice's run R1
+     - about 630 mW
+     - 0.62% VDD, 0.46% VSS
+   * - R8 (commit 48af6ca)
+     - none, because the slice's run R7 failed
+     - 110.7 mW, the top alone
+     - 0.47% VDD, without the slices' current
+
+With its own figure from R7 (130.29 mW) the block draws about 630 mW. The
+power figures are for the sustained workload at TT.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views for each revision from a clean checkout:
+``make handoff`` builds the views of both revisions and collects them into
+``build/handoff/base`` and ``build/handoff/eco``. Make first builds every view
+that is missing or out of date, through the layout and the ECO round, and it
+never runs the sign-off command. ``make handoff-base`` and ``make handoff-eco``
+collect one revision. Each folder has this layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - The block's layout with the slices and the kit's cells and macros
-       merged in
-   * - LEF
-     - The block's abstract, with its pins and obstructions, and the slice's
-       abstract
-   * - Liberty
-     - Timing models at SS, TT and FF, each written from the routed database
-       in a session of its own
-   * - Netlist
-     - The final Verilog netlist with scan chains stitched
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - The constraints for ``func`` and ``shift``
+   * - ``gds/fre_top.gds``
+     - The block's layout with the slices and the kit's cells merged in
+   * - ``gds/fre_slice.gds``
+     - The slice's layout with the kit's cells merged in
+   * - ``lef/fre_slice.lef``
+     - The slice's abstract, with its pins and obstructions
+   * - ``lib/fre_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - The slice's timing models at SS, TT and FF, each written from the
+       routed database in a session of its own
+   * - ``netlist/fre_top.v``, ``netlist/fre_slice.v``
+     - The final Verilog netlists with the scan chains stitched
+   * - ``spef/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of each routed level, one file for each corner name
+   * - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
+     - The constraints of each mode, which both source ``sdc/LEVEL.sdc``
+   * - ``changes/LEVEL_round1.tsv``
+     - ECO revision only: the instances that the ECO round added, resized,
+       moved or removed, with their base and new masters
+   * - ``MANIFEST``
+     - Each file with the stage that wrote it, its source and its SHA-256
 
-The ECO revision comes with the list of instances changed in each round. Its
-outline, pins, macros, grid and clock tree structure are the base's, so it
-drops into the same place on the chip.
+The collecting script checks that the manifest lists every view above, that
+each file is there with its sum, and that the functional constraints set the
+revision's period.
 
-The kit's SRAM views are typical only. The block's timing at SS and FF carries
-a 10% derate on the macros, and its Liberty figures that depend on them are
-estimates.
+Note these limits of the views:
+
+- The platform has one set of extraction rules, so each level is extracted
+  once. Its SS, TT and FF SPEF files are copies of that one extraction under
+  three names. The manifest says the same.
+- The kit's SRAM and register-file views are typical only. The block's timing
+  at SS and FF carries a 10% derate on the macros, and the slice Liberty
+  figures that depend on them are estimates. The macros have no layout and
+  stay empty cells in the GDS.
+- The constraints source the sign-off installation's SDC helper
+  (``/opt/signoff/sdc.tcl``), which is not among the views. It places each
+  budget against the register whose clock arrival is nearest the mean, as
+  Port timing describes. A timer without it must give the budgets the same
+  reference.
+- The ECO revision's functional constraints are handed off as
+  ``LEVEL.func.sdc`` with its own period. Its shift constraints are the base's.
+- The block's own abstract and timing model are not among the views.
+
+Measured figures
+================
+
+Every figure below comes from a recorded run. The base revision's figures are
+those of the layouts of commit 48af6ca (runs R7 and R8 in the run table, run
+record "Whole sign-off runs after the closure"). The project's own checks ran
+on the same layouts in a clean-clone trial of the landing checks at commit
+2670aca, which also made the ECO round. The ECO revision has no sign-off run
+on these layouts yet, so its sign-off figures are not measured. The earlier
+ECO trial (runs E1 and E2) was made on an older base and gives no figure of
+this revision. Neither revision is signed off. The base's open items are the
+slice's slew miss and the throughput goal, and the ECO round changes more of
+the top than the 4% that the specification allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 16 24
+
+   * - Figure
+     - Limit
+     - Base, 1.36 GHz
+     - Run
+     - ECO revision, 1.41 GHz
+   * - Setup, func SS, slice
+     - slack >= 0
+     - +10.2 ps
+     - R7
+     - not measured, no sign-off run. +1.0 ps on the flow's extraction
+       (ECO round of the 2670aca trial).
+   * - Setup, func SS, top
+     - slack >= 0
+     - +20.2 ps
+     - R8
+     - not measured, no sign-off run. +20.6 ps on the flow's extraction
+       (same round).
+   * - Hold, FF
+     - slack >= 0
+     - +5.2 ps slice, +11.8 ps top
+     - R7, R8
+     - not measured, no sign-off run. +6.2 ps slice and +4.1 ps top on
+       the flow's extraction (same round).
+   * - Flat timing over both levels, SS and FF, both modes
+     - no slack worse than the level runs'
+     - setup +6.3 ps, hold +6.0 ps
+     - ``make check-flat-timing``, 2670aca trial
+     - not measured, because the check runs in ``make signoff``, which has
+       not run on this revision
+   * - Clock insertion and skew over every sink, SS
+     - 640 ps, 120 ps
+     - 587.8 ps, 118.9 ps
+     - ``make check-clock-skew``, 2670aca trial
+     - not measured, as for flat timing
+   * - Clock insertion and skew, TT and FF
+     - 640 ps, 120 ps
+     - 467.8 ps and 105.1 ps at TT, 404.5 ps and 101.5 ps at FF
+     - ``make check-clock-skew``, 2670aca trial
+     - not measured, as above
+   * - Worst slew, slice
+     - 320 ps
+     - 328.1 ps at ``hold24957/A`` (a miss)
+     - R7
+     - not measured, no sign-off run
+   * - Static IR drop
+     - 2% slice, 1% top
+     - 0.85% VSS and 0.78% VDD in the slice, top as in Power
+     - R7, R8
+     - not measured, no sign-off run
+   * - Power, sustained workload at TT
+     - none
+     - 130.29 mW a slice, 110.7 mW the top alone
+     - R7, R8
+     - not measured, no sign-off run
+   * - Instances changed by the ECO round
+     - 4% of each level
+     - n/a
+     - n/a
+     - 436 of 85,655 (0.51%) in the slice, 5,088 of 46,556 (10.93%) at
+       the top, a miss (``make check-eco-changes``, 2670aca trial)
+   * - Scan chains that shift
+     - every chain
+     - 24 of 24 slice, 112 of 112 top
+     - ``make scan-shift``, 2670aca trial
+     - not measured, the check has not run on the ECO netlists
+   * - Pass-through latency and throughput
+     - 18 cycles, 1 descriptor a cycle
+     - 16 cycles, 0.99983 a cycle (a miss)
+     - R7, R8 (bench runs ``latency`` and ``workload``)
+     - as the base, since the RTL and the bench are the same
+   * - Die area
+     - 58,940 um2 slice, 295,250 um2 top
+     - 58,936 um2 and 295,219 um2
+     - R7, R8
+     - the base's outline, which the ECO round keeps
+
+The flow at the head of this checkout repairs slew after hold repair in the
+slice and on the top's routed wires. A rebuild therefore gives other layouts
+than those of 48af6ca, and the runs made on them will replace the figures of
+both revisions.

@@ -57,10 +57,10 @@ grid M7 to M9. Take the exact pin shapes from the hand-off GDS, where they are
 drawn on the pin datatype of each layer.
 
 The slice's abstract and timing models come with the views, for tools that
-read the block by its hierarchy. A slice has all its signal pins on its south (spine) edge on M3 and
-M5, over the middle 60% of the edge, with ``clk`` on M5 in the middle,
-requests west of it and releases east of it. Its supply pins are on M6 and its
-signals use M1 to M6.
+read the block by its hierarchy. A slice has all its signal pins on its south
+(spine) edge on M3 and M5, over the middle 60% of the edge, with ``clk`` on M5
+in the middle, requests west of it and releases east of it. Its supply pins
+are on M6 and its signals use M1 to M6.
 
 Clocks
 ======
@@ -84,11 +84,13 @@ Clocks
 The block's own tree runs from the ``clk`` pin to every register and macro of
 both levels. Its latest insertion must stay within 640 ps and its skew within
 120 ps at every corner. The measured figures of each revision are in Measured
-figures below. Balance the chip's tree to the block's mean sink arrival, which
-``make check-clock-skew`` prints for each level and corner. The plan puts it at
-550 to 580 ps at SS in late arrivals (specification, section Clock tree). The
-ECO revision may resize tree cells within the 640 ps, so take its own figure
-rather than the base's.
+figures below. Balance the chip's tree to the block's mean sink arrival over
+both levels. ``make check-clock-skew`` prints the mean of each level at each
+corner, in late arrivals with the 5% derate, while the port constraints count
+from the midway between early and late arrivals, which is about 5% earlier.
+The plan puts the slices' mean at 550 to 580 ps in late arrivals at SS
+(specification, section Clock tree). The ECO revision may resize tree cells
+within the 640 ps, so take its own figure rather than the base's.
 
 Port timing
 -----------
@@ -306,7 +308,7 @@ collect one revision. Each folder has this layout:
    * - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
      - The constraints of each mode, which both source ``sdc/LEVEL.sdc``
    * - ``changes/LEVEL_round1.tsv``
-     - ECO revision only: the instances that the ECO round added, resized,
+     - In the ECO revision, the instances that the round added, resized,
        moved or removed, with their base and new masters
    * - ``MANIFEST``
      - Each file with the stage that wrote it, its source and its SHA-256

@@ -300,7 +300,7 @@ collect one revision. Each folder has this layout:
      - The slice's abstract, with its pins and obstructions
    * - ``lib/fre_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - The slice's timing models at SS, TT and FF, each written from the
-       routed database in a session of its own
+       routed database with that corner's libraries alone
    * - ``netlist/fre_top.v``, ``netlist/fre_slice.v``
      - The final Verilog netlists with the scan chains stitched
    * - ``spef/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -326,8 +326,8 @@ Note these limits of the views:
   at SS and FF carries a 10% derate on the macros, and the slice Liberty
   figures that depend on them are estimates. The macros have no layout and
   stay empty cells in the GDS.
-- The constraints source the sign-off installation's SDC helper
-  (``/opt/signoff/sdc.tcl``), which is not among the views. It places each
+- The constraints source the sign-off installation's SDC procedures
+  (``/opt/signoff/sdc.tcl``), which are not among the views. They place each
   budget against the register whose clock arrival is nearest the mean, as
   Port timing describes. A timer without it must give the budgets the same
   reference.

@@ -77,7 +77,7 @@ def collect(args, pairs):
         stream.write(f"# Lander-FRE hand-off, {args.revision} revision, clk period {args.period} ps\n")
         stream.write(f"# collected at commit {checkout_commit()}\n")
         stream.write(f"# {SHARED_EXTRACTION}\n")
-        stream.write("# The SDC files source the sign-off installation's SDC helper, which is not among these files.\n")
+        stream.write("# The SDC files source the sign-off installation's SDC procedures, which are not among these files.\n")
         stream.write("file\tstage\tsource\tsha256\n")
         for row in rows:
             stream.write("\t".join(row) + "\n")

@@ -329,7 +329,7 @@ Note these limits of the views:
 - The constraints source the sign-off installation's SDC procedures
   (``/opt/signoff/sdc.tcl``), which are not among the views. They place each
   budget against the register whose clock arrival is nearest the mean, as
-  Port timing describes. A timer without it must give the budgets the same
+  Port timing describes. A timer without them must give the budgets the same
   reference.
 - The ECO revision's functional constraints are handed off as
   ``LEVEL.func.sdc`` with its own period. Its shift constraints are the base's.

@@ -19,13 +19,27 @@ report_clock_balance $reports base $clock_balance_corners
 set base_cells [placement_snapshot]
 
 # repair setup on the base wires
-# Sign-off reads the parser inputs about 15 ps later than the flow, because
-# its mean clock arrival, from which the input delay counts, comes out later.
-# Setup is repaired this far past zero to cover that and the spine wires,
-# which its extraction reads about 5 ps slower.
-set eco_setup_margin 25
+# Setup is repaired to zero on the flow's extraction, except for the two
+# classes of path that sign-off read later than the flow on the base. Each
+# class is repaired to its own margin, and its constraint is set back
+# once setup is repaired.
+set eco_setup_margin 0
 remove_fillers
 global_route -start_incremental
+
+# Sign-off times the parser inputs from a later mean clock arrival, and
+# read them up to 15.7 ps later than the flow, so they are repaired against
+# a later input delay.
+set parser_input_margin 16
+set parser_input_delay [expr {0.45 * $clk_period}]
+set_input_delay -max [expr {$parser_input_delay + $parser_input_margin}] {*}$core $parser_inputs
+
+# Sign-off read the spine broadcast to the slices up to 4.7 ps slower where
+# the flow leaves it under 20 ps, so the slices' clock pins take 5 ps more
+# than the constraints' 22.06 ps of setup uncertainty.
+set slice_input_uncertainty [expr {22.06 + 5}]
+set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fre_slice"] -filter "is_clock"]
+set_clock_uncertainty -setup $slice_input_uncertainty $slice_clock_pins
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 
 # trade hold delay for setup on the paths that are still late
@@ -33,6 +47,10 @@ repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 # setup while they meet hold by 40 ps or more at FF.
 unset_dont_use [get_lib_cells $hold_cells]
 trade_hold_cells $eco_setup_margin $hold_margin
+
+# set the constraints back
+set_input_delay -max $parser_input_delay {*}$core $parser_inputs
+unset_clock_uncertainty -setup $slice_clock_pins
 
 # repair hold where it misses
 # Hold is repaired to just under zero, so that only the ends that miss get delay cells.

@@ -234,9 +234,29 @@ paths, the causes and the fixes.
      - not run
      - 55.5%
      - 12,759
+   * - E3
+     - fre_slice
+     - counted ECO round at 709.22 ps on the base of commit e16851a, GDS
+     - +11.6 (sign-off), -10.2 before
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - not run (0 router violations)
+     - 56.9%
+     - 13,568
+   * - E4
+     - fre_top
+     - counted ECO round at 709.22 ps against E3's views, GDS
+     - +5.3 (sign-off), -9.7 before
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - not run (0 router violations)
+     - n/a
+     - 7,652
 
 Synthesis slack (S1 to S3) is by ideal clocks and wires by fan-out alone,
-before any repair. The ECO rows E1 and E2 are timed at 709.22 ps, all others
+before any repair. The ECO rows E1 to E4 are timed at 709.22 ps, all others
 at 735.29 ps. The top's utilisation counts the four slices as macros, so
 it is not a target figure. DRC is not run before detailed routing.
 
@@ -254,7 +274,9 @@ Records
 - `Slice slew after hold repair <slice_slew.rst>`_ (trial of route and final)
 - `Throughput: release parking in the slice <closure_function.rst>`_ (bench and model)
 - `Whole sign-off runs after the closure <closure_signoff.rst>`_ (R7, R8)
-- Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_
+- `Counted ECO round at 1.41 GHz <eco_rounds.rst>`_ (E3, E4)
+- Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_, `ECO slice
+  <signoff/fre_slice_eco.txt>`_, `ECO top <signoff/fre_top_eco.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``
 writes its level's main figures there, and later runs compare theirs with it.

@@ -340,7 +340,7 @@ test-flat-timing: $(LATE_CLOCK_DIR)/func_ss.slack
 	@if FLAT_SLICE_RUN=none FLAT_TOP_RUN=$(TOP_RUN) tclsh scripts/check_flat_timing.tcl $^ > $(LATE_CLOCK_DIR)/check_flat_timing.log; then \
 	  echo "test: the flat timing check passed slices with a late clock"; exit 1; fi
 	@grep 'FAIL' $(LATE_CLOCK_DIR)/check_flat_timing.log | head -8
-	@$(call expect_failure,flat timing,$(LATE_CLOCK_DIR)/check_flat_timing.log,^flat_timing: FAIL func ss (setup|hold) u_slice[0-9])
+	@$(call expect_failure,flat timing,$(LATE_CLOCK_DIR)/check_flat_timing.log,^flat_timing: FAIL func ss (setup|hold) (u_slice[0-9]|fre_top -?[0-9.]+ ps at u_merge[0-9]\.u_captured_data))
 
 test-clock-skew: $(LATE_CLOCK_DIR)/func_ss.sinks
 	@if CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \

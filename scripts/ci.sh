@@ -83,8 +83,6 @@ jobs_running+=($!)
 # the project's own checks across the levels, and their bad inputs
 {
   step floorplan-fre_top make check-floorplan-fre_top
-  listed_step flat_timing make check-flat-timing TOP_STAGE=final
-  listed_step clock_insertion_skew make check-clock-skew TOP_STAGE=final
   listed_step slvt_share make check-slvt-share TOP_STAGE=final
   listed_step slice_outline make check-slice-outline TOP_STAGE=final
   listed_step scan_shift make scan-shift
@@ -101,6 +99,15 @@ step eco make eco
 listed_step eco_changes make check-eco-changes
 
 wait "${jobs_running[@]}"
+
+# flat timing and the clock over every sink, on the routed checks' extraction
+# The flow's own extraction read the top's output paths up to 24 ps slower than
+# sign-off's on the layouts of commit e16851a, so the checks read the parasitics
+# and netlists of the routed sign-off checks above, as make signoff reads those
+# of the whole runs.
+routed_runs="SLICE_RUN=build/signoff/ci.fre_slice.routed TOP_RUN=build/signoff/ci.fre_top.routed"
+listed_step flat_timing make check-flat-timing TOP_STAGE=final $routed_runs
+listed_step clock_insertion_skew make check-clock-skew TOP_STAGE=final $routed_runs
 
 # The ECO netlists against the RTL, once the base's proofs, which share their folders, are done.
 step equiv-eco-fre_slice make equiv-fre_slice EQUIV_NETLIST_fre_slice=build/fre_slice/eco/fre_slice.v

@@ -12,6 +12,10 @@ uncertainty_ns = [0.008, 0.02206]
 figure = "period_ns"
 max = 0.70922
 
+# The workload whose activity gives power runs at the ECO period.
+[power]
+workload = "test=workload +period_ns=0.70922"
+
 # The ECO round sizes, swaps and buffers cells on the base revision's routed database, and reroutes their nets.
 # M8 and M9 carry only the power grid.
 [frozen]

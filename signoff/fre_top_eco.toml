@@ -87,6 +87,12 @@ from = ["u_timebase.flag"]
 modes = ["func"]
 reason = "the timebase flag toggles once a microsecond and enters a two-flop synchroniser on clk, so one bit crosses"
 
+# test mode pin, kept for the chip's test controller
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is high in shift and low in func, as the integration notes give, but the reset synchronisers are on the scan chains and have no bypass, so no logic reads it"
+
 # descriptor fields that the block neither reads nor drives
 [[allow]]
 what = "unread_input"

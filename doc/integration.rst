@@ -89,8 +89,11 @@ both levels. ``make check-clock-skew`` prints the mean of each level at each
 corner, in late arrivals with the 5% derate, while the port constraints count
 from the midway between early and late arrivals, which is about 5% earlier.
 The plan puts the slices' mean at 550 to 580 ps in late arrivals at SS
-(specification, section Clock tree). The ECO revision may resize tree cells
-within the 640 ps, so take its own figure rather than the base's.
+(specification, section Clock tree). On the layouts of commit e16851a the
+mean over all 93,422 sinks is 580.5 ps at SS, 451.2 ps at TT and 382.8 ps at
+FF in late arrivals, and the latest sink is at 639.3 ps at SS, 0.7 ps inside
+the limit (``make check-clock-skew`` on runs R9 and R10). The ECO round
+resized no tree cell, and its figures are within 0.1 ps of these.
 
 Port timing
 -----------
@@ -273,9 +276,14 @@ figures that it used are in the table below.
      - none, because the slice's run R7 failed
      - 110.7 mW, the top alone
      - 0.47% VDD, without the slices' current
+   * - R10 (commit e16851a)
+     - 130.29 mW, from the slice's run R9
+     - 630.84 mW
+     - 0.62% VDD, 0.46% VSS
 
-With its own figure from R7 (130.29 mW) the block draws about 630 mW. The
-power figures are for the sustained workload at TT.
+The power figures are for the sustained workload at TT. The ECO slice's run
+gives 133.42 mW a slice at 709.22 ps. The ECO top's drop was not measured,
+because its whole run was not made to its end.
 
 Hand-off views
 ==============
@@ -339,15 +347,16 @@ Measured figures
 ================
 
 Every figure below comes from a recorded run. The base revision's figures are
-those of the layouts of commit 48af6ca (runs R7 and R8 in the run table, run
-record "Whole sign-off runs after the closure"). The project's own checks ran
-on the same layouts in a clean-clone trial of the landing checks at commit
-2670aca, which also made the ECO round. The ECO revision has no sign-off run
-on these layouts yet, so its sign-off figures are not measured. The earlier
-ECO trial (runs E1 and E2) was made on an older base and gives no figure of
-this revision. Neither revision is signed off. The base's open items are the
-slice's slew miss and the throughput goal, and the ECO round changes more of
-the top than the 4% that the specification allows.
+those of the layouts of commit e16851a: the whole sign-off runs R9 (slice) and
+R10 (top) in the run table, run record "Final slew repairs and the whole
+sign-off runs", and the project's own checks on those runs' netlists and
+parasitics. The ECO revision's are those of the counted round on that base
+(E3 and E4, run record "Counted ECO round at 1.41 GHz"): the ECO slice's whole
+sign-off run, and for the top the sign-off runs of slack, electrical and
+frozen, since its whole run was not completed. The slice is signed off at both
+revisions. The top is not signed off at either revision. At 1.36 GHz its whole run
+(R10) passes 28 checks and ends in SIGNOFF OPEN on the throughput goal
+alone, and at 1.41 GHz its whole run was not made to its end.
 
 .. list-table::
    :header-rows: 1
@@ -358,78 +367,79 @@ the top than the 4% that the specification allows.
      - Base, 1.36 GHz
      - Run
      - ECO revision, 1.41 GHz
+   * - Sign-off verdict, slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - R9
+     - SIGNOFF PASS, 29 checks (whole run of E3)
+   * - Sign-off verdict, top
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 28 checks pass, the throughput goal open
+     - R10
+     - not made to its end (E4: slack, electrical, frozen pass)
    * - Setup, func SS, slice
      - slack >= 0
-     - +10.2 ps
-     - R7
-     - not measured, no sign-off run. +1.0 ps on the flow's extraction
-       (ECO round of the 2670aca trial).
+     - +13.7 ps
+     - R9
+     - +11.6 ps (E3)
    * - Setup, func SS, top
      - slack >= 0
-     - +20.2 ps
-     - R8
-     - not measured, no sign-off run. +20.6 ps on the flow's extraction
-       (same round).
+     - +16.2 ps
+     - R10
+     - +5.3 ps (E4)
    * - Hold, FF
      - slack >= 0
-     - +5.2 ps slice, +11.8 ps top
-     - R7, R8
-     - not measured, no sign-off run. +6.2 ps slice and +4.1 ps top on
-       the flow's extraction (same round).
+     - +5.2 ps slice, +11.2 ps
+     - R9, R10
+     - +5.0 ps slice, +11.7 ps top (E3, E4)
    * - Flat timing over both levels, SS and FF, both modes
      - no slack worse than the level runs'
-     - setup +6.3 ps, hold +6.0 ps
-     - ``make check-flat-timing``, 2670aca trial
-     - not measured, because the check runs in ``make signoff``, which has
-       not run on this revision
+     - setup +13.1 ps, hold +1.1 ps
+     - ``make check-flat-timing`` on R9 and R10
+     - setup +1.4 ps, hold +1.0 ps (on E3 and E4)
    * - Clock insertion and skew over every sink, SS
      - 640 ps, 120 ps
-     - 587.8 ps, 118.9 ps
-     - ``make check-clock-skew``, 2670aca trial
-     - not measured, as for flat timing
+     - 639.3 ps, 94.9 ps
+     - ``make check-clock-skew`` on R9 and R10
+     - 639.2 ps, 94.7 ps (on E3 and E4)
    * - Clock insertion and skew, TT and FF
      - 640 ps, 120 ps
-     - 467.8 ps and 105.1 ps at TT, 404.5 ps and 101.5 ps at FF
-     - ``make check-clock-skew``, 2670aca trial
-     - not measured, as above
+     - 507.8 ps and 85.2 ps at TT, 437.3 ps and 85.0 ps at FF
+     - ``make check-clock-skew`` on R9 and R10
+     - 507.7 ps and 85.0 ps at TT, 437.3 ps and 84.8 ps at FF
    * - Worst slew, slice
      - 320 ps
-     - 328.1 ps at ``hold24957/A`` (a miss)
-     - R7
-     - not measured, no sign-off run
+     - 286.8 ps at ``rebuffer134/A``
+     - R9
+     - 276.2 ps at ``rebuffer10408/A`` (E3)
    * - Static IR drop
      - 2% slice, 1% top
-     - 0.85% VSS and 0.78% VDD in the slice, top as in Power
-     - R7, R8
-     - not measured, no sign-off run
+     - 0.87% VSS and 0.80% VDD in the slice, 0.62% VDD and 0.46% VSS at the top
+     - R9, R10
+     - 0.91% VSS and 0.83% VDD in the slice (E3), top not measured
    * - Power, sustained workload at TT
      - none
-     - 130.29 mW a slice, 110.7 mW the top alone
-     - R7, R8
-     - not measured, no sign-off run
+     - 130.29 mW a slice, 630.84 mW the block
+     - R9, R10
+     - 133.42 mW a slice (E3), top not measured
    * - Instances changed by the ECO round
      - 4% of each level
      - n/a
      - n/a
-     - 436 of 85,655 (0.51%) in the slice, 5,088 of 46,556 (10.93%) at
-       the top, a miss (``make check-eco-changes``, 2670aca trial)
+     - 433 of 85,666 (0.51%) in the slice, 11 of 46,098 (0.02%) at the top
+       (``make check-eco-changes``)
    * - Scan chains that shift
      - every chain
      - 24 of 24 slice, 112 of 112 top
-     - ``make scan-shift``, 2670aca trial
-     - not measured, the check has not run on the ECO netlists
+     - ``make scan-shift``
+     - not run on the ECO netlists, which are proved equal to the RTL
    * - Pass-through latency and throughput
      - 18 cycles, 1 descriptor a cycle
      - 16 cycles, 0.99983 a cycle (a miss)
-     - R7, R8 (bench runs ``latency`` and ``workload``)
+     - R9, R10 (bench runs ``latency`` and ``workload``)
      - as the base, since the RTL and the bench are the same
    * - Die area
      - 58,940 um2 slice, 295,250 um2 top
-     - 58,936 um2 and 295,219 um2
-     - R7, R8
+     - 58,936 um2 and 295,221 um2
+     - R9, R10
      - the base's outline, which the ECO round keeps
-
-The flow at the head of this checkout repairs slew after hold repair in the
-slice and on the top's routed wires. A rebuild therefore gives other layouts
-than those of 48af6ca, and the runs made on them will replace the figures of
-both revisions.

@@ -213,6 +213,27 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,667
+   * - R9
+     - fre_slice
+     - GDS, slew repair after hold repair, whole sign-off run (commit e16851a)
+     - -12.8 (global route), +13.7 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 56.9%
+     - 13,342
+   * - R10
+     - fre_top
+     - GDS against R9's views, slew repair on the routed wires, whole
+       sign-off run (commit e16851a)
+     - +6.2 (flow extraction), +16.2 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 7,498
 
    * - S3
      - fre_slice
@@ -236,12 +257,13 @@ paths, the causes and the fixes.
      - 12,759
    * - E3
      - fre_slice
-     - counted ECO round at 709.22 ps on the base of commit e16851a, GDS
+     - counted ECO round at 709.22 ps on the base of commit e16851a, GDS,
+       whole sign-off run (commit e688643)
      - +11.6 (sign-off), -10.2 before
      - 0
      - +5.0 (sign-off)
      - 0
-     - not run (0 router violations)
+     - 0
      - 56.9%
      - 13,568
    * - E4
@@ -275,6 +297,7 @@ Records
 - `Throughput: release parking in the slice <closure_function.rst>`_ (bench and model)
 - `Whole sign-off runs after the closure <closure_signoff.rst>`_ (R7, R8)
 - `Counted ECO round at 1.41 GHz <eco_rounds.rst>`_ (E3, E4)
+- `Final slew repairs and the whole sign-off runs <closure_final.rst>`_ (R9, R10, and the whole runs of E3 and E4)
 - Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_, `ECO slice
   <signoff/fre_slice_eco.txt>`_, `ECO top <signoff/fre_top_eco.txt>`_
 

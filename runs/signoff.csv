@@ -1,30 +1,44 @@
 name,figure,value
 fre_slice,bench_ingress_per_cycle,0.99983
 fre_slice,bench_passthrough_cycles,16
-fre_slice,cell_area_um2,13341.1
+fre_slice,cell_area_um2,13341.7
 fre_slice,core_area_um2,58392
 fre_slice,die_area_um2,58936.1
 fre_slice,excepted_endpoints,0
 fre_slice,exceptions,2
-fre_slice,hold_slack_ns,0.005192
+fre_slice,hold_slack_ns,0.005151
 fre_slice,period_ns,0.73529
-fre_slice,power_mw,130.286
-fre_slice,setup_slack_ns,0.010161
+fre_slice,power_mw,130.289
+fre_slice,setup_slack_ns,0.013735
 fre_slice,synth_cells,60601
 fre_slice,timed_endpoints,85240
-fre_slice,wire_length_um,984959
+fre_slice,wire_length_um,985277
+fre_slice_eco,bench_ingress_per_cycle,0.99983
+fre_slice_eco,bench_passthrough_cycles,16
+fre_slice_eco,cell_area_um2,13344.2
+fre_slice_eco,core_area_um2,58392
+fre_slice_eco,die_area_um2,58936.1
+fre_slice_eco,excepted_endpoints,0
+fre_slice_eco,exceptions,2
+fre_slice_eco,hold_slack_ns,0.005035
+fre_slice_eco,period_ns,0.70922
+fre_slice_eco,power_mw,133.418
+fre_slice_eco,setup_slack_ns,0.011646
+fre_slice_eco,synth_cells,60601
+fre_slice_eco,timed_endpoints,85240
+fre_slice_eco,wire_length_um,985306
 fre_top,bench_ingress_per_cycle,0.99983
 fre_top,bench_passthrough_cycles,16
-fre_top,cell_area_um2,7667.39
+fre_top,cell_area_um2,7497.94
 fre_top,core_area_um2,44333.8
 fre_top,die_area_um2,295219
 fre_top,excepted_endpoints,12
 fre_top,exceptions,8
-fre_top,hold_slack_ns,0.011808
+fre_top,hold_slack_ns,0.011169
 fre_top,max_delays_ns,0.7353
 fre_top,period_ns,0.73529
-fre_top,power_mw,110.701
-fre_top,setup_slack_ns,0.020196
-fre_top,synth_cells,27127
+fre_top,power_mw,630.839
+fre_top,setup_slack_ns,0.016177
+fre_top,synth_cells,27022
 fre_top,timed_endpoints,57570
-fre_top,wire_length_um,1.05453e+06
+fre_top,wire_length_um,1.05665e+06

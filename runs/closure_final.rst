@@ -155,11 +155,12 @@ at FF, IR 0.91%, 133.42 mW, frozen 6 of 6, mutants 28 of 30 and 18 of 20).
 
 The ECO top's whole run failed its structure check on ``scan_mode``, which
 the base configuration lists as an unread input and the ECO configuration
-did not. The row is added, and a run of structure, design and frozen
-alone then passed all three (run ``s12.top_eco_structure``). That run was stopped 13 minutes in, when the
-machine ran short of memory with the base top's run beside it, and it was
-not made again. Before it stopped it had passed design, frozen (8 of 8),
-equiv, parasitics, electrical, slack (36 of 36), corners and crossings.
+did not. The whole run was stopped 13 minutes in, when the machine ran short
+of memory with the base top's run beside it, and it was not made again.
+Before it stopped it had passed design, frozen (8 of 8), equiv, parasitics,
+electrical, slack (36 of 36), corners and crossings. The row is now added,
+and a run of structure, design and frozen alone passed all three (run
+``s12.top_eco_structure``).
 
 What failed or was not checked
 ==============================

@@ -49,7 +49,8 @@ help:
 	@echo "make check-config        validate the sign-off configurations and the locked limits"
 	@echo "make check-design        check design.json, the bench and the lock"
 	@echo "make signoff-LEVEL       run every sign-off check of one level"
-	@echo "make signoff             sign off the slice, then the top, then run the checks below"
+	@echo "make signoff             sign off the slice, then the top, of both revisions side by side,"
+	@echo "                         then run the checks below"
 	@echo "make check-flat-timing   time the routed top with the slices' parasitics, flat"
 	@echo "make check-clock-skew    clock insertion and skew over every sink of both levels"
 	@echo "make check-slvt-share    SLVT share of each level"
@@ -161,6 +162,12 @@ SIGNOFF_STEPS ?= fre_slice fre_top fre_slice_eco fre_top_eco flat_timing clock_i
 
 signoff:
 	scripts/signoff.sh $(SIGNOFF_STEPS)
+
+# every layout that the level steps among SIGNOFF_STEPS read, built before
+# the two revisions' runs go side by side
+SIGNOFF_LEVEL_STEPS = $(filter $(LEVELS) $(addsuffix _eco,$(LEVELS)),$(SIGNOFF_STEPS))
+.PHONY: signoff-layouts
+signoff-layouts: $(sort $(foreach step,$(SIGNOFF_LEVEL_STEPS),$(SIGNOFF_PREREQUISITES_$(step))))
 
 # targets of the specification that the sign-off command does not judge
 CLOCK_INSERTION_LIMIT_PS := 640

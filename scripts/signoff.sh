@@ -1,12 +1,18 @@
 #!/usr/bin/env bash
 # Sign-off of every level and the project's own checks
+#
+# The layouts of every level step are built first, by one make. The level
+# runs then go in two lanes side by side, the base revision (slice, then top)
+# and the ECO revision (slice, then top), each reading only layouts that are
+# built by then. The project's checks follow, one at a time. A step's output
+# goes to build/checks/steps/STEP.log, and a failed step does not stop the
+# others.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/checks/steps
 mkdir -p "$log_dir"
-results=()
-failed=0
+rm -f "$log_dir"/*.result
 
 # the project's checks on the ECO revision, against the ECO levels' own runs
 eco="TOP_STAGE=eco SLICE_STAGE_DIR=build/fre_slice/eco SLICE_RUN=build/signoff/fre_slice_eco"
@@ -15,7 +21,8 @@ eco="$eco TOP_RUN=build/signoff/fre_top_eco CHECKS_DIR=build/checks/eco FLAT_SDC
 # map a step to its make target
 target() {
   case $1 in
-    fre_slice | fre_top | fre_slice_eco | fre_top_eco) echo "signoff-$1" ;;
+    # the layouts are built before the lanes start, so a lane asks for none
+    fre_slice | fre_top | fre_slice_eco | fre_top_eco) echo "signoff-$1 SIGNOFF_PREREQUISITES_$1=" ;;
     flat_timing) echo "check-flat-timing TOP_STAGE=final" ;;
     clock_insertion_skew) echo "check-clock-skew TOP_STAGE=final" ;;
     slvt_share) echo "check-slvt-share TOP_STAGE=final" ;;
@@ -30,37 +37,92 @@ target() {
   esac
 }
 
-# run every step, keep its log, and go on after a failure
-for step in "$@"; do
-  log="$log_dir/$step.log"
-  start=$SECONDS
+# write one result line for a step into its .result file
+record() {
+  local step=$1 outcome=$2 seconds=$3 note=""
+  if [ "$outcome" = FAIL ] && grep -Eq "^$step[[:space:]]" signoff/pending 2>/dev/null; then
+    note=", listed in signoff/pending"
+  fi
+  if [ "$outcome" = pass ]; then
+    printf '%-24s pass (%d s)\n' "$step" "$seconds" >"$log_dir/$step.result"
+  else
+    printf '%-24s FAIL (%d s%s)\n' "$step" "$seconds" "$note" >"$log_dir/$step.result"
+  fi
+}
+
+# run one step into its log
+run_step() {
+  local step=$1 log="$log_dir/$1.log" start=$SECONDS command status
   if ! command=$(target "$step"); then
     echo "signoff: $step: no such step"
-    results+=("$(printf '%-22s FAIL (no such step)' "$step")")
-    failed=$((failed + 1))
-    continue
+    printf '%-24s FAIL (no such step)\n' "$step" >"$log_dir/$step.result"
+    return
   fi
-  echo "signoff: $step: make $command"
+  echo "signoff: $step: make $command (log $log)"
   # shellcheck disable=SC2086
-  make --no-print-directory $command 2>&1 | tee "$log"
-  status=${PIPESTATUS[0]}
-  seconds=$((SECONDS - start))
+  make --no-print-directory $command >"$log" 2>&1
+  status=$?
   if [ "$status" -eq 0 ]; then
-    results+=("$(printf '%-22s pass (%d s)' "$step" "$seconds")")
+    record "$step" pass $((SECONDS - start))
   else
-    failed=$((failed + 1))
-    note=""
-    if grep -Eq "^$step[[:space:]]" signoff/pending 2>/dev/null; then
-      note=", listed in signoff/pending"
-    fi
-    results+=("$(printf '%-22s FAIL (%d s%s)' "$step" "$seconds" "$note")")
+    record "$step" FAIL $((SECONDS - start))
   fi
+  echo "signoff: $(cat "$log_dir/$step.result")"
+}
+
+# split the steps into the two revisions' level runs and the checks
+base=()
+eco_levels=()
+checks=()
+for step in "$@"; do
+  case $step in
+    fre_slice | fre_top) base+=("$step") ;;
+    fre_slice_eco | fre_top_eco) eco_levels+=("$step") ;;
+    *) checks+=("$step") ;;
+  esac
 done
 
-# print one line per step
+# build every layout that the level runs read
+levels=("${base[@]}" "${eco_levels[@]}")
+if [ "${#levels[@]}" -gt 0 ]; then
+  start=$SECONDS
+  echo "signoff: layouts: make signoff-layouts (log $log_dir/layouts.log)"
+  if ! make --no-print-directory signoff-layouts SIGNOFF_STEPS="${levels[*]}" >"$log_dir/layouts.log" 2>&1; then
+    tail -20 "$log_dir/layouts.log"
+    echo "signoff: layouts failed after $((SECONDS - start)) s; the level runs read what exists"
+  else
+    echo "signoff: layouts built in $((SECONDS - start)) s"
+  fi
+fi
+
+# the two revisions side by side, each level after its slice
+lane() {
+  for step in "$@"; do
+    run_step "$step"
+  done
+}
+lane "${base[@]}" &
+base_lane=$!
+lane "${eco_levels[@]}" &
+eco_lane=$!
+wait "$base_lane" "$eco_lane"
+
+# the checks, one at a time
+for step in "${checks[@]}"; do
+  run_step "$step"
+done
+
+# print one line per step, in the order given
 echo "signoff: results"
-for result in "${results[@]}"; do
+failed=0
+for step in "$@"; do
+  if [ -f "$log_dir/$step.result" ]; then
+    result=$(cat "$log_dir/$step.result")
+  else
+    result=$(printf '%-24s FAIL (no result)' "$step")
+  fi
   echo "signoff: $result"
+  case $result in *" pass ("*) ;; *) failed=$((failed + 1)) ;; esac
 done
 if [ "$failed" -gt 0 ]; then
   echo "signoff: $failed of $# steps failed"

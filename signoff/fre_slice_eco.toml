@@ -65,3 +65,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low"
+
+# The base's directed runs beyond the twelve that the bench allows: the takeover of a freed way,
+# the settings after a core reset, and a full release path.
+[[extra_bench]]
+top = "fre_tb"
+files = ["rtl/common/fre_rf_128x64.sv", "rtl/common/fre_sync.sv", "rtl/common/fre_reset_sync.sv", "rtl/top/*.sv",
+         "tb/fre_ref_pkg.sv", "tb/fre_stim_pkg.sv", "tb/fre_tb.sv"]
+plusargs = ["+test=way_takeover", "+test=reset_settings", "+test=release_path_full"]
+timescale = "1ns/1ps"

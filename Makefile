@@ -148,9 +148,13 @@ SIGNOFF_PREREQUISITES_fre_top ?= synth-fre_top layout-fre_top
 SIGNOFF_PREREQUISITES_fre_slice_eco ?= synth-fre_slice eco-fre_slice
 SIGNOFF_PREREQUISITES_fre_top_eco ?= synth-fre_top eco-fre_top
 
+# SIGNOFF_FLAGS adds options to every level's run, such as --record, which
+# writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 define signoff_rules
 signoff-$(1): $$(SIGNOFF_PREREQUISITES_$(1))
-	signoff run signoff/$(1).toml -j $$(THREADS)
+	signoff run signoff/$(1).toml -j $$(THREADS) $$(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS) $(addsuffix _eco,$(LEVELS)),$(eval $(call signoff_rules,$(level))))
 

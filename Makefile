@@ -42,7 +42,8 @@ include tools/tools.mk
 all: synth layout eco
 
 help:
-	@echo "make synth               synthesize fre_slice and fre_top into build/LEVEL/synth"
+	@echo "make synth               synthesize fre_slice and fre_top into build/LEVEL/synth (the top after"
+	@echo "                         the slice's layout, against its timing view)"
 	@echo "make synth-LEVEL         synthesize one level"
 	@echo "make equiv-LEVEL         prove the level's last netlist equal to its RTL"
 	@echo "make early-LEVEL         check the level's constraints before routing"
@@ -76,14 +77,15 @@ endef
 
 # synthesis of each level
 SYNTH_LIBS_fre_slice = $(SS_LIBS) $(MACRO_LIBS_fre_slice)
-SYNTH_LIBS_fre_top = $(SS_LIBS) $(MACRO_LIBS_fre_top) $(wildcard $(SLICE_LIB_SS))
-SYNTH_BLACKBOXES_fre_top = $(if $(wildcard $(SLICE_LIB_SS)),,fre_slice)
+SYNTH_LIBS_fre_top = $(SS_LIBS) $(MACRO_LIBS_fre_top) $(SLICE_LIB_SS)
+SYNTH_BLACKBOXES_fre_top = $(if $(SLICE_LIB_SS),,fre_slice)
 SYNTH_INPUTS_fre_slice = $(RTL_fre_slice) constraints/fre_slice.func.sdc constraints/fre_slice.sdc
-SYNTH_INPUTS_fre_top = $(RTL_fre_top) constraints/fre_top.func.sdc constraints/fre_top.sdc $(wildcard $(SLICE_LIB_SS))
+SYNTH_INPUTS_fre_top = $(RTL_fre_top) constraints/fre_top.func.sdc constraints/fre_top.sdc $(SLICE_LIB_SS)
 
-# The top reads the slice's timing view where one exists, and make first brings that view up to date.
+# The top is synthesized against the slice's timing view at SS, so make first
+# lays out the slice and writes that view, also from a clean checkout.
 # SLICE_LIB_SS= on the command line synthesizes the top against the slice's RTL ports alone.
-SYNTH_PREREQUISITES_fre_top = $(wildcard $(SLICE_LIB_SS))
+SYNTH_PREREQUISITES_fre_top = $(SLICE_LIB_SS)
 
 define synth_rules
 build/$(1)/synth/inputs.sha256: $$(SYNTH_PREREQUISITES_$(1)) FORCE

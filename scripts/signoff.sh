@@ -38,13 +38,35 @@ target() {
 }
 
 # write one result line for a step into its .result file
+# A level step passes only on SIGNOFF PASS: SIGNOFF OPEN also exits 0, and is
+# reported as open with the checks that its pending rows hold open.
 record() {
-  local step=$1 outcome=$2 seconds=$3 note=""
+  local step=$1 outcome=$2 seconds=$3 note="" verdict=""
   if [ "$outcome" = FAIL ] && grep -Eq "^$step[[:space:]]" signoff/pending 2>/dev/null; then
     note=", listed in signoff/pending"
   fi
+  case $step in
+    fre_slice | fre_top | fre_slice_eco | fre_top_eco)
+      verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log_dir/$step.log" | tail -n 1)
+      if [ "$outcome" = pass ]; then
+        case $verdict in
+          "SIGNOFF PASS"*) ;;
+          "SIGNOFF OPEN"*)
+            outcome=open
+            note=", $(echo "$verdict" | grep -Eo 'open: [^;]*'), listed in signoff/pending"
+            ;;
+          *)
+            outcome=FAIL
+            note=", no verdict line in its log"
+            ;;
+        esac
+      fi
+      ;;
+  esac
   if [ "$outcome" = pass ]; then
     printf '%-24s pass (%d s)\n' "$step" "$seconds" >"$log_dir/$step.result"
+  elif [ "$outcome" = open ]; then
+    printf '%-24s OPEN (%d s%s)\n' "$step" "$seconds" "$note" >"$log_dir/$step.result"
   else
     printf '%-24s FAIL (%d s%s)\n' "$step" "$seconds" "$note" >"$log_dir/$step.result"
   fi
@@ -125,7 +147,7 @@ for step in "$@"; do
   case $result in *" pass ("*) ;; *) failed=$((failed + 1)) ;; esac
 done
 if [ "$failed" -gt 0 ]; then
-  echo "signoff: $failed of $# steps failed"
+  echo "signoff: $failed of $# steps did not pass"
   exit 1
 fi
 echo "signoff: all $# steps passed"

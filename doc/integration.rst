@@ -92,8 +92,9 @@ The plan puts the slices' mean at 550 to 580 ps in late arrivals at SS
 (specification, section Clock tree). On the layouts of commit e16851a the
 mean over all 93,422 sinks is 580.5 ps at SS, 451.2 ps at TT and 382.8 ps at
 FF in late arrivals, and the latest sink is at 639.3 ps at SS, 0.7 ps inside
-the limit (``make check-clock-skew`` on runs R9 and R10). The ECO round
-resized no tree cell, and its figures are within 0.1 ps of these.
+the limit (``make check-clock-skew`` on runs R9 and R10, and again on R11 and
+R12 of release 1.0). The ECO round resized no tree cell, and its figures are
+within 0.1 ps of these.
 
 Port timing
 -----------
@@ -276,14 +277,17 @@ figures that it used are in the table below.
      - none, because the slice's run R7 failed
      - 110.7 mW, the top alone
      - 0.47% VDD, without the slices' current
-   * - R10 (commit e16851a)
-     - 130.29 mW, from the slice's run R9
+   * - R10 (commit e16851a), R12 (release 1.0, the same layout)
+     - 130.29 mW, from the slice's run R9 (R11)
      - 630.84 mW
      - 0.62% VDD, 0.46% VSS
+   * - E6 (ECO revision, release 1.0)
+     - 133.42 mW, from the ECO slice's run E5
+     - 646.77 mW
+     - 0.63% VDD, 0.47% VSS
 
-The power figures are for the sustained workload at TT. The ECO slice's run
-gives 133.42 mW a slice at 709.22 ps. The ECO top's drop was not measured,
-because its whole run was not made to its end.
+The power figures are for the sustained workload at TT, at 735.29 ps for the
+base revision and 709.22 ps for the ECO revision.
 
 Hand-off views
 ==============
@@ -346,17 +350,15 @@ Note these limits of the views:
 Measured figures
 ================
 
-Every figure below comes from a recorded run. The base revision's figures are
-those of the layouts of commit e16851a: the whole sign-off runs R9 (slice) and
-R10 (top) in the run table, run record "Final slew repairs and the whole
-sign-off runs", and the project's own checks on those runs' netlists and
-parasitics. The ECO revision's are those of the counted round on that base
-(E3 and E4, run record "Counted ECO round at 1.41 GHz"): the ECO slice's whole
-sign-off run, and for the top the sign-off runs of slack, electrical and
-frozen, since its whole run was not completed. The slice is signed off at both
-revisions. The top is not signed off at either revision. At 1.36 GHz its whole run
-(R10) passes 28 checks and ends in SIGNOFF OPEN on the throughput goal
-alone, and at 1.41 GHz its whole run was not made to its end.
+Every figure below comes from a recorded run: ``make signoff`` in a clean
+checkout of commit 59c9022, release 1.0 (run record "Release 1.0: make
+signoff from a clean checkout"). Its whole sign-off runs are R11 (slice) and
+R12 (top) at the base revision and E5 and E6 at the ECO revision, and the
+project's own checks ran on those runs' netlists and parasitics. The layouts
+are bit-identical to those of commit e16851a and its counted ECO round (R9,
+R10, E3 and E4). The slice is signed off at both revisions. The top is not
+signed off at either: its whole runs pass 27 checks (R12) and 28 checks (E6)
+and end in SIGNOFF OPEN on the throughput goal alone.
 
 .. list-table::
    :header-rows: 1
@@ -369,59 +371,60 @@ alone, and at 1.41 GHz its whole run was not made to its end.
      - ECO revision, 1.41 GHz
    * - Sign-off verdict, slice
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 checks
-     - R9
-     - SIGNOFF PASS, 29 checks (whole run of E3)
+     - SIGNOFF PASS, 27 checks (lock not applicable in a clean checkout)
+     - R11
+     - SIGNOFF PASS, 28 checks (E5)
    * - Sign-off verdict, top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 28 checks pass, the throughput goal open
-     - R10
-     - not made to its end (E4: slack, electrical, frozen pass)
+     - SIGNOFF OPEN, 27 checks pass, the throughput goal open
+     - R12
+     - SIGNOFF OPEN, 28 checks pass, the throughput goal open (E6)
    * - Setup, func SS, slice
      - slack >= 0
      - +13.7 ps
-     - R9
-     - +11.6 ps (E3)
+     - R11
+     - +11.6 ps (E5)
    * - Setup, func SS, top
      - slack >= 0
      - +16.2 ps
-     - R10
-     - +5.3 ps (E4)
+     - R12
+     - +5.3 ps (E6)
    * - Hold, FF
      - slack >= 0
      - +5.2 ps slice, +11.2 ps
-     - R9, R10
-     - +5.0 ps slice, +11.7 ps top (E3, E4)
+     - R11, R12
+     - +5.0 ps slice, +11.7 ps top (E5, E6)
    * - Flat timing over both levels, SS and FF, both modes
      - no slack worse than the level runs'
      - setup +13.1 ps, hold +1.1 ps
-     - ``make check-flat-timing`` on R9 and R10
-     - setup +1.4 ps, hold +1.0 ps (on E3 and E4)
+     - ``make check-flat-timing`` on R11 and R12
+     - setup +1.4 ps, hold +1.0 ps (on E5 and E6)
    * - Clock insertion and skew over every sink, SS
      - 640 ps, 120 ps
      - 639.3 ps, 94.9 ps
-     - ``make check-clock-skew`` on R9 and R10
-     - 639.2 ps, 94.7 ps (on E3 and E4)
+     - ``make check-clock-skew`` on R11 and R12
+     - 639.2 ps, 94.7 ps (on E5 and E6)
    * - Clock insertion and skew, TT and FF
      - 640 ps, 120 ps
      - 507.8 ps and 85.2 ps at TT, 437.3 ps and 85.0 ps at FF
-     - ``make check-clock-skew`` on R9 and R10
+     - ``make check-clock-skew`` on R11 and R12
      - 507.7 ps and 85.0 ps at TT, 437.3 ps and 84.8 ps at FF
    * - Worst slew, slice
      - 320 ps
      - 286.8 ps at ``rebuffer134/A``
-     - R9
-     - 276.2 ps at ``rebuffer10408/A`` (E3)
+     - R11
+     - 276.2 ps at ``rebuffer10408/A`` (E5)
    * - Static IR drop
      - 2% slice, 1% top
      - 0.87% VSS and 0.80% VDD in the slice, 0.62% VDD and 0.46% VSS at the top
-     - R9, R10
-     - 0.91% VSS and 0.83% VDD in the slice (E3), top not measured
+     - R11, R12
+     - 0.91% VSS and 0.83% VDD in the slice, 0.63% VDD and 0.47% VSS at the
+       top (E5, E6)
    * - Power, sustained workload at TT
      - none
      - 130.29 mW a slice, 630.84 mW the block
-     - R9, R10
-     - 133.42 mW a slice (E3), top not measured
+     - R11, R12
+     - 133.42 mW a slice, 646.77 mW the block (E5, E6)
    * - Instances changed by the ECO round
      - 4% of each level
      - n/a
@@ -436,10 +439,10 @@ alone, and at 1.41 GHz its whole run was not made to its end.
    * - Pass-through latency and throughput
      - 18 cycles, 1 descriptor a cycle
      - 16 cycles, 0.99983 a cycle (a miss)
-     - R9, R10 (bench runs ``latency`` and ``workload``)
+     - R11, R12 (bench runs ``latency`` and ``workload``)
      - as the base, since the RTL and the bench are the same
    * - Die area
      - 58,940 um2 slice, 295,250 um2 top
      - 58,936 um2 and 295,221 um2
-     - R9, R10
+     - R11, R12
      - the base's outline, which the ECO round keeps

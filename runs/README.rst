@@ -276,9 +276,52 @@ paths, the causes and the fixes.
      - not run (0 router violations)
      - n/a
      - 7,652
+   * - R11
+     - fre_slice
+     - R9's layout rebuilt bit for bit by make signoff from a clean checkout
+       (commit 59c9022), whole sign-off run, release 1.0
+     - +13.7 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 56.9%
+     - 13,342
+   * - R12
+     - fre_top
+     - R10's layout rebuilt bit for bit, whole sign-off run against R11,
+       release 1.0
+     - +16.2 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 7,498
+   * - E5
+     - fre_slice
+     - E3's layout rebuilt bit for bit, whole sign-off run, release 1.0
+     - +11.6 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 56.9%
+     - 13,344
+   * - E6
+     - fre_top
+     - E4's layout rebuilt bit for bit, whole sign-off run against E5,
+       release 1.0
+     - +5.3 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 7,498
 
 Synthesis slack (S1 to S3) is by ideal clocks and wires by fan-out alone,
-before any repair. The ECO rows E1 to E4 are timed at 709.22 ps, all others
+before any repair. The ECO rows E1 to E6 are timed at 709.22 ps, all others
 at 735.29 ps. The top's utilisation counts the four slices as macros, so
 it is not a target figure. DRC is not run before detailed routing.
 
@@ -298,7 +341,8 @@ Records
 - `Whole sign-off runs after the closure <closure_signoff.rst>`_ (R7, R8)
 - `Counted ECO round at 1.41 GHz <eco_rounds.rst>`_ (E3, E4)
 - `Final slew repairs and the whole sign-off runs <closure_final.rst>`_ (R9, R10, and the whole runs of E3 and E4)
-- Sign-off excerpts: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_, `ECO slice
+- `Release 1.0: make signoff from a clean checkout <release_1_0.rst>`_ (R11, R12, E5, E6)
+- Sign-off excerpts of the release runs: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_, `ECO slice
   <signoff/fre_slice_eco.txt>`_, `ECO top <signoff/fre_top_eco.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``

@@ -42,3 +42,18 @@ fre_top,setup_slack_ns,0.016177
 fre_top,synth_cells,27022
 fre_top,timed_endpoints,57570
 fre_top,wire_length_um,1.05665e+06
+fre_top_eco,bench_ingress_per_cycle,0.99983
+fre_top_eco,bench_passthrough_cycles,16
+fre_top_eco,cell_area_um2,7498.22
+fre_top_eco,core_area_um2,44333.8
+fre_top_eco,die_area_um2,295219
+fre_top_eco,excepted_endpoints,15
+fre_top_eco,exceptions,10
+fre_top_eco,hold_slack_ns,0.011719
+fre_top_eco,max_delays_ns,1.44452
+fre_top_eco,period_ns,0.70922
+fre_top_eco,power_mw,646.771
+fre_top_eco,setup_slack_ns,0.005269
+fre_top_eco,synth_cells,27022
+fre_top_eco,timed_endpoints,57570
+fre_top_eco,wire_length_um,1.05671e+06

@@ -234,7 +234,9 @@ miss that loads it until it writes the entry back. While a slot is resident,
 the table row is stale for its way, and all requests of that key park on the
 slot and are handled against the slot's copy. The slot writes back when it has
 been idle for 63 cycles, when the window needs a victim, or when its entry is
-freed. Slots retire in any order. This is the same-key filter and
+freed. While at most two slots are free, a slot that has been idle for 4
+cycles writes back as well, so that the next miss finds a free slot instead of
+waiting in S2 for a whole write-back. Slots retire in any order. This is the same-key filter and
 out-of-order release described in the hwtLib documentation, package
 hwtLib.amba.axi_comp.lsu, class FifoOutOfOrderReadFiltered.
 
@@ -256,7 +258,8 @@ A write-back takes four cycles, and a new one can start on every odd cycle:
      - Odd
      - The window picks a resident, loaded slot that is not pinned and is due
        to write back. Slots whose entry has been freed go first, then the
-       lowest index.
+       lowest index. The count of free slots that this step reads is
+       registered a cycle earlier.
    * - Capture
      - Even
      - If the slot is still not pinned, the write-back register takes its
@@ -405,7 +408,8 @@ it, so the count never passes 8:
      - The release is parked.
    * - A descriptor of kind 2 or 3 leaving S2, or a fragment leaving S2
        while fewer than 8 hold words are free
-     - below 7, with a waiting walker counted as one more place
+     - below 7, and with fewer than 8 hold words free, a waiting walker
+       counts as one more place
      - The request waits in S2.
    * - A walker pop, when it starts
      - below 6
@@ -416,12 +420,18 @@ all three), so S5 decides from the place count alone, without the claims of
 the same cycle. A fragment that claimed its place at S2 and is then held gives
 the place back from S6. Neither writer ever finds the queue full.
 
-S2 yields to the walker. Without that, a slice that is low on hold words, in
-which every fragment claims at S2 and S5 claims nothing, could keep the count
-at 6 and 7 with one credit every few cycles, and the walker, which needs fewer
-than 6, would never pop. The held lists and timeout walks that free words
-would then never run, and fragments that must be held would leave with code 3
-for as long as S2 had work.
+S2 yields to the walker while fewer than 8 hold words are free. Without that,
+a slice that is low on hold words, in which every fragment claims at S2 and S5
+claims nothing, could keep the count at 6 and 7 with one credit every few
+cycles, and the walker, which needs fewer than 6, would never pop. The held
+lists and timeout walks that free words would then never run, and fragments
+that must be held would leave with code 3 for as long as S2 had work.
+
+With 8 or more words free, S2 claims only for kinds 2 and 3, and it does not
+yield. A waiting walker then waits behind these claims as it waits behind S5
+(see Parked releases). Yielding there cost a kind 3 descriptor 8 cycles in S2
+on the workload while six releases were queued, and with them the slice's
+request credits (see Request credits).
 
 Parked releases
 ---------------
@@ -520,18 +530,24 @@ in S2 for a victim holds no release place, because S2 claims only as it
 advances, and the at most 2 requests past S2 apply without waiting. The
 walker then waits only for places that credits free, and credits depend on
 ``out_ready`` alone. Each walk therefore ends, its slot unpins and writes
-back, and the miss gets its victim. In normal operation S5 claims ahead of the
-walker, so a parked release, a held list or a timeout walk gets a place only
-in a cycle in which S5 claims none, and newer releases of other keys pass it.
-That order is free. Every such walk still starts, because S5 stops claiming
-once parks have filled the walk queue or pinned every slot.
+back, and the miss gets its victim. In normal operation S5, and S2 for kinds
+2 and 3, claim ahead of the walker, so a parked release, a held list or a
+timeout walk gets a place only in a cycle in which they claim none, and newer
+releases of other keys pass it. That order is free. Every such walk still
+starts, because S5 stops claiming once parks have filled the walk queue or
+pinned every slot, and a lookup request then waits in S2 with every kind 2 or
+3 behind it. A slice that receives only kinds 2 and 3 holds its walks back for
+as long as those descriptors alone keep 6 or more places in use, which needs
+them to arrive faster than the slice's share of the merge chain, and the walks
+start once that traffic pauses.
 
 A slice stops taking requests at S2 in these cases only:
 
 - a lookup request finds the walk queue reserved in full (32 places),
 - a miss finds no slot free and no slot that can be a victim,
-- a descriptor of kind 2 or 3 finds no release place (the place count, with
-  a waiting walker, at 7 or more),
+- a descriptor of kind 2 or 3 finds no release place (the place count at 7
+  or more, or with fewer than 8 hold words free, at 6 or more with the walker
+  waiting),
 - with fewer than 8 hold words free, a fragment finds no release place, or
   its slot has a walk or another request.
 
@@ -1473,6 +1489,149 @@ Latency
 Slice s passes 4 - s merge stages. A miss that waits for its table cycle takes
 16 - s cycles, a miss on its table cycle 15 - s, and a window hit 14 - s.
 Slice 0 leaves 2 cycles of margin to the limit of 18, which is a maximum.
+
+Request credits
+---------------
+
+Each slice grants 8 request credits, one for each entry of its input FIFO
+with the S1 register. The top sends a request in cycle t only with a credit.
+The spine register takes it at edge t+1 and S1 at edge t+2, and R2 takes it
+from S1 at edge t+3 when S2 is free. The slice returns the credit from a flop
+set at that same edge, the top registers the pulse at edge t+4 and counts it
+at edge t+5, so the credit can be spent again in cycle t+5. The loop is 5
+cycles, and a slice that takes one request every cycle holds 5 credits in the
+loop and keeps 3. Each cycle in which S2 does not take the request in S1
+keeps one more credit away from the top. The top stalls every slice when the
+one slice that its decode stage waits for has none, so the budget of a slice
+is:
+
+.. code-block:: text
+
+   requests sent in the last 5 cycles + requests waiting in S1 and the FIFO < 8
+
+A slice has a credit for as long as its requests waiting in S1 and the FIFO
+stay below the 3 that a full loop leaves, and below 8 minus what the loop
+holds when arrivals are thinner.
+
+S2 loses cycles for these reasons. A lookup that is not lost takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Reason
+     - Cycles
+     - When
+   * - Miss waiting for its even table cycle
+     - 0 or 1
+     - Every miss that reaches S2 on an odd cycle
+   * - Request behind a miss
+     - 1
+     - A miss holds S5 for two cycles, so nothing enters S3 behind it on
+       the odd cycle
+   * - Miss waiting for a free slot
+     - 5 or more
+     - No slot is free. The victim's write-back takes 4 cycles from its
+       odd propose cycle, and the miss takes the slot a cycle later.
+   * - Kind 2 or 3 waiting for a release place
+     - Until the count falls
+     - The place count is 7 or more
+
+On the workload (``workload`` run, seed 1) a slice receives at most 5
+requests in any 5 cycles, 9 in 10, 15 in 20 and 32 in 50, against 1.25, 2.5, 5
+and 12.5 on average. The even cycle and the request behind a miss cost each
+slice about 2,400 S2 cycles over the run, against 7,700 to 8,000 requests, and
+they come in the same bursts. With the changes below they alone take the
+top's count for a slice down to 1, 2 or 3 at its lowest, so a burst has no
+room for a slot wait of 5 cycles. With the credit returned a cycle later (a
+6-cycle loop, as in release 1.0) a burst of misses alone took the last
+credit on seed 2, and one with a kind 2 descriptor's 6 cycles of release-place
+wait on seed 9.
+
+Release 1.0 stalled 5 cycles in 30,000 on that run. Each stall came after a
+burst that also lost cycles for a reason that the budget has no room for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 45 35
+
+   * - Cycle
+     - Slice
+     - S2 cycles lost in the 30 cycles before
+     - Cause
+   * - 6,751
+     - 3
+     - slot 5, even 1, behind 4
+     - 16 slots resident, 8 pinned by walks, the write-back of an idle slot
+       started only once the last free slot had gone
+   * - 6,779
+     - 3
+     - slot 6, even 3, behind 4
+     - the same burst
+   * - 6,781
+     - 3
+     - slot 6, even 4, behind 3
+     - the same burst
+   * - 9,805
+     - 2
+     - slot 11, even 3, behind 3
+     - 16 slots resident, 6 pinned by walks, two victim write-backs in turn
+   * - 12,322
+     - 2
+     - release place 10, behind 2
+     - a kind 3 descriptor at a place count of 6 with the walker waiting,
+       which counted as the seventh place
+
+The slot waits fell where unpinned slots were resident and idle, 8 and 10 of
+them, so the slots that walks pinned did not cause them. The write-back that
+starts while at most two slots are free (see Pending window) gives those
+misses a free slot. The kind 3 descriptor now claims at a place count of 6,
+because the walker counts as a place only while fewer than 8 hold words are
+free. The credit returns from a flop that S1's hand-over sets, a cycle earlier
+than before, which makes the loop 5 cycles and leaves 3 credits to a slice
+that takes a request every cycle. With all three changes, the same run has no
+stall, and the lowest credit count that the top holds for any slice over the
+run is 1 (slice 3), against 0 for slices 2 and 3 before. The same windows
+lose only the cycles of their misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 40
+
+   * - Cycle
+     - Slice
+     - S2 cycles lost in the 30 cycles before
+   * - 6,751
+     - 3
+     - slot 1, even 6, behind 4
+   * - 6,779
+     - 3
+     - even 8, behind 4
+   * - 6,781
+     - 3
+     - even 8, behind 4
+   * - 9,805
+     - 2
+     - even 8, behind 4
+   * - 12,322
+     - 2
+     - release place 6, behind 3
+
+The credit change costs a gate and a flop's input, and no entry. The input
+FIFO keeps its 8 entries. Without the credit change the two other changes
+give 1.00000 on seed 1 too, and leave 1, 6, 4 and 1 stall cycles on seeds 2,
+6, 8 and 9, where the credit change leaves 5 and 3 on seeds 6 and 8 and none
+on the others. The figures of every seed are in the testbench's
+documentation.
+
+Stalls remain where a slice's release path is the bottleneck. The output
+takes one release a cycle, as many as the input brings, so every cycle in
+which it is idle leaves a release behind for good while the input stays
+full, and the merge chain gives each slice a fixed share under load. A slice
+whose releases gather then parks them, and its parked walks pin most of its
+slots (14 of 16 on seed 12), so misses wait for a victim. A kind 2 or 3
+descriptor can also meet a full release queue. Neither is a lost cycle of
+the kinds above, and more credits would only defer it.
 
 SRAM read budget
 ----------------

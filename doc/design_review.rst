@@ -213,7 +213,9 @@ findings, with 2 layout threads.
      - High
      - S2 claims only while the place count plus a waiting walker is below
        7, as the frozen slice did. The claims of one cycle still never pass
-       8, and the claim order (S5, walker, S2) is the model's.
+       8, and the claim order (S5, walker, S2) is the model's. Release 1.1
+       keeps this below 8 free words only, where it matters, and gives the
+       walker a turn otherwise (Q1).
      - The pipeline model, the ``full`` run, which fills every hold store
        to its last word
    * - P2
@@ -252,18 +254,28 @@ findings, with 2 layout threads.
        fragments behind the 4-word walk, which fills the walk queue and
        delays the last of them by about 70 cycles.
      - Medium
-     - Not taken. Parking only behind parked walks needs a bit in each walk
-       entry, a count of parked walks per slot and a new model run, and the
-       rule as modelled is correct. The cost stays as stated.
-     - Open
+     - Not taken. Built for release 1.1 with a bit in each walk entry and a
+       count of parked walks per slot, it gave more stall cycles on the
+       workload, not fewer (19 against 8 over seeds 1 to 9, with the release
+       1.1 changes in both), because releases that no longer park claim
+       release places ahead of the walker. The slot waits that it was meant
+       to shorten came from the late start of write-backs, not from pinned
+       slots (specification, section Request credits). The cost stays as
+       stated.
+     - The ``workload`` run on seeds 1 to 9
    * - P6
      - A key that met a full bucket parks each code 3 release behind the
        previous one, which keeps its slot pinned, so it keeps leaving with
        code 3 after a way has freed.
      - Medium
-     - Not taken, for the same reason as P5. The interface, row One bucket,
-       states that code 3 can recur while the key's releases are parked.
-     - Open
+     - Not taken. Built for release 1.1 (a slot that was loaded without a
+       way parks its releases only when the queue is full), it left the
+       workload's figures unchanged on seeds 1 to 9. Its benefit, fewer code
+       3 releases after a way has freed, was not measured, and it needs a
+       bit of the S4 view on S5's park decision and a new model rule. The
+       interface, row One bucket, states that code 3 can recur while the
+       key's releases are parked.
+     - The ``workload`` run on seeds 1 to 9
    * - P7
      - In normal operation S5 claims ahead of the walker, so parked releases
        and walks get a place only in cycles in which S5 claims none.
@@ -334,6 +346,111 @@ findings, with 2 layout threads.
        consistent.
      - Low
      - No change.
+     - None needed
+
+Release 1.1
+===========
+
+Release 1.1's slice changes (early write-back while slots run short, the
+walker counted at S2 only below 8 free words, and the request credit a cycle
+earlier) were reviewed over the specification and the interface before their
+RTL was written. The reviewer worked cases through by reading, and wrote two
+small cycle models of the credit loop and of the release place count. It gave
+cases Q1 to Q10, and 17 cases worked through found nothing. The RTL was
+written after the specification took the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - With the walker never counted outside the fallback, kinds 2 and 3
+       alternating with forwarded fragments into a slice with one release
+       credit every 4 cycles hold the place count at 6 and 7. A kind 3
+       waiting at S2 claims in the cycle the count reaches 6, S5 never
+       meets a full queue and never parks, and the walker never pops (no
+       pop in 20,000 cycles of the place count model).
+     - Medium
+     - A turn flop is set by an S2 claim that a waiting walker waited
+       behind, and cleared when the walker pops or stops waiting. While it
+       is set, S2 counts the walker as a place. The walker waits behind one
+       S2 claim at most for each pop. The workload figures are unchanged.
+     - The ``workload`` run on seeds 1 to 17. No bench case yet for the
+       alternating stream.
+   * - Q2
+     - The credit rule was worded by R2 taking the request, which would
+       give an expiry request a credit that it never used and a
+       configuration packet none.
+     - Medium
+     - The specification, section Request credits, sets the credit flop for
+       every descriptor that leaves S1, configuration packets included, and
+       never for an expiry request, as the RTL does.
+     - The ``ageing`` and ``core_reset`` runs, and the top's check on credits
+       beyond the input FIFO's depth
+   * - Q3
+     - An early credit can meet the initial grants, and the interface's sum
+       of credits left out those on their way back.
+     - Low
+     - A credit that meets an owed grant joins the owed count. The interface,
+       section Credits, counts the credits on their way back.
+     - The ``core_reset`` and ``both_resets`` runs
+   * - Q4
+     - The budget was off by one, and its list of S2 losses left out expiry
+       requests, the ager's reserved read, a hit whose slot leaves in its
+       compare cycle, the full walk queue and the fallback.
+     - Low
+     - Restated: at full rate a slice absorbs 3 lost S2 cycles in a burst,
+       and the fourth takes its last credit. The table lists every cause,
+       and the text says that the workload leaves out the ager's losses.
+     - None needed
+   * - Q5
+     - The free count of the early write-back was not defined.
+     - Low
+     - The specification, section Pending window, defines it: slots not
+       resident, registered, the slot claimed at S2 counted as taken and
+       write-backs in flight not subtracted. The thresholds do not scale
+       with ``PENDING_SLOTS``. Preferring long-idle slots was not taken.
+     - The ``victim`` and ``full`` runs
+   * - Q6
+     - The early term joins the window's write-back proposal, a tight path.
+     - Low
+     - Not registered per slot. The term comes from two flops, and the
+       proposal's late input is the in-flight count. The slice's routed
+       timing is given in the release 1.1 layout record.
+     - The slice's timing at 735.29 ps and 709.22 ps
+   * - Q7
+     - A freed slot whose write-back is captured in the cycle of a takeover
+       writes its invalid copy, where the specification said it writes
+       nothing.
+     - Low
+     - The specification, section Pending window, states the case. The
+       written copy is masked by the new owner.
+     - The ``way_takeover`` run
+   * - Q8
+     - The pipeline model never writes back a slot whose key is at S2, a
+       case that the early write-back makes common.
+     - Low
+     - Left to the testbench, as the specification's Open points say.
+     - The ``same_bucket`` and ``victim`` runs
+   * - Q9
+     - Not taking P5 and P6 is sound for throughput, but P6's benefit
+       (fewer code 3 releases after a way has freed) was not measured.
+     - Low
+     - P5 and P6 stay not taken. The P6 row gives the reason.
+     - The ``workload`` run on seeds 1 to 9
+   * - Q10
+     - Five passages were out of date: the Hazards row on the waiting
+       walker, the write-back causes under Ageing, P1's fix, the claim that
+       no later release overtakes a parked first fragment, and when a
+       waiting walker gets a place.
+     - Low
+     - Corrected. P1's fix now holds only below 8 free words, and in normal
+       operation the turn flop of Q1 takes its place.
      - None needed
 
 Pipeline model counterexamples

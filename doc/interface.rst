@@ -606,8 +606,10 @@ by one for each ``req_credit`` pulse and falls by one for each request sent.
 The top raises a slice's ``req_valid`` only while that counter is above 0. A
 configuration packet uses one credit of each slice. After its table clear, a
 slice sends 8 pulses, one for each entry of its input FIFO, and then one each
-time a request leaves the FIFO. The counter, the requests in flight and the
-FIFO's entries (its S1 head included) therefore always add up to 8.
+time a request leaves the FIFO. The counter, the credits on their way back to
+the top, the requests in flight and the FIFO's entries (its S1 head
+included) therefore always add up to 8. A credit comes back 5 cycles after
+the request that used it was sent, when the slice takes the request at once.
 
 Release credits. Each slice keeps a counter that resets to 4, the number of
 releases that the top's capture register and merge buffer for the slice hold

@@ -236,7 +236,14 @@ slot and are handled against the slot's copy. The slot writes back when it has
 been idle for 63 cycles, when the window needs a victim, or when its entry is
 freed. While at most two slots are free, a slot that has been idle for 4
 cycles writes back as well, so that the next miss finds a free slot instead of
-waiting in S2 for a whole write-back. Slots retire in any order. This is the same-key filter and
+waiting in S2 for a whole write-back. Slots retire in any order.
+
+The free count of that rule is the number of slots that are not resident,
+taken from the registers a cycle earlier. The slot that every request claims
+at S2 for one cycle, and a hit gives back, counts as taken, and write-backs
+in flight are not subtracted, so under hits the rule starts with three
+usable slots free and can go on to five. The thresholds of 2 slots and 4
+cycles stay the same for every ``PENDING_SLOTS``. This is the same-key filter and
 out-of-order release described in the hwtLib documentation, package
 hwtLib.amba.axi_comp.lsu, class FifoOutOfOrderReadFiltered.
 
@@ -295,7 +302,9 @@ back.
 
 A miss on a full bucket takes over the way of a resident slot whose entry has
 been freed but not yet written back. The freed slot then writes nothing back,
-and fragments that still hit it leave with code 3. A miss takes over only when
+unless its write-back was captured in the cycle of the takeover. It then
+writes its invalid copy into the way, which the new owner masks until its own
+write-back. Fragments that still hit the freed slot leave with code 3. A miss takes over only when
 the bucket has no free way, and then the freed way with the lowest number.
 
 The takeover is required. Requests are applied in S2 order (see Entry update
@@ -408,8 +417,9 @@ it, so the count never passes 8:
      - The release is parked.
    * - A descriptor of kind 2 or 3 leaving S2, or a fragment leaving S2
        while fewer than 8 hold words are free
-     - below 7, and with fewer than 8 hold words free, a waiting walker
-       counts as one more place
+     - below 7, with a waiting walker counted as one more place while
+       fewer than 8 hold words are free, and after an S2 claim that the
+       walker waited behind, until it pops
      - The request waits in S2.
    * - A walker pop, when it starts
      - below 6
@@ -427,11 +437,16 @@ cycles, and the walker, which needs fewer than 6, would never pop. The held
 lists and timeout walks that free words would then never run, and fragments
 that must be held would leave with code 3 for as long as S2 had work.
 
-With 8 or more words free, S2 claims only for kinds 2 and 3, and it does not
-yield. A waiting walker then waits behind these claims as it waits behind S5
-(see Parked releases). Yielding there cost a kind 3 descriptor 8 cycles in S2
-on the workload while six releases were queued, and with them the slice's
-request credits (see Request credits).
+With 8 or more words free, S2 claims only for kinds 2 and 3, and it yields
+only once for each pop. A claim that a waiting walker waited behind sets a
+turn flop, and until the walker pops, S2 counts it as a place. A kind 2 or 3
+descriptor that meets a waiting walker therefore claims at once, and the next
+one waits for the walker. Yielding every time cost a kind 3 descriptor 8
+cycles in S2 on the workload while six releases were queued, and with them
+the slice's request credits (see Request credits). Not yielding at all would
+let kinds 2 and 3, alternating with forwarded fragments, hold the count at 6
+and 7 for as long as they come, since S5 would then never meet a full queue,
+park, and fill the walk queue.
 
 Parked releases
 ---------------
@@ -483,7 +498,9 @@ a first fragment which poisons an entry with held fragments.
 
 A release of a slot that has a walk queued or running is parked as well, even
 when the queue has a free place, and it leaves after that walk. No later
-release of the key can therefore overtake a parked first fragment. The slot's
+release of a fragment of the key can therefore overtake a parked first
+fragment. A descriptor of kind 2 or 3 with the same key claims its place at
+S2 and may pass it, which the interface leaves free. The slot's
 walking bit (a walk counted, or a walk push in the cycle) is registered at the
 S4 to S5 edge together with the slot view. A walk that S5 queues for the same
 slot in that cycle is forwarded into the bit, as the written copy is into the
@@ -530,16 +547,13 @@ in S2 for a victim holds no release place, because S2 claims only as it
 advances, and the at most 2 requests past S2 apply without waiting. The
 walker then waits only for places that credits free, and credits depend on
 ``out_ready`` alone. Each walk therefore ends, its slot unpins and writes
-back, and the miss gets its victim. In normal operation S5, and S2 for kinds
-2 and 3, claim ahead of the walker, so a parked release, a held list or a
-timeout walk gets a place only in a cycle in which they claim none, and newer
-releases of other keys pass it. That order is free. Every such walk still
-starts, because S5 stops claiming once parks have filled the walk queue or
-pinned every slot, and a lookup request then waits in S2 with every kind 2 or
-3 behind it. A slice that receives only kinds 2 and 3 holds its walks back for
-as long as those descriptors alone keep 6 or more places in use, which needs
-them to arrive faster than the slice's share of the merge chain, and the walks
-start once that traffic pauses.
+back, and the miss gets its victim. In normal operation S5 claims ahead of
+the walker, and S2 claims ahead of it once for each pop. A parked release, a
+held list or a timeout walk therefore gets a place only once the count falls
+below 6, which S5's claims put off, and newer releases of other keys pass it.
+That order is free. Every such walk still starts, because S2 passes a waiting
+walker at most once, and S5 stops claiming once parks have filled the walk
+queue or pinned every slot.
 
 A slice stops taking requests at S2 in these cases only:
 
@@ -1025,8 +1039,9 @@ own.
 
 The ager skips every way that a resident slot holds, to avoid matching the
 table's stale key of that way against a slot that now holds another key. The
-slot writes back after 63 idle cycles, as a victim or when its entry is freed,
-and a later sweep then finds the entry. An expiry request can still hit a slot
+slot writes back after 63 idle cycles, as a victim, when its entry is freed,
+or after 4 idle cycles while at most two slots are free, and a later sweep
+then finds the entry. An expiry request can still hit a slot
 when its key was loaded into the slot after the ager read the row. It is then
 judged against the slot's copy, which S5 checks for expiry again. Note that a
 key that receives a fragment at least once every 63 cycles can keep its slot,
@@ -1199,9 +1214,10 @@ Walker and hold store
        walk queued or running, or another request between S2 and S5, waits
        until they have passed.
    * - The walker waits for a place while S2 has claims to make
-     - S2 counts a waiting walker as one more place, so the walker gets the
-       next place that frees below 6 and the held lists and timeout walks
-       that free hold words keep running.
+     - S2 counts a waiting walker as one more place while fewer than 8 hold
+       words are free, and otherwise after one claim that the walker waited
+       behind. The walker gets the next place that frees below 6, and the
+       held lists and timeout walks that free hold words keep running.
    * - A walk of a slot ends between the S4 to S5 edge and the S5 apply of
        its next release
      - The registered walking bit still shows the walk, and the release is
@@ -1493,25 +1509,24 @@ Slice 0 leaves 2 cycles of margin to the limit of 18, which is a maximum.
 Request credits
 ---------------
 
-Each slice grants 8 request credits, one for each entry of its input FIFO
-with the S1 register. The top sends a request in cycle t only with a credit.
-The spine register takes it at edge t+1 and S1 at edge t+2, and R2 takes it
-from S1 at edge t+3 when S2 is free. The slice returns the credit from a flop
-set at that same edge, the top registers the pulse at edge t+4 and counts it
-at edge t+5, so the credit can be spent again in cycle t+5. The loop is 5
-cycles, and a slice that takes one request every cycle holds 5 credits in the
-loop and keeps 3. Each cycle in which S2 does not take the request in S1
-keeps one more credit away from the top. The top stalls every slice when the
-one slice that its decode stage waits for has none, so the budget of a slice
-is:
+Each slice grants 8 request credits, for the 8 entries of its input FIFO and
+its S1 register, less the one place that an expiry request from the ager can
+take in S1 ahead of the queue. The top sends a request in cycle t only with a
+credit. The spine register takes it at edge t+1 and S1 at edge t+2, and S2
+takes it from S1 at edge t+3 at the earliest. The slice's credit flop is set
+at the edge at which a descriptor leaves S1, configuration packets included,
+and never for an expiry request, which used no credit. The top registers the
+pulse at edge t+4 and counts it at edge t+5, so the credit can be spent again
+in cycle t+5. The loop is 5 cycles. While the 8 credits of the clear are
+still being granted, a credit of a request that leaves S1 joins the owed
+count and goes out a cycle later, since one pulse returns one credit.
 
-.. code-block:: text
-
-   requests sent in the last 5 cycles + requests waiting in S1 and the FIFO < 8
-
-A slice has a credit for as long as its requests waiting in S1 and the FIFO
-stay below the 3 that a full loop leaves, and below 8 minus what the loop
-holds when arrivals are thinner.
+At one request a cycle, 4 credits are out at the start of every cycle and the
+top holds 4. Each cycle in which S2 does not take the request in S1 keeps one
+more credit out, so a slice at full rate absorbs 3 lost S2 cycles in a burst,
+and the fourth takes its last credit. With the credit returned a cycle later
+(a 6-cycle loop) it absorbs 2. The top's decode stage then waits for that one
+slice and stalls the whole block.
 
 S2 loses cycles for these reasons. A lookup that is not lost takes one cycle.
 
@@ -1535,9 +1550,26 @@ S2 loses cycles for these reasons. A lookup that is not lost takes one cycle.
        odd propose cycle, and the miss takes the slot a cycle later.
    * - Kind 2 or 3 waiting for a release place
      - Until the count falls
-     - The place count is 7 or more
+     - The place count is 7 or more, or 6 with the walker's turn
+   * - Expiry request from the ager
+     - About 3
+     - It takes S1 ahead of the queue and is usually a miss
+   * - Miss behind the ager's reserved read
+     - 2
+     - The ager takes one even cycle in 16 whatever the load
+   * - Hit whose slot leaves in its compare cycle
+     - 1, then a miss's
+     - The hit turns into a miss in R2
+   * - Lookup request with the walk queue reserved in full
+     - Until a walk ends
+     - 32 walks queued or reserved
+   * - Fragment in the fallback
+     - Until a place frees
+     - Fewer than 8 hold words free
 
-On the workload (``workload`` run, seed 1) a slice receives at most 5
+The workload (``workload`` run) sends no configuration packets and expires no
+entry during its measurement, so its figures below leave out the ager's
+losses. On seed 1 a slice receives at most 5
 requests in any 5 cycles, 9 in 10, 15 in 20 and 32 in 50, against 1.25, 2.5, 5
 and 12.5 on average. The even cycle and the request behind a miss cost each
 slice about 2,400 S2 cycles over the run, against 7,700 to 8,000 requests, and

@@ -122,10 +122,13 @@ module fre_input_fifo
   end
 
   // Grant the full depth once the clear has finished, then one credit for
-  // every request that leaves.
+  // every request that leaves. A request that leaves while nothing is owed
+  // sends its credit at once, which keeps the credit loop at 5 cycles.
   logic left;
+  logic send_credit;
 
   assign left = accept && !head_expiry;
+  assign send_credit = (owed != 4'd0) || left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,8 +137,8 @@ module fre_input_fifo
       credit <= 1'b0;
     end else begin
       granted <= granted | ready;
-      owed <= owed + ((ready && !granted) ? 4'(DEPTH) : 4'd0) + 4'(left) - 4'(owed != 4'd0);
-      credit <= (owed != 4'd0);
+      owed <= owed + ((ready && !granted) ? 4'(DEPTH) : 4'd0) + 4'(left) - 4'(send_credit);
+      credit <= send_credit;
     end
   end
 

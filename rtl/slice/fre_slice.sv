@@ -329,6 +329,7 @@ module fre_slice
   logic       walk_unused;
   logic       walk_taken;
   logic       walker_wants;
+  logic       walker_turn;
   logic       ager_wants;
   logic       ager_force;
   logic       ager_key_read;
@@ -348,10 +349,12 @@ module fre_slice
   // and S4's register is always free for a read. A fragment needs no release
   // place, since S5 parks a release that finds none, unless the hold store
   // is low on words. Kinds 2 and 3 always claim a place here. S2 leaves the
-  // last two places to S5 and yields to a waiting walker, so that held lists
-  // and timeouts still drain while every fragment claims at S2.
+  // last two places to S5. While words are low it also yields to a waiting
+  // walker, so that held lists and timeouts still drain while every fragment
+  // claims at S2. Otherwise the walker waits behind one S2 claim at most
+  // (walker_turn), or a stream of kinds 2 and 3 could hold the count at 6.
   assign release_used = release_pending + 4'(release_claimed);
-  assign release_room = (release_used + 4'(walker_wants)) < 4'(RELEASE_DEPTH - 1);
+  assign release_room = (release_used + 4'(walker_wants && (words_low || walker_turn))) < 4'(RELEASE_DEPTH - 1);
   assign r2_needs_release = (r2_op == OP_PASS) || (r2_op == OP_FRAGMENT && words_low);
   assign r2_needs_walk = (r2_op != OP_PASS);
   assign r2_placed = r2_needs_release;
@@ -751,6 +754,15 @@ module fre_slice
   logic              walker_release_valid;
   fre_rel_t          walker_release;
   logic              sent;
+
+  // give the walker a turn after an S2 claim that it waited behind
+  always_ff @(posedge clk) begin
+    if (!rst_local_n || !walker_wants || walker_read) begin
+      walker_turn <= 1'b0;
+    end else if (r2_advance && r2_placed) begin
+      walker_turn <= 1'b1;
+    end
+  end
 
   fre_window u_window (
     .clk            (clk),

@@ -83,6 +83,8 @@ module fre_window
   end
 
   localparam int IDLE_LIMIT = 63;
+  localparam int SPARE_SLOTS = 2;
+  localparam int SPARE_IDLE = 4;
 
   // keep the slot state
   logic [SLOTS-1:0] resident;
@@ -213,6 +215,18 @@ module fre_window
     end
   end
 
+  // Write back idle slots early while few slots are free, so that a miss
+  // rarely waits for a whole write-back. The free count is registered.
+  logic spare_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_low <= 1'b0;
+    end else begin
+      spare_low <= $countones(~resident) <= SPARE_SLOTS;
+    end
+  end
+
   // select a slot to write back
   logic [SLOTS-1:0]   eligible;
   logic [SLOTS-1:0]   eligible_free;
@@ -222,7 +236,8 @@ module fre_window
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       eligible[s] = resident[s] && loaded[s] && !leaving[s] && quiet[s]
-                    && (!fields[s][86] || idle[s] == 6'(IDLE_LIMIT) || victim_needed);
+                    && (!fields[s][86] || idle[s] == 6'(IDLE_LIMIT) || victim_needed
+                        || (spare_low && idle[s] >= 6'(SPARE_IDLE)));
       eligible_free[s] = eligible[s] && !fields[s][86];
     end
     propose_index = '0;

@@ -9,6 +9,32 @@ set reports [report_dir place]
 # find the chains' scan ports
 set chain_ports [scan_chain_ports]
 
+# keep the release register by its pins
+# The S7 flops drive rel_* straight to the spine edge. Placed by their fan-in
+# from the release queue, they came out up to 270 ps from the pins, against
+# the 145 ps that the port budget gives them, and the outputs were the
+# slice's worst group. An inclusive region holds them in a 20 um band above
+# the release pins, and other cells may still use it.
+set block [ord::get_db_block]
+set release_pin_xs {}
+foreach bterm [$block getBTerms] {
+  if {[string match rel_* [$bterm getName]]} {
+    lappend release_pin_xs [[$bterm getBBox] xMin]
+  }
+}
+set core [$block getCoreArea]
+set release_band [odb::dbRegion_create $block release_band]
+odb::dbBox_create $release_band [tcl::mathfunc::min {*}$release_pin_xs] [$core yMin] \
+  [tcl::mathfunc::max {*}$release_pin_xs] [expr {[$core yMin] + [$block micronsToDbu $release_band_height]}]
+$release_band setRegionType INCLUSIVE
+set release_group [odb::dbGroup_create $release_band release_band]
+foreach inst [$block getInsts] {
+  if {[string match {u_release.rel_*} [$inst getName]]} {
+    $release_group addInst $inst
+  }
+}
+puts "place: [llength [$release_group getInsts]] release register flops held within $release_band_height um of their pins"
+
 # place for timing
 # scan_en is kept out of the placer's repairs, since it gets its own tree below.
 [port_net scan_en] setDoNotTouch 1

@@ -35,6 +35,7 @@ set strap_pitch 5.4
 
 # placement
 set place_density 0.60
+set release_band_height 20.0
 
 # timing report groups, by the stage or unit that ends a path
 set timing_groups {

@@ -24,12 +24,11 @@ fre_slice_floorplan_INPUTS = $(fre_slice_NETLIST) $(fre_slice_SDC) $(wildcard co
 fre_top_floorplan_INPUTS = $(fre_top_NETLIST) $(fre_top_SDC) $(wildcard constraints/fre_top.sdc) \
   $(SLICE_VIEWS)/fre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).lib)
 
-# Layout runs repeat exactly only at a fixed thread count, so each level's
-# stages are pinned to the count that its recorded runs used.
-LAYOUT_THREADS_fre_slice := 4
-LAYOUT_THREADS_fre_top := 8
-$(foreach level,fre_slice fre_top,$(foreach stage,floorplan pdn place cts route final,\
-  $(eval $(FLOW_BUILD)/$(level)/$(stage)/%: THREADS = $(LAYOUT_THREADS_$(level)))))
+# Layout runs repeat exactly only at a fixed thread count, so every layout
+# stage of both levels, and the ECO stage, runs at the one count THREADS
+# (tools/tools.mk, 4 unless make is given another), at which all recorded
+# layouts were made. There is no count of a level's own: the stage commands
+# below take $(PNR_CMD) as the stage rules are made, with the global THREADS.
 
 # environment of a level's scripts
 flow_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) \
@@ -147,7 +146,6 @@ ECO_SDC_fre_slice ?= constraints/fre_slice.eco.func.sdc
 ECO_SDC_fre_top ?= constraints/fre_top.eco.func.sdc
 ECO_SLICE_VIEWS ?= $(FLOW_BUILD)/fre_slice/eco/views
 ECO_HOOKS ?= $(FLOW_HOOKS)/eco
-ECO_THREADS := 4
 fre_slice_eco_INPUTS = $(ECO_SDC_fre_slice)
 fre_top_eco_INPUTS = $(ECO_SDC_fre_top) $(ECO_SLICE_VIEWS)/fre_slice.lef \
   $(foreach corner,$(SLICE_VIEW_CORNERS),$(ECO_SLICE_VIEWS)/fre_slice_$(corner).lib)
@@ -156,8 +154,6 @@ eco_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$($(1)_NE
   FLOW_SLICE_VIEWS=$(ECO_SLICE_VIEWS) FLOW_HOOKS=$(ECO_HOOKS) FLOW_ECO_BASE=$(FLOW_BUILD)/$(1)/final
 
 define eco_stage
-$(FLOW_BUILD)/$(1)/eco/%: THREADS = $(ECO_THREADS)
-
 $(FLOW_BUILD)/$(1)/eco/inputs.sha256: $(FLOW_BUILD)/$(1)/final/inputs.sha256 $$($(1)_eco_INPUTS) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(filter-out FORCE,$$^) $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/eco/round.tcl \

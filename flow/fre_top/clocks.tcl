@@ -140,32 +140,210 @@ proc worst_clock_offset {corners} {
   return $worst
 }
 
-# Put one buffer of a master in front of each slice clock pin, beside the pin
-proc delay_slice_clocks {master_name stage} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set added {}
+# Take the slices' clock pins off their net, so that the tree builder leaves
+# them out, and return them
+proc detach_slice_clocks {} {
+  set pins {}
   foreach inst [slice_insts] {
     set iterm [$inst findITerm clk]
-    set source [$iterm getNet]
-    set name "clkdelay_${stage}_[$inst getName]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
+    $iterm disconnect
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+# Centre {x y} in microns of an instance terminal
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Place a new clock buffer of a master at {x y} in microns, driven by a net,
+# with a clock net of its own that takes the rule of a given net, if any;
+# return {buffer net}
+proc place_clock_buffer {master_name name location input_net {rule_net ""}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  if {$rule_net ne "" && [$rule_net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$rule_net getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  lassign $location x y
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net]
+}
+
+# Drive clock pins from a net that starts at {x y} through a balanced tree of
+# buffers along y = trunk_y. The pins are split into a west and an east half
+# by x, and each half is reached through repeaters at most max_segment
+# microns apart, up from the start and then along the trunk: a half of
+# several pins ends on a buffer at its centre, from which it is split again,
+# and a lone pin on a buffer beside it. The nets between buffers take the
+# non-default rule of the starting net; the nets into the pins take none, as
+# the builder's nets into its sinks, since the wider rule crowded the slice
+# pins' edge past what the global router could fit. Returns the buffers made.
+proc build_clock_trunk {net start pins master trunk_y max_segment prefix} {
+  set buffers {}
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [iterm_centre $pin] 0] $pin]
+  }
+  set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  set index 0
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    if {[llength $group] == 0} {
+      continue
+    }
+    set xs [lmap pin $group {lindex [iterm_centre $pin] 0}]
+    set end [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $trunk_y]
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set rise [expr {abs($y1 - $y0)}]
+    set length [expr {$rise + abs($x1 - $x0)}]
+    set segments [expr {max(1, int(ceil($length / $max_segment)))}]
+    set driver_net $net
+    for {set step 1} {$step <= $segments} {incr step} {
+      set along [expr {$length * $step / $segments}]
+      if {$along <= $rise} {
+        set location [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+      } else {
+        set location [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}] $y1]
+      }
+      set rule_net [expr {$step == $segments && [llength $group] == 1 ? "" : $net}]
+      lassign [place_clock_buffer $master "${prefix}_${index}_$step" $location $driver_net $rule_net] buffer driver_net
+      lappend buffers $buffer
+    }
+    if {[llength $group] == 1} {
+      [lindex $group 0] connect $driver_net
+    } else {
+      lappend buffers {*}[build_clock_trunk $driver_net $end $group $master $trunk_y $max_segment "${prefix}_$index"]
+    }
+    incr index
+  }
+  return $buffers
+}
+
+# Drive the slices' clock pins through a trunk of their own from the clock
+# port, and return its buffers
+proc build_slice_trunk {pins port_name master max_segment} {
+  set port_net [port_net $port_name]
+  set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+  set start [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[microns [$box yMax]] + 1.0}]]
+  set trunk_y [expr {[spine_top] - $::slice_halo - 1.0}]
+  lassign [place_clock_buffer $master clkslice_root $start $port_net $port_net] root net
+  return [concat $root [build_clock_trunk $net $start $pins $master $trunk_y $max_segment clkslice]]
+}
+
+# Put a buffer of a master in front of some terminals on one net, beside the
+# first of them, and return it. Its net takes the rule of the net it comes
+# from unless it drives a block's pin.
+proc delay_clock_pins {iterms master_name name} {
+  set source [[lindex $iterms 0] getNet]
+  set rule_net $source
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set rule_net ""
+    }
+  }
+  lassign [iterm_centre [lindex $iterms 0]] x y
+  lassign [place_clock_buffer $master_name $name [list $x [expr {$y - 2.0}]] $source $rule_net] buffer net
+  foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [expr {[$box yMin] - [dbu 2.0]}]
-    $buffer setPlacementStatus PLACED
-    lappend added $buffer
+  }
+  return $buffer
+}
+
+# Put a loop of two buffers of a master in front of some terminals on one
+# net: the first beside the net's driver side, at the first terminal, and the
+# second a given length in microns west of it, each driving that length of
+# wire, so that the loop's delay is mostly wire, as on a trunk. Returns both.
+proc delay_clock_line {iterms master_name length name} {
+  set source [[lindex $iterms 0] getNet]
+  lassign [iterm_centre [lindex $iterms 0]] x y
+  set core [[ord::get_db_block] getCoreArea]
+  set far [expr {$x - $length >= [microns [$core xMin]] ? $x - $length : $x + $length}]
+  lassign [place_clock_buffer $master_name ${name}_far [list $far $y] $source $source] far_buffer far_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  set near [delay_clock_pins [list [$far_buffer findITerm A]] $master_name ${name}_near]
+  $near setLocation [dbu $x] [dbu [expr {$y + 1.0}]]
+  return [list $near $far_buffer]
+}
+
+# Terminals on a clock port's net that lead to the top's own tree, not to the
+# slices' trunk
+proc top_tree_heads {port_name} {
+  set heads {}
+  foreach iterm [[port_net $port_name] getITerms] {
+    if {[[$iterm getInst] getName] ne "clkslice_root"} {
+      lappend heads $iterm
+    }
+  }
+  return $heads
+}
+
+# Bring the top's sinks toward the slices' mean on the parasitics at hand: put
+# delay buffers of a master in front of the top's own tree, or take out the
+# single delay buffers that stand first on it, one at a time while that brings
+# the worst corner closer. Returns the buffers added, less those taken out.
+proc rebalance_top_clock {port_name corners master_name label} {
+  set offset [worst_clock_offset $corners]
+  set early [expr {[dict get [clock_balance [lindex $corners 0]] offset] < 0}]
+  set change 0
+  for {set step 0} {$step < $::clock_delay_stages} {incr step} {
+    set heads [top_tree_heads $port_name]
+    if {$early} {
+      set buffers [list [delay_clock_pins $heads $master_name clkdelay_${label}_$step]]
+      set next [worst_clock_offset $corners]
+      if {$next >= $offset} {
+        remove_clock_buffers $buffers
+        break
+      }
+      incr change
+    } else {
+      set head [[lindex $heads 0] getInst]
+      if {[llength $heads] != 1 || ![regexp {^clkdelay_([0-9]+_top|.*_[0-9]+)$} [$head getName]]} {
+        break
+      }
+      # the offsets that taking it out would leave
+      set next 0.0
+      foreach corner $corners {
+        set input [mean [clock_arrival [get_pins [$head getName]/A] $corner]]
+        set output [mean [clock_arrival [get_pins [$head getName]/Y] $corner]]
+        set left [expr {[dict get [clock_balance $corner] offset] - ($output - $input)}]
+        set next [expr {max($next, abs($left))}]
+      }
+      if {$next >= $offset} {
+        break
+      }
+      remove_clock_buffers [list $head]
+      incr change -1
+    }
+    set offset $next
+  }
+  puts [format "clock: %+d delay buffers in front of the top's tree, worst offset %.1f ps" $change $offset]
+  return $change
+}
+
+# Put one buffer of a master in front of each slice clock pin, beside the pin
+proc delay_slice_clocks {master_name stage} {
+  set added {}
+  foreach inst [slice_insts] {
+    lappend added [delay_clock_pins [list [$inst findITerm clk]] $master_name "clkdelay_${stage}_[$inst getName]"]
   }
   return $added
 }
 
-# Take out the buffers that delay_slice_clocks put in
-proc remove_slice_clock_delays {buffers} {
+# Take out clock buffers, joining their loads to their inputs' nets
+proc remove_clock_buffers {buffers} {
   foreach buffer $buffers {
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
@@ -180,10 +358,15 @@ proc remove_slice_clock_delays {buffers} {
   }
 }
 
-# Hang a clock pin some levels higher on the tree, taking out each buffer
-# that drove that pin alone
-proc advance_clock_pin {iterm levels} {
-  for {set level 0} {$level < $levels} {incr level} {
+# Hang a clock pin higher on the tree, one tree buffer at a time while its
+# clk arrival at a corner, midway between early and late, comes no more than
+# a bound in ps earlier than where the builder put it, taking out each buffer
+# that drove that pin alone. Returns the ps that it came earlier.
+proc advance_clock_pin {iterm bound corner} {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set start [mean [clock_arrival [get_pins $pin_name] $corner]]
+  set advance 0.0
+  for {set level 0} {1} {incr level} {
     set net [$iterm getNet]
     set driver ""
     foreach pin [$net getITerms] {
@@ -192,7 +375,14 @@ proc advance_clock_pin {iterm levels} {
       }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      error "clock: [[$iterm getInst] getName] is not driven by a tree buffer at level $level"
+      if {$level == 0} {
+        error "clock: [[$iterm getInst] getName] is not driven by a tree buffer"
+      }
+      break
+    }
+    set next [expr {$start - [mean [clock_arrival [get_pins [$driver getName]/A] $corner]]}]
+    if {$next > $bound} {
+      break
     }
     $iterm disconnect
     $iterm connect [[$driver findITerm A] getNet]
@@ -200,6 +390,8 @@ proc advance_clock_pin {iterm levels} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
     }
+    set advance $next
   }
+  return $advance
 }
 

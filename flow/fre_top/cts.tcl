@@ -6,14 +6,21 @@ open_stage place
 run_hook cts
 set reports [report_dir cts]
 
-# build the trees of clk and tb_clk
-# The slices' clock pins are sinks with the insertion delay of their timing
-# views, so the tree builder balances the top's registers against them. The
-# FIFO macros stay sinks too. This builder makes no separate macro tree, so
-# their pins hang on branches of the register tree, which the clock report
-# below shows.
+# build the trees of the top's own sinks on clk and tb_clk
+# The slices' clock pins are taken off clk first. Given them as sinks, the
+# builder balanced every other sink against each pin plus the latest sink of
+# the slice view, and hung the pins four levels down on weak stages. The FIFO
+# macros stay sinks. This builder makes no separate macro tree, so their pins
+# hang on branches of the register tree, which the clock report below shows.
+set slice_clock_pins [detach_slice_clocks]
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+set register_roots [lmap iterm [[port_net clk] getITerms] {set iterm}]
+
+# drive the slice clock pins through a trunk of their own
+set trunk [build_slice_trunk $slice_clock_pins clk $slice_trunk_buffer $slice_trunk_segment]
+puts "clock: slice trunk of [llength $trunk] buffers"
+detailed_placement
 
 # read the constraints on the estimated tree
 # The port budgets count from the register nearest the mean clock arrival,
@@ -34,24 +41,50 @@ if {$timebase_buffers == 0} {
   error "clock: tb_clk drives its registers with no buffer"
 }
 
-# delay the slice clock pins toward the top's mean
-# The builder balances the top's registers against the latest sinks of the
-# slice view, which leaves them about 30 ps after the slices' mean. One
-# buffer at a time goes in front of every slice pin while that brings the
-# worst corner closer.
+# balance the top's sinks to the slices' mean
+# Where the top comes early, loops of trunk buffers go in front of the root of
+# the top's own tree, one at a time while that brings the worst corner closer,
+# and then single delay buffers likewise. The loops' delay is mostly wire, as
+# is the slices' trunk, so that the two move alike between corners. With delay
+# buffers alone the top sat 3 ps after the slices' mean at SS and 30 ps before
+# it at FF in the flat check, whose hold at FF then failed at the scan outputs.
+# Where the top comes late, delay buffers go in front of every slice pin
+# instead.
+report_clock_balance $reports built $clock_balance_corners
 set offset [worst_clock_offset $clock_balance_corners]
-puts [format "clock: top mean %.1f ps off the slices' mean at the worst corner" $offset]
-for {set stage 0} {$stage < $clock_delay_stages} {incr stage} {
-  set buffers [delay_slice_clocks $clock_delay_buffer $stage]
-  estimate_parasitics -placement
-  set next [worst_clock_offset $clock_balance_corners]
-  if {$next >= $offset} {
-    remove_slice_clock_delays $buffers
+set top_early [expr {[dict get [clock_balance [lindex $clock_balance_corners 0]] offset] < 0}]
+puts [format "clock: top mean %.1f ps off the slices' mean at the worst corner, %s" $offset \
+  [expr {$top_early ? "early" : "late"}]]
+set kinds [expr {$top_early ? {loop buffer} : {slice}}]
+set stage 0
+foreach kind $kinds {
+  while {$stage < $clock_delay_stages} {
+    switch $kind {
+      loop {
+        set buffers [delay_clock_line $register_roots $slice_trunk_buffer $slice_trunk_segment clkdelay_${stage}_top]
+      }
+      buffer {
+        set buffers [list [delay_clock_pins $register_roots $clock_delay_buffer clkdelay_${stage}_top]]
+      }
+      slice {
+        set buffers [delay_slice_clocks $clock_delay_buffer $stage]
+      }
+    }
     estimate_parasitics -placement
-    break
+    set next [worst_clock_offset $clock_balance_corners]
+    if {$next >= $offset} {
+      remove_clock_buffers $buffers
+      estimate_parasitics -placement
+      break
+    }
+    if {$kind ne "slice"} {
+      set register_roots [list [[lindex $buffers 0] findITerm A]]
+    }
+    set offset $next
+    puts [format "clock: delay stage %d, %s in front of the %s, worst offset %.1f ps" $stage $kind \
+      [expr {$kind eq "slice" ? "slice pins" : "top's tree"}] $offset]
+    incr stage
   }
-  set offset $next
-  puts [format "clock: delay stage %d in front of the slice pins, worst offset %.1f ps" $stage $offset]
 }
 
 # launch the spine broadcast early
@@ -59,7 +92,9 @@ set spine_gate [get_cells -filter "ref_name =~ ICG*" u_spine.u_req_data.*]
 if {[llength $spine_gate] != 1} {
   error "clock: [llength $spine_gate] clock gates on the spine register, 1 expected"
 }
-advance_clock_pin [[[ord::get_db_block] findInst [get_full_name $spine_gate]] findITerm CLK] $spine_clock_advance
+set advance [advance_clock_pin [[[ord::get_db_block] findInst [get_full_name $spine_gate]] findITerm CLK] \
+  $spine_clock_advance [lindex $clock_balance_corners 0]]
+puts [format "clock: spine clock gate %.1f ps earlier" $advance]
 
 # restitch the top's chains by clock leaf
 # Stitched by location, about 2,800 shift paths joined flops of different

@@ -55,6 +55,15 @@ report_corner_timing $reports extracted
 remove_fillers
 global_route -start_incremental
 
+# balance the top's sinks to the slices' mean again, on the extracted wires
+# The placement estimate of the clock tree stage read the loops in front of
+# the top's own tree about 20% slower than their routed wires, which mostly
+# run on M6, and the slices' trunk about 10% faster, so the top came 45 ps
+# early at both corners. Delay buffers go in front of the top's tree, or come
+# out, before the repairs time the routed clock.
+report_clock_balance $reports extracted $clock_balance_corners
+rebalance_top_clock clk $clock_balance_corners $clock_delay_buffer route
+
 # size up the broadcast's repeaters
 # Repair on routed wires left stages of BUFx2 with 100 ps slews on the
 # 300 um runs to the outer slices, since it stopped at the port paths that

@@ -88,10 +88,20 @@ set timing_groups {
 }
 
 # clock tree
-# The trunk runs along the spine to the four slice clock pins. The budget is
-# 280 ps from the clock port to each slice pin, and the top's own sinks are
-# balanced to the slices' mean sink arrival.
+# The trunk runs along the spine to the four slice clock pins, and the top's
+# own sinks are balanced to the slices' mean sink arrival. The specification
+# budgets at most 250 ps from the clock port to each slice pin.
 set clock_layer M5
+
+# The slices' clock pins get a trunk of their own, a balanced tree of these
+# buffers from beside the clock port, with a repeater at most this many
+# microns apart and a buffer beside each pin. The tree builder, given the
+# slice pins as sinks, hung them four levels down on BUFx4 stages (224 to
+# 253 ps at the tree stage, with two delay buffers) and balanced the top's
+# registers to each pin plus the latest sink of the slice view, 65 ps past the
+# slices' mean. The slices' sinks, which set the insertion, then came last.
+set slice_trunk_buffer BUFx16f_ASAP7_75t_SL
+set slice_trunk_segment 130
 
 # The tree uses the slice's SLVT buffers, so that both levels move alike
 # between corners. With RVT buffers the top's mean sat 29 ps after the
@@ -102,14 +112,23 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_tree_options {}
 set clock_spread 30
 set clock_balance_corners {ss ff}
+
+# The tree of the top's own sinks comes out about 200 ps earlier than the
+# slices' mean sink, so it is delayed at its root: first by loops of two trunk
+# buffers, each driving a trunk segment of wire, then by these buffers, up to
+# this many stages in all. The route stage adds or takes out these buffers
+# again on the extracted wires. Where the top came out late, these buffers
+# would go in front of the slice pins instead.
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
-set clock_delay_stages 4
+set clock_delay_stages 16
 
 # The spine register launches the broadcast to all four slices, the longest
 # wires of the top, and its own inputs have about 200 ps of setup to spare.
-# Its clock gate hangs this many buffers higher on the tree than the builder
-# put it, about 20 ps each.
-set spine_clock_advance 2
+# Its clock gate hangs higher on the tree than the builder put it, by whole
+# buffers, up to this many ps earlier at SS. Two buffers had come to about
+# 30 ps on the builder's own tree, and to 58 ps on the tree of the top's own
+# sinks, where the spine's registers then set the skew over both levels.
+set spine_clock_advance 40
 set hold_margin 10
 
 # The platform bars the delay cells with the other weak cells. Hold repair may use them.

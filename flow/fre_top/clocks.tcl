@@ -55,10 +55,15 @@ proc mean {values} {
 
 # Clock figures of one corner. Arrivals are midway between early and late,
 # as the port budgets count them. A slice's sinks are placed at its pin's
-# arrival plus the middle of its view's tree insertion.
+# arrival plus the middle of its view's tree insertion. The offset that the
+# tree is balanced by, late_offset, counts late arrivals, as the
+# specification's budget and the flat checks of both levels do: balanced
+# midway, the top came 16 ps after the slices' mean at SS in the flat check,
+# where hold at the ingress registers then failed.
 proc clock_balance {corner} {
   set figures [dict create corner $corner]
   set slice_means {}
+  set slice_late_means {}
   set slice_lasts {}
   set pin_times {}
   foreach inst [slice_insts] {
@@ -68,6 +73,7 @@ proc clock_balance {corner} {
     set middle [expr {($early + $late) / 2}]
     lappend pin_times $middle
     lappend slice_means [expr {$middle + ($tree_min + $tree_max) / 2}]
+    lappend slice_late_means [expr {$late + ($tree_min + $tree_max) / 2}]
     lappend slice_lasts [expr {$late + $tree_max}]
     dict set figures pins [$inst getName] [list $early $late $tree_min $tree_max]
   }
@@ -102,6 +108,8 @@ proc clock_balance {corner} {
   dict set figures macro_first [tcl::mathfunc::min {*}$macros]
   dict set figures macro_last [tcl::mathfunc::max {*}$macros]
   dict set figures offset [expr {[mean $registers] - [mean $slice_means]}]
+  dict set figures top_late_mean [mean $register_lates]
+  dict set figures late_offset [expr {[mean $register_lates] - [mean $slice_late_means]}]
   return $figures
 }
 
@@ -122,6 +130,8 @@ proc report_clock_balance {dir label corners} {
       lappend lines [format "clock: %s %d top registers mean %.1f ps (%.1f to %.1f), last late %.1f ps, %+.1f ps from the slices" \
         $corner $registers $top_mean $top_first $top_last $top_late_last $offset]
       lappend lines [format "clock: %s FIFO macro clock pins %.1f to %.1f ps" $corner $macro_first $macro_last]
+      lappend lines [format "clock: %s late arrivals: top registers mean %.1f ps, %+.1f ps from the slices" \
+        $corner $top_late_mean $late_offset]
     }
     foreach line $lines {
       puts $line
@@ -131,11 +141,12 @@ proc report_clock_balance {dir label corners} {
   close $file
 }
 
-# Worst distance in ps, over some corners, of the top's mean from the slices' mean
+# Worst distance in ps, over some corners, of the top's mean from the slices'
+# mean, in late arrivals
 proc worst_clock_offset {corners} {
   set worst 0.0
   foreach corner $corners {
-    set worst [expr {max($worst, abs([dict get [clock_balance $corner] offset]))}]
+    set worst [expr {max($worst, abs([dict get [clock_balance $corner] late_offset]))}]
   }
   return $worst
 }
@@ -296,7 +307,7 @@ proc top_tree_heads {port_name} {
 # the worst corner closer. Returns the buffers added, less those taken out.
 proc rebalance_top_clock {port_name corners master_name label} {
   set offset [worst_clock_offset $corners]
-  set early [expr {[dict get [clock_balance [lindex $corners 0]] offset] < 0}]
+  set early [expr {[dict get [clock_balance [lindex $corners 0]] late_offset] < 0}]
   set change 0
   for {set step 0} {$step < $::clock_delay_stages} {incr step} {
     set heads [top_tree_heads $port_name]
@@ -318,7 +329,7 @@ proc rebalance_top_clock {port_name corners master_name label} {
       foreach corner $corners {
         set input [mean [clock_arrival [get_pins [$head getName]/A] $corner]]
         set output [mean [clock_arrival [get_pins [$head getName]/Y] $corner]]
-        set left [expr {[dict get [clock_balance $corner] offset] - ($output - $input)}]
+        set left [expr {[dict get [clock_balance $corner] late_offset] - ($output - $input)}]
         set next [expr {max($next, abs($left))}]
       }
       if {$next >= $offset} {

@@ -52,7 +52,7 @@ if {$timebase_buffers == 0} {
 # instead.
 report_clock_balance $reports built $clock_balance_corners
 set offset [worst_clock_offset $clock_balance_corners]
-set top_early [expr {[dict get [clock_balance [lindex $clock_balance_corners 0]] offset] < 0}]
+set top_early [expr {[dict get [clock_balance [lindex $clock_balance_corners 0]] late_offset] < 0}]
 puts [format "clock: top mean %.1f ps off the slices' mean at the worst corner, %s" $offset \
   [expr {$top_early ? "early" : "late"}]]
 set kinds [expr {$top_early ? {loop buffer} : {slice}}]

@@ -9,6 +9,11 @@ set reports [report_dir place]
 # keep the spine register at the middle of the spine
 keep_in_region {*}[spine_region]
 
+# keep the registers that drive the lookup outputs, and the cells between,
+# beside the out_* pins, which get a slew limit of their own
+keep_insts_in_region {*}[output_region]
+apply_output_limits
+
 # Find the chains' scan ports before placement, which may buffer the ports
 # that lead straight to a slice.
 set chain_ports [scan_chain_ports]

@@ -56,6 +56,16 @@ set place_density 0.60
 # up to 370 ps at it.
 set max_output_slew 80
 
+# The lookup outputs' registers, and the cells between them and the out_*
+# pins, stand in a strip this many microns wide along the east edge, and
+# those pins are repaired to a slew of their own in ps. Placed by timing
+# alone, the release FIFO's output register spread over the FIFO row, up to
+# 200 um from the pins, and its nets ran through BUFx2 stages at up to 180 ps
+# of slew. In the band above the whole east half of the FIFO, 108 um wide,
+# the registers still drove up to 65 um of wire at 182 ps.
+set output_region_width 30
+set lookup_output_slew 50
+
 # Repair on routed wires keeps this share of the library's slew limit in
 # hand, because the nets that it changes are routed again and some long ones
 # then land on the thin lower layers.
@@ -178,6 +188,11 @@ set scan_enable_fanout 24
 set clock_ports {clk tb_clk}
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Slew limit of the lookup outputs, tighter than that of the other outputs
+proc apply_output_limits {} {
+  set_max_transition $::lookup_output_slew [get_ports out_*]
+}
+
 # Slice instances, west to east
 proc slice_insts {} {
   return [sort_by_index [insts_of_master fre_slice] slice]
@@ -231,6 +246,59 @@ proc spine_region {} {
   set box [list [expr {$middle - $::spine_region_width / 2}] [expr {$top - $::spine_region_height}] \
     [expr {$middle + $::spine_region_width / 2}] $top]
   return [list spine $box {u_spine.u_req_data.*}]
+}
+
+# The cells between each out_* port and the register that drives it: the
+# register, and the buffers and inverters on the way, as instances
+proc output_port_drivers {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [dict exists $found [$driver getName]]} {
+        break
+      }
+      dict set found [$driver getName] $driver
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [dict values $found]
+}
+
+# Region of the lookup outputs: a strip along the core's east edge, above the
+# FIFO row, where the out_* pins stand, with the registers that drive those
+# pins and the cells between
+proc output_region {} {
+  set fifo [insts_of_master fakeregfile_128x64]
+  set bottom [expr {[microns [[[lindex $fifo 0] getBBox] yMax]] + $::macro_halo}]
+  set east [microns [[[ord::get_db_block] getCoreArea] xMax]]
+  set top [expr {[spine_top] - $::slice_halo}]
+  set box [list [expr {$east - $::output_region_width}] $bottom $east $top]
+  return [list outputs $box [output_port_drivers out_*]]
+}
+
+# Keep instances inside a box {x0 y0 x1 y1} in microns. The region is
+# inclusive, so other cells may share it.
+proc keep_insts_in_region {name box insts} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "floorplan: region %s at %.1f %.1f %.1f %.1f um holds %d instances" $name $x0 $y0 $x1 $y1 [llength $insts]]
 }
 
 # Top of the spine: the lowest edge of the slices

@@ -127,6 +127,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# size up the broadcast's repeaters after this pass too
+# Once, with the lookup outputs' registers moved to the east edge, this pass
+# put a BUFx2 on the broadcast to the east slice, where a repair's BUFx2
+# already stood, and left that path 14 ps short at SS.
+upsize_broadcast_repeaters $broadcast_repeater_size
 buffer_bare_ports $port_buffer
 detailed_placement
 filler_placement $filler_cells

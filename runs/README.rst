@@ -342,6 +342,8 @@ Records
 - `Counted ECO round at 1.41 GHz <eco_rounds.rst>`_ (E3, E4)
 - `Final slew repairs and the whole sign-off runs <closure_final.rst>`_ (R9, R10, and the whole runs of E3 and E4)
 - `Release 1.0: make signoff from a clean checkout <release_1_0.rst>`_ (R11, R12, E5, E6)
+- `Flow after release 1.0: clock insertion, outputs, threads <flow_rel11.rst>`_ (top layout and its slack and
+  electrical run, branch flow-rel11)
 - Sign-off excerpts of the release runs: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_, `ECO slice
   <signoff/fre_slice_eco.txt>`_, `ECO top <signoff/fre_top_eco.txt>`_
 

@@ -249,11 +249,27 @@ within 1.1 ps. The out_* paths are short now, so their flat hold at FF, where
 the reference is a slice register with little clock path in common, came down
 to +1.6 ps.
 
+The ECO revision
+================
+
+The ECO round (``make`` of ``build/fre_top/eco/fre_top.odb``, with the ECO
+slice of release 1.0) ran on the new base: it added 1 and resized 4 of 46,582
+instances (11 of 46,098 in release 1.0) and ended at +0.2 ps of setup at SS
+and +11.4 ps of hold at FF on the flow's extraction, at 709.22 ps. The ECO
+revision's flat checks (the steps ``eco_flat_timing`` and
+``eco_clock_insertion_skew`` of ``make signoff``, the top on the flow's
+extraction, since it has no sign-off run) pass: insertion 563.1/456.5/400.4 ps
+and skew 89.6/76.2/71.0 ps at SS/TT/FF, flat setup +0.2 ps (a FIFO macro's
+write data) and hold +5.0 ps (a slice's scan input). Flat at the ECO layouts,
+the out_* paths read -24.2 ps in release 1.0 (``out_data[163]``, the top on
+the flow's extraction; +1.4 ps on sign-off's) and +101.1 ps now
+(``out_data[312]``).
+
 What was not run
 ================
 
 - No whole sign-off run of either level; only ``--only slack,electrical`` of
   the top. The slice is as in release 1.0 (its DEF begins e3aefe8b9520), and
   the flat checks use its release sign-off extraction.
-- The ECO round (``make eco``) was not run on the new base, so the ECO
-  revision's figures of this record are the base layouts at the ECO period.
+- The ECO top had no sign-off run, so its figures are on the flow's
+  extraction; the ECO slice and its views are those of release 1.0.

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 open_stage cts
 set_clock_uncertainty -hold $macro_hold_margin [macro_clock_pins]
 run_hook route
+apply_output_limits
 set reports [report_dir route]
 
 # cover the edge strips of the FIFO macros on M4
@@ -64,6 +65,15 @@ annotate_extracted $spef_file
 report_corner_timing $reports extracted
 remove_fillers
 global_route -start_incremental
+
+# balance the top's sinks to the slices' mean again, on the extracted wires
+# The placement estimate of the clock tree stage read the loops in front of
+# the top's own tree about 20% slower than their routed wires, which mostly
+# run on M6, and the slices' trunk about 10% faster, so the top came 45 ps
+# early at both corners. Delay buffers go in front of the top's tree, or come
+# out, before the repairs time the routed clock.
+report_clock_balance $reports extracted $clock_balance_corners
+rebalance_top_clock clk $clock_balance_corners $clock_delay_buffer route
 
 # size up the broadcast's repeaters
 # Repair on routed wires left stages of BUFx2 with 100 ps slews on the
@@ -127,6 +137,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# size up the broadcast's repeaters after this pass too
+# Once, with the lookup outputs' registers moved to the east edge, this pass
+# put a BUFx2 on the broadcast to the east slice, where a repair's BUFx2
+# already stood, and left that path 14 ps short at SS.
+upsize_broadcast_repeaters $broadcast_repeater_size
 buffer_bare_ports $port_buffer
 detailed_placement
 filler_placement $filler_cells

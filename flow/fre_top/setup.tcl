@@ -56,6 +56,16 @@ set place_density 0.60
 # up to 370 ps at it.
 set max_output_slew 80
 
+# The lookup outputs' registers, and the cells between them and the out_*
+# pins, stand in a strip this many microns wide along the east edge, and
+# those pins are repaired to a slew of their own in ps. Placed by timing
+# alone, the release FIFO's output register spread over the FIFO row, up to
+# 200 um from the pins, and its nets ran through BUFx2 stages at up to 180 ps
+# of slew. In the band above the whole east half of the FIFO, 108 um wide,
+# the registers still drove up to 65 um of wire at 182 ps.
+set output_region_width 30
+set lookup_output_slew 50
+
 # Repair on routed wires keeps this share of the library's slew limit in
 # hand, because the nets that it changes are routed again and some long ones
 # then land on the thin lower layers.
@@ -88,10 +98,20 @@ set timing_groups {
 }
 
 # clock tree
-# The trunk runs along the spine to the four slice clock pins. The budget is
-# 280 ps from the clock port to each slice pin, and the top's own sinks are
-# balanced to the slices' mean sink arrival.
+# The trunk runs along the spine to the four slice clock pins, and the top's
+# own sinks are balanced to the slices' mean sink arrival. The specification
+# budgets at most 250 ps from the clock port to each slice pin.
 set clock_layer M5
+
+# The slices' clock pins get a trunk of their own, a balanced tree of these
+# buffers from beside the clock port, with a repeater at most this many
+# microns apart and a buffer beside each pin. The tree builder, given the
+# slice pins as sinks, hung them four levels down on BUFx4 stages (224 to
+# 253 ps at the tree stage, with two delay buffers) and balanced the top's
+# registers to each pin plus the latest sink of the slice view, 65 ps past the
+# slices' mean. The slices' sinks, which set the insertion, then came last.
+set slice_trunk_buffer BUFx16f_ASAP7_75t_SL
+set slice_trunk_segment 130
 
 # The tree uses the slice's SLVT buffers, so that both levels move alike
 # between corners. With RVT buffers the top's mean sat 29 ps after the
@@ -102,14 +122,23 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_tree_options {}
 set clock_spread 30
 set clock_balance_corners {ss ff}
+
+# The tree of the top's own sinks comes out about 200 ps earlier than the
+# slices' mean sink, so it is delayed at its root: first by loops of two trunk
+# buffers, each driving a trunk segment of wire, then by these buffers, up to
+# this many stages in all. The route stage adds or takes out these buffers
+# again on the extracted wires. Where the top came out late, these buffers
+# would go in front of the slice pins instead.
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
-set clock_delay_stages 4
+set clock_delay_stages 16
 
 # The spine register launches the broadcast to all four slices, the longest
 # wires of the top, and its own inputs have about 200 ps of setup to spare.
-# Its clock gate hangs this many buffers higher on the tree than the builder
-# put it, about 20 ps each.
-set spine_clock_advance 2
+# Its clock gate hangs higher on the tree than the builder put it, by whole
+# buffers, up to this many ps earlier at SS. Two buffers had come to about
+# 30 ps on the builder's own tree, and to 58 ps on the tree of the top's own
+# sinks, where the spine's registers then set the skew over both levels.
+set spine_clock_advance 40
 set hold_margin 10
 
 # The platform bars the delay cells with the other weak cells. Hold repair may use them.
@@ -158,6 +187,11 @@ set scan_enable_fanout 24
 # ports
 set clock_ports {clk tb_clk}
 set port_buffer BUFx4_ASAP7_75t_R
+
+# Slew limit of the lookup outputs, tighter than that of the other outputs
+proc apply_output_limits {} {
+  set_max_transition $::lookup_output_slew [get_ports out_*]
+}
 
 # Slice instances, west to east
 proc slice_insts {} {
@@ -212,6 +246,59 @@ proc spine_region {} {
   set box [list [expr {$middle - $::spine_region_width / 2}] [expr {$top - $::spine_region_height}] \
     [expr {$middle + $::spine_region_width / 2}] $top]
   return [list spine $box {u_spine.u_req_data.*}]
+}
+
+# The cells between each out_* port and the register that drives it: the
+# register, and the buffers and inverters on the way, as instances
+proc output_port_drivers {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [dict exists $found [$driver getName]]} {
+        break
+      }
+      dict set found [$driver getName] $driver
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [dict values $found]
+}
+
+# Region of the lookup outputs: a strip along the core's east edge, above the
+# FIFO row, where the out_* pins stand, with the registers that drive those
+# pins and the cells between
+proc output_region {} {
+  set fifo [insts_of_master fakeregfile_128x64]
+  set bottom [expr {[microns [[[lindex $fifo 0] getBBox] yMax]] + $::macro_halo}]
+  set east [microns [[[ord::get_db_block] getCoreArea] xMax]]
+  set top [expr {[spine_top] - $::slice_halo}]
+  set box [list [expr {$east - $::output_region_width}] $bottom $east $top]
+  return [list outputs $box [output_port_drivers out_*]]
+}
+
+# Keep instances inside a box {x0 y0 x1 y1} in microns. The region is
+# inclusive, so other cells may share it.
+proc keep_insts_in_region {name box insts} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "floorplan: region %s at %.1f %.1f %.1f %.1f um holds %d instances" $name $x0 $y0 $x1 $y1 [llength $insts]]
 }
 
 # Top of the spine: the lowest edge of the slices

@@ -16,16 +16,6 @@ set reports [report_dir route]
 # blocked while routing, as the SRAM abstracts block them, and cleared after.
 set edge_blockages [block_macro_edges fakeregfile_128x64 M4 $macro_edge_strip]
 
-# route the slice clock pins at single spacing
-# The tree gives its nets double spacing, and the wire into a slice's clock
-# pin ends among the slice's control pins, where the last gcell under the
-# slice had no room for it and overflowed.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fre_slice"} {
-    [[$inst findITerm clk] getNet] setNonDefaultRule NULL
-  }
-}
-
 # route globally
 tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
 check_overflow $route_log

@@ -1619,7 +1619,7 @@ them, so the slots that walks pinned did not cause them. The write-back that
 starts while at most two slots are free (see Pending window) gives those
 misses a free slot. The kind 3 descriptor now claims at a place count of 6,
 because the walker counts as a place only while fewer than 8 hold words are
-free. The credit returns from a flop that S1's hand-over sets, a cycle earlier
+free, or after an S2 claim that it waited behind. The credit returns from a flop that S1's hand-over sets, a cycle earlier
 than before, which makes the loop 5 cycles and leaves 3 credits to a slice
 that takes a request every cycle. With all three changes, the same run has no
 stall, and the lowest credit count that the top holds for any slice over the

@@ -35,6 +35,8 @@ SLICE_LIB_SS ?= $(SLICE_VIEWS)/fre_slice_ss.lib
 include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include tb/seeds.mk
+-include tb/rules.mk
 -include model/model.mk
 -include sim/sim.mk
 
@@ -49,6 +51,8 @@ help:
 	@echo "make early-LEVEL         check the level's constraints before routing"
 	@echo "make check-config        validate the sign-off configurations and the locked limits"
 	@echo "make check-design        check design.json, the bench and the lock"
+	@echo "make workload-seeds      the workload run on seeds 1 to 9, or on SEEDS=\"N ...\", outside sign-off"
+	@echo "make rules-bench         the directed runs of release 1.1's slice rules, outside sign-off"
 	@echo "make signoff-LEVEL       run every sign-off check of one level"
 	@echo "make signoff             sign off the slice, then the top, of both revisions side by side,"
 	@echo "                         then run the checks below"

@@ -66,7 +66,7 @@ module fre_rules_tb;
   bit out_pending;
   fre_desc_t out_pending_data;
 
-  // ingress stalls, counted while stall_counting is set
+  // ingress stalls
   bit stall_counting;
   int stall_cycles;
   int offered_cycles;
@@ -75,15 +75,14 @@ module fre_rules_tb;
   int watch_slice;
   int watch_order[$];
 
-  // Hold lists in the order their walks were queued. A list is the set of held fragments that
-  // one accepted descriptor released, and list_key gives its key.
+  // hold lists of each key in walk order
   int list_of[int];
   int list_left[int];
   string list_key[int];
   int key_lists[string][$];
   int list_count;
 
-  // request credits of one slice at its ports
+  // request credits of one slice
   int credit_slice;
   bit credit_measuring;
   int credit_sent[$];
@@ -174,7 +173,7 @@ module fre_rules_tb;
     return desc;
   endfunction
 
-  // Accept a descriptor into the model, and number the held list that it releases.
+  // accept and number the released list
   function automatic void accept(fre_desc_t desc);
     ref_entry entry;
     ref_record held_before[$];
@@ -210,7 +209,7 @@ module fre_rules_tb;
     end
   endfunction
 
-  // A held fragment may leave only once every list of its key queued before its own has left.
+  // check the lists of a key in turn
   function automatic void check_list(fre_desc_t seen);
     int id;
     int list;
@@ -431,7 +430,7 @@ module fre_rules_tb;
     wait_sent(20000);
   endtask
 
-  // Let the ager release what is still held, then check that nothing more leaves.
+  // release what is still held
   task automatic drain();
     int start;
     ready_every = 0;
@@ -486,7 +485,7 @@ module fre_rules_tb;
     end
   endtask
 
-  // Release both resets after the clocks have run, and wait for the table clear.
+  // release the resets, wait for the clear
   task automatic start_up();
     repeat (6) @(posedge tb_clk);
     #3.1;
@@ -497,8 +496,7 @@ module fre_rules_tb;
     cycles(600);
   endtask
 
-  // Releases of the watched slice as two counts between two positions of the kind 2 and 3
-  // stream: those of the stream, and those that a walk sent.
+  // count stream and walked releases in a window
   task automatic count_watched(ref int stream[$], ref bit walked_handles[int], input int from, input int upto,
                                output int kinds, output int walks);
     bit in_stream[int];
@@ -529,7 +527,7 @@ module fre_rules_tb;
 
   // release_full_walks
 
-  // A fragment of a key accepted after a parked first fragment must leave after it.
+  // check followers behind their first
   function automatic void check_after(ref int first_of[int]);
     foreach (first_of[id]) begin
       ref_record record;
@@ -544,10 +542,8 @@ module fre_rules_tb;
     end
   endfunction
 
-  // Lookup stopped until slice 0's release path is full, while held lists are released by their
-  // first fragments, fragments of those keys follow while the walks wait, and completed
-  // datagrams get late copies that start a second list behind the first. The followers sent
-  // once lookup is ready again reach S5 while most walks are still queued.
+  // The followers sent once lookup is ready again reach S5 while most walks are still
+  // queued, so they must park behind the walks of their keys.
   task automatic run_release_full_walks();
     fre_key_t listed[$];
     logic [31:0] listed_ports[$];
@@ -590,9 +586,8 @@ module fre_rules_tb;
     end
     wait_out(5000);
 
-    // Stop lookup and fill the path with forwarded pieces. The release FIFO holds 128, the
-    // output register and its spares 3, merge stage 0 holds 4 for slice 0, each later stage 2
-    // on its chain side, and the slice's release queue 8.
+    // Stop lookup and fill the path, which holds the FIFO's 128, the output register and its
+    // spares, stage 0's 4 for slice 0, 2 on each later stage's chain side and the queue's 8.
     note("lookup stopped, release path filled with forwarded pieces");
     ready_percent = 0;
     stop_cycle = cycle;
@@ -610,9 +605,7 @@ module fre_rules_tb;
     wait_sent(2000);
     cycles(100);
 
-    // First fragments release the lists while the walker waits, and a forwarded piece of the
-    // same key follows each, parked behind its walk. With the lists below, 24 releases park,
-    // fewer than the walk queue's 32 places.
+    // Park first fragments and followers. The 24 parks stay below the walk queue's 32 places.
     note("first fragments and forwarded pieces of the listed keys while the path is full");
     for (int index = 0; index < listed.size(); index++) begin
       int handle;
@@ -623,8 +616,7 @@ module fre_rules_tb;
       while_full.push_back(handle);
     end
 
-    // A completing first fragment, two late copies that start a new list, and the first
-    // fragment that releases that list behind the first one.
+    // start second lists behind completed ones
     note("completed datagrams with late copies in a second list");
     for (int index = 0; index < twice.size(); index++) begin
       while_full.push_back(send(piece(twice[index], 0, 8, 600, twice_ports[index])));
@@ -635,7 +627,7 @@ module fre_rules_tb;
       while_full.push_back(send(piece(twice[index], 0, 8, 600, twice_ports[index] ^ 32'h0101_0101)));
     end
 
-    // reserved kinds, which wait at S2 for a place, and more forwarded pieces behind them
+    // reserved kinds and pieces behind
     for (int index = 0; index < 4; index++) begin
       void'(send(reserved_kind(key_for(0), index % 2 == 0 ? 2'd2 : 2'd3, rng)));
     end
@@ -651,8 +643,7 @@ module fre_rules_tb;
     note($sformatf("lookup stopped for %0d cycles: %0d descriptors accepted, %0d stalled of %0d offered cycles, %0d still queued",
                    cycle - stop_cycle, accepted_stopped, stall_cycles, offered_cycles, send_queue.size()));
 
-    // The slice took the first fragments and their followers behind a full path, which it
-    // can only do by parking their releases.
+    // check parked fragments taken
     missing = 0;
     foreach (while_full[index]) begin
       missing += int'(!model.records.exists(while_full[index]));
@@ -665,7 +656,7 @@ module fre_rules_tb;
       model.fail("ingress never stalled while lookup was stopped");
     end
 
-    // Lookup ready again, and one more follower of every listed key at once.
+    // resume lookup, send more followers
     ready_percent = 100;
     for (int index = 0; index < listed.size(); index++) begin
       first_of[send(piece(listed[index], 15, 20, 512, 32'd0))] = firsts[index];
@@ -682,7 +673,7 @@ module fre_rules_tb;
     note($sformatf("ingress took a descriptor %0d cycles after lookup became ready", cycle - resume_start));
     wait_out(10000);
 
-    // no follower ahead of its parked first fragment
+    // check follower order
     check_after(first_of);
 
     // complete the open datagrams and the second lists
@@ -703,7 +694,7 @@ module fre_rules_tb;
 
   // code3_walker_waits
 
-  // Fill the four ways of a bucket with held entries of other keys.
+  // fill a bucket with held entries
   task automatic fill_bucket(ref fre_key_t owners[4], ref logic [31:0] owner_ports[4], input int slice,
                              input int bucket);
     for (int index = 0; index < 4; index++) begin
@@ -716,13 +707,12 @@ module fre_rules_tb;
     wait_out(2000);
   endtask
 
-  // One round in one slice. Held lists are released while lookup is stopped, so their walks
-  // wait behind a full release path, and a fragment of a new key in a full bucket is parked
-  // as well. Then lookup takes one release in eight cycles while ingress offers reserved
-  // kinds on every cycle, so the slice's release places stay in use. With fill words held
-  // beforehand, fewer than 8 hold words are free and every fragment claims its place at S2,
-  // and fragments of new keys that must be held are mixed into the stream.
-  task automatic walker_round(input int slice, input bit low_words, output int kinds, output int walks,
+  // walks waiting behind reserved kinds in one slice
+  localparam int ROUND_NORMAL = 0;
+  localparam int ROUND_FALLBACK = 1;
+  localparam int ROUND_ALTERNATING = 2;
+
+  task automatic walker_round(input int slice, input int round, output int kinds, output int walks,
                               output int held_new, output int refused_new, output int new_count);
     fre_key_t owners[4];
     logic [31:0] owner_ports[4];
@@ -730,6 +720,10 @@ module fre_rules_tb;
     logic [31:0] listed_ports[$];
     fre_key_t filler;
     fre_key_t full_key;
+    fre_key_t open_keys[8];
+    int open_sent[8];
+    bit low_words;
+    string name;
     int full_handles[$];
     int stream[$];
     int new_handles[$];
@@ -738,21 +732,29 @@ module fre_rules_tb;
     int bucket;
     int stream_length;
 
+    low_words = round == ROUND_FALLBACK;
+    name = round == ROUND_NORMAL ? "normal operation" : (low_words ? "fewer than 8 words free" : "kinds alternating with forwarded fragments");
     bucket = 77;
     fill_bucket(owners, owner_ports, slice, bucket);
 
-    // lists of 16 held fragments
+    // open datagrams for forwarded pieces
+    for (int index = 0; index < 8; index++) begin
+      open_keys[index] = key_for(slice, 30 + index);
+      open_sent[index] = 0;
+      void'(send(fragment(open_keys[index], 0, 1480, 1, random_ports(rng))));
+    end
+
+    // Hold lists of 60 fragments, more than the walker can release inside the window.
     for (int index = 0; index < 8; index++) begin
       listed.push_back(key_for(slice, 10 + index));
       listed_ports.push_back(random_ports(rng));
-      for (int part = 1; part <= 16; part++) begin
-        void'(send(piece(listed[index], part, 18, 256, listed_ports[index])));
+      for (int part = 1; part <= 60; part++) begin
+        void'(send(piece(listed[index], part, 62, 256, listed_ports[index])));
       end
     end
     wait_out(4000);
 
-    // Hold words until 4 are free: 12 of the bucket's owners, 128 of the lists, and the rest
-    // in 16-piece datagrams of their own buckets.
+    // hold words until 4 are free
     if (low_words) begin
       filled = model.held_in_slice(slice);
       for (int index = 0; filled < HOLD_WORDS - 4; index++) begin
@@ -766,7 +768,7 @@ module fre_rules_tb;
       note($sformatf("slice %0d holds %0d of %0d words", slice, model.held_in_slice(slice), HOLD_WORDS));
     end
 
-    // fill the release path with reserved kinds while lookup is stopped
+    // fill the path with reserved kinds
     ready_percent = 0;
     for (int index = 0; index < 140; index++) begin
       void'(send(reserved_kind(key_for(slice), index % 2 == 0 ? 2'd2 : 2'd3, rng)));
@@ -774,11 +776,9 @@ module fre_rules_tb;
     wait_sent(2000);
     cycles(300);
 
-    // The first fragments release the lists and fill the slice's release queue, so the walks
-    // wait. A new key of the full bucket leaves with code 3, first and non-first, and in normal
-    // operation both are parked.
+    // release the lists, send code 3 in the full bucket
     for (int index = 0; index < listed.size(); index++) begin
-      walked_handles[send(piece(listed[index], 0, 18, 256, listed_ports[index]))] = 1'b1;
+      walked_handles[send(piece(listed[index], 0, 62, 256, listed_ports[index]))] = 1'b1;
     end
     full_key = key_for(slice, bucket);
     full_handles.push_back(send(fragment(full_key, 2048, 300, 1, 32'h5151_0003)));
@@ -787,13 +787,18 @@ module fre_rules_tb;
       walked_handles[full_handles[index]] = 1'b1;
     end
 
-    // Then the stream: reserved kinds arrive on every cycle, and in the fallback a new key's
-    // non-first fragment is every fourth. Lookup takes one release in eight cycles, so S2 has
-    // a claim ready whenever a place frees, although a fallback fragment spends two cycles there.
+    // Send the stream, with a new key's fragment every fourth in the fallback, or a forwarded
+    // piece behind every kind. Lookup takes one release in eight cycles, or four with forwarded
+    // pieces, so that S2 has a claim ready whenever a place frees, also behind a fallback
+    // fragment, which spends two cycles there.
     stream_length = 400;
     for (int index = 0; index < stream_length; index++) begin
       if (low_words && index % 4 == 2) begin
         new_handles.push_back(send(fragment(key_for(slice, 180 + (index / 4) % 70), 1480, 200, 1, 32'd0)));
+      end
+      if (round == ROUND_ALTERNATING) begin
+        void'(send(fragment(open_keys[index % 8], 1480 + 64 * open_sent[index % 8], 64, 1, 32'd0)));
+        open_sent[index % 8]++;
       end
       stream.push_back(send(reserved_kind(key_for(slice), index % 2 == 0 ? 2'd3 : 2'd2, rng)));
       if (index == stream_length - 30) begin
@@ -803,13 +808,13 @@ module fre_rules_tb;
     watch_slice = slice;
     watch_order.delete();
     ready_percent = 100;
-    ready_every = 8;
+    ready_every = round == ROUND_ALTERNATING ? 4 : 8;
     wait_sent(16 * stream_length);
     wait_out(16 * stream_length);
     ready_every = 0;
     watch_slice = -1;
 
-    // sort the releases of the slice between the 50th and the 350th of the stream
+    // sort the window's releases
     count_watched(stream, walked_handles, 50, stream_length - 50, kinds, walks);
     held_new = 0;
     refused_new = 0;
@@ -829,13 +834,13 @@ module fre_rules_tb;
       end
     end
     note($sformatf("slice %0d, %0s: %0d reserved kinds and %0d walked releases between the 50th and the %0dth of the stream",
-                   slice, low_words ? "fewer than 8 words free" : "normal operation", kinds, walks, stream_length - 50));
+                   slice, name, kinds, walks, stream_length - 50));
     if (low_words) begin
       note($sformatf("slice %0d: %0d fragments of new keys held and %0d refused with code 3", slice, held_new,
                      refused_new));
     end
 
-    // release the bucket's owners and the fill
+    // release the bucket's owners
     foreach (owners[index]) begin
       void'(send(piece(owners[index], 0, 4, 512, owner_ports[index])));
     end
@@ -849,24 +854,31 @@ module fre_rules_tb;
     int refused_new;
     int new_count;
 
-    // Normal operation: the walker counts as a place at S2 only while fewer than 8 words are
-    // free, so S2 claims at a place count of 6 and the reserved kinds take every place the
-    // walker would need below 6. No walked release may leave inside the window.
+    // With 8 or more words free, S2 counts the waiting walker only after a claim that the
+    // walker waited behind, until it pops. The kinds hold the count at 6 and 7: S2 claims at 6,
+    // waits at 6 with the walker's turn, and claims at 5 beside the walker's pop, so the walker
+    // gets one place in three. Counting the walker always gives it one in two, and the kinds
+    // then wait at 6 for the walker alone. Never counting it gives it none.
     note("normal operation, slice 1");
-    walker_round(1, 1'b0, kinds, walks, held_new, refused_new, new_count);
+    walker_round(1, ROUND_NORMAL, kinds, walks, held_new, refused_new, new_count);
     $display("FIGURE walker_waits_normal_walked %0d", walks);
-    if (walks != 0) begin
-      model.fail($sformatf("normal operation: %0d walked releases left among %0d reserved kinds, so the waiting walker held them back",
+    $display("FIGURE walker_waits_normal_kinds %0d", kinds);
+    if (4 * walks > 3 * kinds) begin
+      model.fail($sformatf("normal operation: %0d walked releases among %0d reserved kinds, so the kinds waited for the walker alone",
                            walks, kinds));
     end
-    drain();
+    if (4 * walks < kinds) begin
+      model.fail($sformatf("normal operation: %0d walked releases among %0d reserved kinds, so the walker did not get its turns",
+                           walks, kinds));
+    end
+    wait_out(4000);
 
     // Fallback: the waiting walker counts as one more place, so S2 leaves it the place that
     // frees at 5 and the walker gets every second place while the store is low. The words that
     // it frees go to the fragments that must be held, so at least half of those are held, and
     // the walks keep at least one release in every 8 of the reserved kinds'.
     note("fewer than 8 hold words free, slice 2");
-    walker_round(2, 1'b1, kinds, walks, held_new, refused_new, new_count);
+    walker_round(2, ROUND_FALLBACK, kinds, walks, held_new, refused_new, new_count);
     $display("FIGURE walker_waits_fallback_walked %0d", walks);
     $display("FIGURE walker_waits_fallback_held %0d", held_new);
     if (8 * walks < kinds) begin
@@ -876,6 +888,18 @@ module fre_rules_tb;
     if (2 * held_new < new_count) begin
       model.fail($sformatf("fewer than 8 words free: %0d of %0d fragments of new keys held, so the walks freed too few words",
                            held_new, new_count));
+    end
+    wait_out(4000);
+
+    // Kinds alternating with forwarded pieces hold the count at 6 to 8 without a park, S2
+    // claiming at 6 and S5 at 7. The walker waits behind one S2 claim at most for each pop,
+    // so it still gets at least one place for every two kinds.
+    note("kinds alternating with forwarded fragments, slice 3");
+    walker_round(3, ROUND_ALTERNATING, kinds, walks, held_new, refused_new, new_count);
+    $display("FIGURE walker_waits_alternating_walked %0d", walks);
+    if (4 * walks < kinds) begin
+      model.fail($sformatf("kinds alternating with forwarded fragments: %0d walked releases among %0d reserved kinds, the walker did not get its turns",
+                           walks, kinds));
     end
     drain();
   endtask
@@ -902,9 +926,7 @@ module fre_rules_tb;
     int worst;
     int late;
 
-    // Twelve of slice 3's slots get held lists whose first fragments arrive behind a full
-    // release path, so their walks keep the slots pinned while lookup takes one release in
-    // eight cycles.
+    // pin twelve slots by walks
     note("twelve slots of slice 3 pinned by walks, then a burst of misses");
     for (int index = 0; index < 12; index++) begin
       listed.push_back(key_for(3, 20 + index));
@@ -939,8 +961,7 @@ module fre_rules_tb;
     ready_percent = 100;
     wait_out(10000);
 
-    // Let every slot write back, then load all 16 with idle entries and send a burst right
-    // behind them, so that it meets resident idle slots and at most two free.
+    // burst into resident idle slots
     cycles(400);
     note("a burst of misses into a window of resident idle slots");
     handles.delete();
@@ -958,8 +979,8 @@ module fre_rules_tb;
                    count, last_cycle - first_cycle, idle_stalls, offered_cycles));
     wait_out(5000);
 
-    // Load the window again and send misses every third cycle, which the table can take
-    // without queueing, so each one's latency shows its own wait in S2.
+    // Send misses every third cycle, which the table takes without queueing, so that each
+    // one's latency shows its own wait in S2.
     cycles(400);
     note("misses every third cycle into a window of resident idle slots");
     handles.delete();
@@ -1005,8 +1026,7 @@ module fre_rules_tb;
 
   // credit_loop
 
-  // Window hits into one slice on every cycle with lookup always ready. Four keys open their
-  // slots, and then each cycle brings an 8-byte piece of one of them.
+  // window hits into one slice on every cycle
   task automatic run_credit_loop();
     fre_key_t keys[4];
     int sent[4];
@@ -1023,7 +1043,7 @@ module fre_rules_tb;
       end
       wait_out(2000);
 
-      // measure from the first request of the stream on
+      // measure the stream
       credit_slice = slice;
       credit_sent.delete();
       credit_loops = 0;
@@ -1054,7 +1074,7 @@ module fre_rules_tb;
       note($sformatf("slice %0d: %0d of %0d offered cycles took a descriptor, credit loops of %0d to %0d cycles over %0d credits, at least %0d credits kept",
                      slice, taken, offered_cycles, credit_shortest, credit_longest, credit_loops, credit_lowest_count));
 
-      // every offered cycle taken, a request every cycle
+      // check a request every cycle
       if (stall_cycles != 0) begin
         model.fail($sformatf("slice %0d: ingress stalled %0d cycles with window hits only", slice, stall_cycles));
       end

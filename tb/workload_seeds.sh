@@ -70,4 +70,4 @@ if [ ${#failed[@]} -gt 0 ]; then
   echo "seeds: failed: ${failed[*]}"
   exit 1
 fi
-echo "seeds: all ${#seeds[@]} seeds pass"
+echo "seeds: pass on seeds ${seeds[*]}"

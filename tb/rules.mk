@@ -15,7 +15,7 @@ $(RULES_BIN): $(RULES_DESIGN) $(RULES_SOURCES)
 	verilator $(RULES_FLAGS) --Mdir $(RULES_DIR)/obj $(RULES_DESIGN) $(RULES_SOURCES) > $(RULES_DIR)/build.log 2>&1 \
 	  || (tail -n 40 $(RULES_DIR)/build.log; exit 1)
 
-# Run "$$run" from the shell. It passes on the same closing lines as a run of the locked bench.
+# Run "$$run" from the shell. It passes on the same closing lines as a run of make bench.
 RULES_RUN_ONE = \
 	start=$$(date +%s.%N); \
 	$(RULES_BIN) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(RULES_DIR)/$$run.log 2>&1; status=$$?; \

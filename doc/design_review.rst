@@ -380,8 +380,9 @@ written after the specification took the fixes below.
        behind, and cleared when the walker pops or stops waiting. While it
        is set, S2 counts the walker as a place. The walker waits behind one
        S2 claim at most for each pop. The workload figures are unchanged.
-     - The ``workload`` run on seeds 1 to 17. No bench case yet for the
-       alternating stream.
+     - The ``workload`` run on seeds 1 to 17, and the directed run
+       ``code3_walker_waits`` (rule bench), whose third round sends the
+       alternating stream
    * - Q2
      - The credit rule was worded by R2 taking the request, which would
        give an expiry request a credit that it never used and a

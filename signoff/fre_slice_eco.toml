@@ -74,3 +74,11 @@ files = ["rtl/common/fre_rf_128x64.sv", "rtl/common/fre_sync.sv", "rtl/common/fr
          "tb/fre_ref_pkg.sv", "tb/fre_stim_pkg.sv", "tb/fre_tb.sv"]
 plusargs = ["+test=way_takeover", "+test=reset_settings", "+test=release_path_full"]
 timescale = "1ns/1ps"
+
+# Directed runs of the slice rules of release 1.1, in a bench of their own.
+[[extra_bench]]
+top = "fre_rules_tb"
+files = ["rtl/common/fre_rf_128x64.sv", "rtl/common/fre_sync.sv", "rtl/common/fre_reset_sync.sv", "rtl/top/*.sv",
+         "tb/fre_ref_pkg.sv", "tb/fre_stim_pkg.sv", "tb/fre_rules_tb.sv"]
+plusargs = ["+test=release_full_walks", "+test=code3_walker_waits", "+test=miss_burst_walks", "+test=credit_loop"]
+timescale = "1ns/1ps"

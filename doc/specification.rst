@@ -1367,9 +1367,11 @@ M1 to M7 and adds its grid on M7 to M9, of which M8 and M9 carry power only.
 Clock tree
 ----------
 
-The clock enters on the south edge near the middle. The top's tree is a
-balanced trunk along the spine to the four slice clock pins. The budget at SS,
-in late arrivals with the 5% derate, is:
+The clock enters on the south edge near the middle. The four slice clock
+pins have a trunk of their own, an H-tree of BUFx16f buffers along the spine
+from beside the clock port. The top's own registers and macros get a tree
+without the slice pins, delayed at its root to the slices' mean sink
+arrival. The budget at SS, in late arrivals with the 5% derate, is:
 
 .. list-table::
    :header-rows: 1
@@ -1404,8 +1406,9 @@ ps of slew the slice took eleven levels and 357.5 ps. Leaves at 50 ps give
 nine levels and about 327 ps (300 ps midway), with the clock slew at TT at 56
 ps against sign-off's 60 ps. Leaves at 60 ps came to 325 ps after routing and
 leaves at 75 ps to 308 ps at the tree stage, but the slew of either at TT
-would pass that limit. The trunk to the slice pins, one delay buffer included,
-takes 220 to 250 ps.
+would pass that limit. The slices' trunk takes about 175 to 210 ps to the
+pins, inside the 250 ps of the budget, and leaves the rest of the insertion
+limit to the ECO revision.
 
 Power grid and IR drop
 ----------------------

@@ -11,14 +11,17 @@ RUN := sh $(MODEL_DIR)/run_check.sh
 PIPELINE := $(MODEL_DIR)/slice_pipeline.m
 
 # sizes that finish within the time limit
-FULL := AGER=0 DRAIN_CHECK=0
-AGEING := OUTSTANDING=3 WORDS=2 DUPLICATES=0 DRAIN_CHECK=0
-DRAIN := OUTSTANDING=2 WORDS=2 DUPLICATES=0
+FULL := AGER=0 DRAIN_CHECK=0 WALKER_CHECK=0 RESERVED=0
+AGEING := OUTSTANDING=3 WORDS=2 DUPLICATES=0 DRAIN_CHECK=0 WALKER_CHECK=0 RESERVED=0
+DRAIN := OUTSTANDING=2 WORDS=2 DUPLICATES=0 RESERVED=0
+RELEASE := AGER=0 OUTSTANDING=3 WORDS=2 DUPLICATES=0 DRAIN_CHECK=0 WALKER_CHECK=0 RESERVED=2
+WALKER := AGER=0 OUTSTANDING=2 WORDS=1 DUPLICATES=0 DRAIN_CHECK=0 RESERVED=0
 
-CHECKS := pipeline pipeline-ager pipeline-drain
+CHECKS := pipeline pipeline-ager pipeline-drain pipeline-release pipeline-walker
 VARIANTS := writeback-in-flight writeback-walking append-to-walk walker-first unmask-at-writeback \
   expiry-skips-s2 no-release-credits walk-ports-from-copy no-same-cycle-hit-check early-uncompare \
-  park-overtaken park-first-at-bottom park-without-word
+  park-overtaken park-first-at-bottom park-without-word walker-not-counted s2-takes-s5-place \
+  walker-takes-s2-place reserved-claims-at-s5
 
 .NOTPARALLEL:
 .PHONY: all check variants one summary rumur $(CHECKS) $(VARIANTS)
@@ -48,6 +51,12 @@ pipeline-ager:
 pipeline-drain:
 	-@$(RUN) $@ $(PIPELINE) pass $(DRAIN)
 
+pipeline-release:
+	-@$(RUN) $@ $(PIPELINE) pass $(RELEASE)
+
+pipeline-walker:
+	-@$(RUN) $@ $(PIPELINE) pass $(WALKER)
+
 # broken variants, each must fail on the named property
 writeback-in-flight:
 	-@$(RUN) $@ $(PIPELINE) "every accepted descriptor is in exactly one place" $(AGEING) VARIANT=1
@@ -62,7 +71,8 @@ walker-first:
 	-@$(RUN) $@ $(PIPELINE) "forwarded before its first fragment" $(AGEING) VARIANT=4
 
 unmask-at-writeback:
-	-@$(RUN) $@ $(PIPELINE) "every accepted descriptor is in exactly one place" $(AGEING) VARIANT=5
+	-@$(RUN) $@ $(PIPELINE) "every accepted descriptor is in exactly one place|miss found its key on a way held by a slot" \
+	  $(AGEING) VARIANT=5
 
 expiry-skips-s2:
 	-@$(RUN) $@ $(PIPELINE) "at most one slot per key" $(AGEING) VARIANT=6
@@ -80,13 +90,25 @@ early-uncompare:
 	-@$(RUN) $@ $(PIPELINE) "at most one way per key" $(AGEING) VARIANT=10
 
 park-overtaken:
-	-@$(RUN) $@ $(PIPELINE) "forwarded before its first fragment" $(AGEING) VARIANT=11
+	-@$(RUN) $@ $(PIPELINE) "forwarded before its first fragment" $(RELEASE) VARIANT=11
 
 park-first-at-bottom:
-	-@$(RUN) $@ $(PIPELINE) "forwarded before its first fragment" $(AGEING) VARIANT=12
+	-@$(RUN) $@ $(PIPELINE) "forwarded before its first fragment" $(RELEASE) VARIANT=12
 
 park-without-word:
 	-@$(RUN) $@ $(PIPELINE) "neither a queue place nor a hold word" $(FULL) VARIANT=13
+
+walker-not-counted:
+	-@$(RUN) $@ $(PIPELINE) "walker pops while hold words are low" $(WALKER) VARIANT=14
+
+s2-takes-s5-place:
+	-@$(RUN) $@ $(PIPELINE) "release places never exceed the queue" $(RELEASE) VARIANT=15
+
+walker-takes-s2-place:
+	-@$(RUN) $@ $(PIPELINE) "release places never exceed the queue" $(RELEASE) VARIANT=16
+
+reserved-claims-at-s5:
+	-@$(RUN) $@ $(PIPELINE) "reserved kind finds no release place" $(RELEASE) VARIANT=17
 
 # count results, a missing result counts as a failure
 summary:

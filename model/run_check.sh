@@ -2,7 +2,8 @@
 # Murphi check runner
 #
 # run_check.sh NAME MODEL EXPECT [CONSTANT=VALUE ...]
-# EXPECT is "pass", or the message of the property or assertion that must fail.
+# EXPECT is "pass", or the message of the property or assertion that must fail. Messages separated
+# by "|" accept any of them, for a variant that two properties catch in traces of about one length.
 
 set -u
 
@@ -78,12 +79,24 @@ fi
 if [ $status -eq 0 ]; then
   fail "expected \"$expect\" to fail, but no error was found in $states states"
 fi
-case "$message" in
-  *"$expect"*)
-    steps=$(grep -c '^Rule .* fired\.$' "$build/$name.log")
-    echo "model $name: PASS, fails as expected after $steps steps: $message ($seconds s)"
-    echo "PASS fails after $steps steps: $message" > "$result"
-    exit 0
-    ;;
-esac
+
+# match the message against each expected one
+old_ifs=$IFS
+IFS='|'
+set -f
+for wanted in $expect; do
+  [ -n "$wanted" ] || continue
+  case "$message" in
+    *"$wanted"*)
+      IFS=$old_ifs
+      set +f
+      steps=$(grep -c '^Rule .* fired\.$' "$build/$name.log")
+      echo "model $name: PASS, fails as expected after $steps steps: $message ($seconds s)"
+      echo "PASS fails after $steps steps: $message" > "$result"
+      exit 0
+      ;;
+  esac
+done
+IFS=$old_ifs
+set +f
 fail "failed with \"$message\" instead of \"$expect\""

@@ -6,12 +6,19 @@ const
   WORDS: 3;
   KEYS: 2;
   FIFO_DEPTH: 1;
-  RELEASE_DEPTH: 1;
   RELEASE_CREDITS: 1;
   WALK_DEPTH: 2;
 
-  -- accepted descriptors that have not left yet, at most
+  -- Release places. S5 claims below RELEASE_DEPTH, S2 below RELEASE_DEPTH - 1 and the walker
+  -- below RELEASE_DEPTH - 2, as the RTL does with 8 places.
+  RELEASE_DEPTH: 3;
+
+  -- accepted fragments that have not left yet, at most
   OUTSTANDING: 8;
+
+  -- accepted descriptors of kinds 2 and 3 that have not left yet, at most. The walker check
+  -- lets RELEASE_DEPTH of them in, so the value must not exceed it.
+  RESERVED: 3;
 
   -- 1 adds a late, overlapping copy of the middle fragment, sent after the other three
   DUPLICATES: 1;
@@ -21,6 +28,10 @@ const
 
   -- 1 checks that the pipeline drains once inputs stop, which costs a slow final pass
   DRAIN_CHECK: 1;
+
+  -- 1 checks that the walker pops while hold words are low, when fragments stop and kinds 2
+  -- and 3 keep arriving at full rate, up to RELEASE_DEPTH of them at a time
+  WALKER_CHECK: 1;
 
   -- broken variants, 0 is the design
   VARIANT: 0;
@@ -37,6 +48,10 @@ const
   V_PARK_OVERTAKEN: 11;
   V_PARK_FIRST_AT_BOTTOM: 12;
   V_PARK_WITHOUT_WORD: 13;
+  V_WALKER_NOT_COUNTED: 14;
+  V_S2_TAKES_S5_PLACE: 15;
+  V_WALKER_TAKES_S2_PLACE: 16;
+  V_RESERVED_CLAIMS_AT_S5: 17;
 
 type
   key_t: scalarset(KEYS);
@@ -48,8 +63,11 @@ type
   code_t: enum { FORWARDED, TIMEOUT, OVERLAP, NO_ENTRY };
   status_t: enum { UNSENT, ACCEPTED, LEFT };
   slot_state_t: enum { FREE, LOADING, LOADED };
+  place_count_t: 0..RELEASE_DEPTH+2;
 
+  -- a descriptor of kind 2 or 3 has no key or fragment in the model
   desc_t: record
+    reserved: boolean;
     key: key_t;
     frag: frag_t;
   end;
@@ -144,14 +162,16 @@ var
   walk_reserved: 0..WALK_DEPTH;
   release_queue: array [0..RELEASE_DEPTH-1] of release_t;
   release_count: 0..RELEASE_DEPTH;
-  release_claimed: 0..RELEASE_DEPTH;
+  release_claimed: place_count_t;
   credits: 0..RELEASE_CREDITS;
   credits_due: 0..RELEASE_CREDITS;
   status: array [key_t] of array [frag_t] of status_t;
   outstanding: 0..KEYS*4;
+  reserved_outstanding: 0..RELEASE_DEPTH;
   stopped: boolean;
+  pressure: boolean;
   just_left: boolean;
-  parked_behind_walk: boolean;
+  walker_popped: boolean;
   late_write: boolean;
   late_delay: boolean;
   late_way: way_t;
@@ -258,6 +278,13 @@ begin
   credits := credits - 1;
   credits_due := credits_due + 1;
 
+  if r.desc.reserved then
+    assert reserved_outstanding > 0 "descriptor left without being accepted";
+    assert r.code = NO_ENTRY "reserved kind left with a code other than 3";
+    reserved_outstanding := reserved_outstanding - 1;
+    return;
+  end;
+
   assert status[r.desc.key][r.desc.frag] != LEFT "descriptor left twice";
   assert status[r.desc.key][r.desc.frag] = ACCEPTED "descriptor left without being accepted";
   if r.code = FORWARDED then
@@ -323,26 +350,32 @@ begin
   return n;
 end;
 
+function is_fragment(stage: stage_t): boolean;
+begin
+  return stage.full & !stage.request.expiry & !stage.request.desc.reserved;
+end;
+
 function fragments_in_flight(): 0..3;
 var
   n: 0..3;
 begin
   n := 0;
-  if s3.full & !s3.request.expiry then
+  if is_fragment(s3) then
     n := n + 1;
   end;
-  if s4.full & !s4.request.expiry then
+  if is_fragment(s4) then
     n := n + 1;
   end;
-  if s5.full & !s5.request.expiry then
+  if is_fragment(s5) then
     n := n + 1;
   end;
   return n;
 end;
 
-function place_free(): boolean;
+-- The RTL's flag of fewer than 8 free hold words
+function words_low(): boolean;
 begin
-  return release_count + release_claimed < RELEASE_DEPTH;
+  return free_words() <= fragments_in_flight();
 end;
 
 -- Capture the bucket row for a miss as S4 registers it. Only the hit way and the free ways
@@ -366,7 +399,7 @@ begin
 end;
 
 -- S5 read-modify-write of the slot copy
-procedure do_s5();
+procedure do_s5(places: place_count_t);
 var
   r: request_t;
   s: slot_t;
@@ -384,14 +417,35 @@ var
   bottom: word_t;
   park: boolean;
   detach: boolean;
+  behind_with_place: boolean;
   out: outcome_t;
 begin
   r := s5.request;
-  s := r.slot;
   undefine out;
   out.full := false;
   out.parked := false;
   walk := false;
+
+  -- pass a descriptor of kind 2 or 3 with code 3, on the place that it claimed at S2
+  if !r.expiry then
+    if r.desc.reserved then
+      if VARIANT = V_RESERVED_CLAIMS_AT_S5 then
+        assert places < RELEASE_DEPTH "a descriptor of a reserved kind finds no release place";
+        release_claimed := release_claimed + 1;
+      end;
+      out.full := true;
+      out.push := false;
+      out.desc := r.desc;
+      out.code := NO_ENTRY;
+      out.ports := no_ports();
+      s6 := out;
+      undefine s5.request;
+      s5.full := false;
+      return;
+    end;
+  end;
+
+  s := r.slot;
 
   -- select the way and load the copy
   if r.miss then
@@ -547,14 +601,15 @@ begin
   -- A parked first fragment goes on top of the list that it releases.
   detach := walk;
   park := false;
+  behind_with_place := false;
   if out.full & !out.push then
     if r.placed then
       assert slots[s].walks = 0 "a release with a claimed place meets a walk of its slot";
     elsif slots[s].walks > 0 & VARIANT != V_PARK_OVERTAKEN then
       park := true;
-      parked_behind_walk := place_free();
+      behind_with_place := places < RELEASE_DEPTH;
     else
-      park := !place_free();
+      park := places >= RELEASE_DEPTH;
     end;
   end;
   if park then
@@ -636,6 +691,11 @@ begin
   end;
   undefine s5.request;
   s5.full := false;
+
+  cover "release parked behind a walk of its slot, with a place free"
+    OUTSTANDING < 3 | behind_with_place;
+  cover "release parked with every place in use"
+    OUTSTANDING + RESERVED <= RELEASE_DEPTH | park & !behind_with_place & !r.placed;
 end;
 
 -- Clock
@@ -665,7 +725,8 @@ begin
     for s: slot_t do
       if slots[s].state = LOADED & slots[s].in_flight = 0 & slots[s].walks = 0 then
         if !(expiry_pending & expiry_key = slots[s].key)
-           & !(!expiry_pending & fifo_count > 0 & fifo[0].key = slots[s].key) then
+           & !(!expiry_pending & fifo_count > 0 & !fifo[0].reserved
+               & fifo[0].key = slots[s].key) then
           return s + 1;
         end;
       end;
@@ -680,239 +741,278 @@ begin
   return 0;
 end;
 
-ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2 do
-  rule "clock"
-    (arrive | f = FIRST)
-    & (!arrive | (!stopped & outstanding < OUTSTANDING & status[k][f] = UNSENT
-                  & (f != EXTRA | (DUPLICATES = 1 & status[k][FIRST] != UNSENT
-                                   & status[k][MIDDLE] != UNSENT & status[k][LAST] != UNSENT))))
-    & (stopped ? credit_back = (credits_due > 0) : (!credit_back | credits_due > 0))
-    & (stopped ? action = drain_action() : action_useful(action))
-  ==>
-  var
-    was_free: array [slot_t] of boolean;
-    s2_present: boolean;
-    s2_expiry: boolean;
-    s2_key: key_t;
-    s2_desc: desc_t;
-    hit: boolean;
-    hit_slot: slot_t;
-    ager: way_or_none_t;
-    write_back: boolean;
-    victim: slot_t;
-    alloc: boolean;
-    alloc_slot: slot_t;
-    eligible: boolean;
-    read_port_taken: boolean;
-    r: request_t;
-    d: desc_t;
-    admit: boolean;
-    placed: boolean;
-    walk_ready: boolean;
-  begin
-    for s: slot_t do
-      was_free[s] := slots[s].state = FREE;
-    end;
-    ager := WAYS;
-    write_back := false;
-    if action != 0 then
-      if odd then
-        write_back := true;
-        victim := action - 1;
-      else
-        ager := action - 1;
-      end;
-    end;
+-- One clock cycle, with an arrival at S1 when arrive is set
+procedure clock(arrive: boolean; arrival: desc_t; credit_back: boolean; action: 0..2);
+var
+  was_free: array [slot_t] of boolean;
+  places: place_count_t;
+  walker_waiting: boolean;
+  low: boolean;
+  s2_present: boolean;
+  s2_expiry: boolean;
+  s2_reserved: boolean;
+  s2_key: key_t;
+  s2_desc: desc_t;
+  hit: boolean;
+  hit_slot: slot_t;
+  ager: way_or_none_t;
+  write_back: boolean;
+  victim: slot_t;
+  alloc: boolean;
+  alloc_slot: slot_t;
+  eligible: boolean;
+  read_port_taken: boolean;
+  r: request_t;
+  admit: boolean;
+  placed: boolean;
+  room: boolean;
+  yielded: boolean;
+  past_walker: boolean;
+  walker_limit: place_count_t;
+  s2_limit: place_count_t;
+begin
+  for s: slot_t do
+    was_free[s] := slots[s].state = FREE;
+  end;
 
-    -- find the S2 request, expiry first
-    s2_present := false;
-    s2_expiry := false;
-    undefine s2_key;
-    undefine s2_desc;
-    if expiry_pending then
-      s2_present := true;
-      s2_expiry := true;
-      s2_key := expiry_key;
-    elsif fifo_count > 0 then
-      s2_present := true;
-      s2_desc := fifo[0];
+  -- Every claim tests the place count and the walker as they stand at the clock edge.
+  places := release_count + release_claimed;
+  walker_waiting := walk_count > 0;
+  ager := WAYS;
+  write_back := false;
+  if action != 0 then
+    if odd then
+      write_back := true;
+      victim := action - 1;
+    else
+      ager := action - 1;
+    end;
+  end;
+
+  -- find the S2 request, expiry first
+  s2_present := false;
+  s2_expiry := false;
+  s2_reserved := false;
+  undefine s2_key;
+  undefine s2_desc;
+  if expiry_pending then
+    s2_present := true;
+    s2_expiry := true;
+    s2_key := expiry_key;
+  elsif fifo_count > 0 then
+    s2_present := true;
+    s2_desc := fifo[0];
+    s2_reserved := fifo[0].reserved;
+    if !s2_reserved then
       s2_key := fifo[0].key;
     end;
+  end;
 
-    -- compare S2 against the window as it stands at the clock edge
-    hit := false;
-    if s2_present & !(s2_expiry & VARIANT = V_EXPIRY_SKIPS_S2) then
-      for s: slot_t do
-        if slots[s].state != FREE then
-          if slots[s].key = s2_key then
-            hit := true;
-            hit_slot := s;
-          end;
+  -- compare S2 against the window as it stands at the clock edge
+  hit := false;
+  if s2_present & !s2_reserved & !(s2_expiry & VARIANT = V_EXPIRY_SKIPS_S2) then
+    for s: slot_t do
+      if slots[s].state != FREE then
+        if slots[s].key = s2_key then
+          hit := true;
+          hit_slot := s;
         end;
       end;
     end;
+  end;
 
-    -- finish a late write-back
-    if late_write & odd then
-      if late_delay then
-        late_delay := false;
-      else
-        table[late_way] := late_entry;
-        late_write := false;
-        undefine late_way;
-        undefine late_entry;
-      end;
+  -- finish a late write-back
+  if late_write & odd then
+    if late_delay then
+      late_delay := false;
+    else
+      table[late_way] := late_entry;
+      late_write := false;
+      undefine late_way;
+      undefine late_entry;
     end;
+  end;
 
-    -- write back on an odd cycle
-    if write_back then
-      eligible := slots[victim].state = LOADED;
-      if VARIANT != V_WRITEBACK_IN_FLIGHT then
-        eligible := eligible & slots[victim].in_flight = 0;
-      end;
-      if VARIANT != V_WRITEBACK_WALKING then
-        eligible := eligible & slots[victim].walks = 0;
-      end;
-      if late_write then
-        eligible := false;
-      end;
-      if VARIANT != V_NO_SAME_CYCLE_HIT_CHECK & eligible & s2_present then
-        eligible := slots[victim].key != s2_key;
-      end;
-      if eligible then
-        if slots[victim].way != WAYS then
-          if VARIANT = V_EARLY_UNCOMPARE then
-            -- the broken variant lands the write two odd cycles later
-            late_write := true;
-            late_delay := true;
-            late_way := slots[victim].way;
-            late_entry := slots[victim].copy;
-          else
-            table[slots[victim].way] := slots[victim].copy;
-          end;
+  -- write back on an odd cycle
+  if write_back then
+    eligible := slots[victim].state = LOADED;
+    if VARIANT != V_WRITEBACK_IN_FLIGHT then
+      eligible := eligible & slots[victim].in_flight = 0;
+    end;
+    if VARIANT != V_WRITEBACK_WALKING then
+      eligible := eligible & slots[victim].walks = 0;
+    end;
+    if late_write then
+      eligible := false;
+    end;
+    if VARIANT != V_NO_SAME_CYCLE_HIT_CHECK & eligible & s2_present & !s2_reserved then
+      eligible := slots[victim].key != s2_key;
+    end;
+    if eligible then
+      if slots[victim].way != WAYS then
+        if VARIANT = V_EARLY_UNCOMPARE then
+          -- the broken variant lands the write two odd cycles later
+          late_write := true;
+          late_delay := true;
+          late_way := slots[victim].way;
+          late_entry := slots[victim].copy;
+        else
+          table[slots[victim].way] := slots[victim].copy;
         end;
-        free_slot(victim);
       end;
+      free_slot(victim);
     end;
+  end;
 
-    -- S7 release and credit return
-    just_left := false;
-    if release_count > 0 & credits > 0 then
-      leave();
-      just_left := stopped;
-    end;
-    if credit_back then
-      credits := credits + 1;
-      credits_due := credits_due - 1;
-    end;
+  -- S7 release and credit return
+  just_left := false;
+  if release_count > 0 & credits > 0 then
+    leave();
+    just_left := stopped;
+  end;
+  if credit_back then
+    credits := credits + 1;
+    credits_due := credits_due - 1;
+  end;
 
-    -- S6 push or release, then S5, then the walker. A release of S6 has had its place claimed
-    -- since S5, S5 claims a free place ahead of the walker, and the walker takes only a place
-    -- that nothing has claimed. A walk that S5 queues in this cycle waits for the next.
-    if VARIANT = V_WALKER_FIRST & walk_count > 0 & release_count < RELEASE_DEPTH then
-      -- a parked word still at S6 is not in its bank yet
-      if !(s6.full & s6.push & s6.word = walk_queue[0].top) then
-        walk_step();
-      end;
-    end;
-    if s6.full then
-      if s6.push then
-        hold[s6.word].desc := s6.desc;
-        hold[s6.word].link := s6.link;
-        undefine s6;
-        s6.full := false;
-      elsif release_count < RELEASE_DEPTH then
-        release_push(s6.desc, s6.code, s6.ports);
-        release_claimed := release_claimed - 1;
-        undefine s6;
-        s6.full := false;
-      else
-        assert VARIANT = V_WALKER_FIRST "S6 finds its claimed place taken";
-      end;
-    end;
-    walk_ready := walk_count > 0;
-
-    parked_behind_walk := false;
-    if s5.full & !s6.full then
-      do_s5();
-    end;
-
-    if VARIANT != V_WALKER_FIRST & walk_ready & place_free() then
+  -- S6 push or release, then S5, then the walker. A release of S6 has had its place claimed
+  -- since S5 or S2. S5, S2 and the walker claim below three thresholds of the same count, so
+  -- that their claims in one cycle never exceed the places. A walk that S5 queues in this
+  -- cycle waits for the next.
+  walker_limit := RELEASE_DEPTH - 2;
+  if VARIANT = V_WALKER_TAKES_S2_PLACE then
+    walker_limit := RELEASE_DEPTH - 1;
+  end;
+  if VARIANT = V_WALKER_FIRST & walker_waiting & release_count < RELEASE_DEPTH then
+    -- a parked word still at S6 is not in its bank yet
+    if !(s6.full & s6.push & s6.word = walk_queue[0].top) then
       walk_step();
     end;
-
-    -- S4 capture
-    if s4.full & !s5.full then
-      s5 := s4;
-      undefine s4.request;
-      s4.full := false;
+  end;
+  if s6.full then
+    if s6.push then
+      hold[s6.word].desc := s6.desc;
+      hold[s6.word].link := s6.link;
+      undefine s6;
+      s6.full := false;
+    elsif release_count < RELEASE_DEPTH then
+      release_push(s6.desc, s6.code, s6.ports);
+      release_claimed := release_claimed - 1;
+      undefine s6;
+      s6.full := false;
+    else
+      assert VARIANT = V_WALKER_FIRST "S6 finds its claimed place taken";
     end;
-    assert !s4.full | !s4.request.miss "table read data lost at S4";
+  end;
 
-    -- ager read on an even cycle
-    read_port_taken := false;
-    if ager != WAYS & !expiry_pending then
-      read_port_taken := true;
-      if table[ager].valid & !held_by_slot(ager) then
-        expiry_pending := true;
-        expiry_key := table[ager].key;
-      end;
+  if s5.full & !s6.full then
+    do_s5(places);
+  end;
+
+  walker_popped := false;
+  if VARIANT != V_WALKER_FIRST & walker_waiting & places < walker_limit then
+    walk_step();
+    walker_popped := pressure;
+  end;
+
+  -- S4 capture
+  if s4.full & !s5.full then
+    s5 := s4;
+    undefine s4.request;
+    s4.full := false;
+  end;
+  assert !s4.full | !s4.request.miss "table read data lost at S4";
+
+  -- ager read on an even cycle
+  read_port_taken := false;
+  if ager != WAYS & !expiry_pending then
+    read_port_taken := true;
+    if table[ager].valid & !held_by_slot(ager) then
+      expiry_pending := true;
+      expiry_key := table[ager].key;
     end;
+  end;
 
-    -- S3 table read on an even cycle, only when S4 can capture it
-    if s3.full then
-      if !s3.request.miss then
-        if !s4.full then
-          s4 := s3;
-          undefine s3.request;
-          s3.full := false;
-        end;
-      elsif !odd & !read_port_taken & !s4.full & !s5.full then
-        r := s3.request;
-        capture_row(r);
-        s4.full := true;
-        s4.request := r;
+  -- S3 table read on an even cycle, only when S4 can capture it
+  if s3.full then
+    if !s3.request.miss then
+      if !s4.full then
+        s4 := s3;
         undefine s3.request;
         s3.full := false;
       end;
+    elsif !odd & !read_port_taken & !s4.full & !s5.full then
+      r := s3.request;
+      capture_row(r);
+      s4.full := true;
+      s4.request := r;
+      undefine s3.request;
+      s3.full := false;
+    end;
+  end;
+
+  -- S2 admission, with a slot for a miss
+  yielded := false;
+  past_walker := false;
+  if s2_present & !s3.full then
+    alloc := false;
+    for s: slot_t do
+      if !alloc & was_free[s] & slots[s].state = FREE then
+        alloc := true;
+        alloc_slot := s;
+      end;
     end;
 
-    -- S2 allocate on a miss
-    if s2_present & !s3.full then
-      alloc := false;
-      for s: slot_t do
-        if !alloc & was_free[s] & slots[s].state = FREE then
-          alloc := true;
-          alloc_slot := s;
-        end;
-      end;
+    -- S2 claims a place below the two that it leaves to S5, and while hold words are low
+    -- it counts a waiting walker as one more place.
+    low := words_low();
+    s2_limit := RELEASE_DEPTH - 1;
+    if VARIANT = V_S2_TAKES_S5_PLACE then
+      s2_limit := RELEASE_DEPTH;
+    end;
+    if low & walker_waiting & VARIANT != V_WALKER_NOT_COUNTED then
+      room := places + 1 < s2_limit;
+    else
+      room := places < s2_limit;
+    end;
 
-      -- Every request reserves a walk-queue place. A fragment goes on with a hold word for
-      -- each fragment ahead of it and one for itself, or else claims a release place, which
-      -- needs its slot free of walks and of requests in flight.
+    -- Every lookup request reserves a walk-queue place. A fragment goes on with a hold word
+    -- for each fragment ahead of it and one for itself, or else claims a release place,
+    -- which needs its slot free of walks and of requests in flight. Kinds 2 and 3 always
+    -- claim a place.
+    placed := false;
+    if s2_reserved then
+      admit := room | VARIANT = V_RESERVED_CLAIMS_AT_S5;
+      placed := VARIANT != V_RESERVED_CLAIMS_AT_S5;
+    else
       admit := (hit | alloc) & walk_reserved < WALK_DEPTH;
-      placed := false;
       if admit & !s2_expiry & VARIANT != V_PARK_WITHOUT_WORD then
-        if free_words() <= fragments_in_flight() then
+        if low then
           placed := true;
-          admit := place_free();
+          admit := room;
           if hit then
             admit := admit & slots[hit_slot].walks = 0 & slots[hit_slot].in_flight = 0;
           end;
         end;
       end;
+    end;
+    yielded := placed & low & walker_waiting & places + 1 = s2_limit;
+    past_walker := admit & s2_reserved & walker_waiting & !low & places + 1 = s2_limit;
 
-      if admit then
+    if admit then
+      if placed then
+        release_claimed := release_claimed + 1;
+      end;
+      undefine r;
+      r.expiry := s2_expiry;
+      r.placed := placed;
+      if !s2_expiry then
+        r.desc := s2_desc;
+      end;
+      if s2_reserved then
+        r.miss := false;
+      else
         walk_reserved := walk_reserved + 1;
-        if placed then
-          release_claimed := release_claimed + 1;
-        end;
-        undefine r;
-        r.expiry := s2_expiry;
-        r.placed := placed;
-        if !s2_expiry then
-          r.desc := s2_desc;
-        end;
         r.key := s2_key;
         if hit then
           r.slot := hit_slot;
@@ -929,35 +1029,86 @@ ruleset k: key_t; f: frag_t; arrive: boolean; credit_back: boolean; action: 0..2
           slots[alloc_slot].in_flight := 1;
           slots[alloc_slot].walks := 0;
         end;
-        s3.full := true;
-        s3.request := r;
+      end;
+      s3.full := true;
+      s3.request := r;
 
-        if s2_expiry then
-          expiry_pending := false;
-          undefine expiry_key;
-        else
-          for i: 0..FIFO_DEPTH-1 do
-            if i + 1 < fifo_count then
-              fifo[i] := fifo[i+1];
-            end;
+      if s2_expiry then
+        expiry_pending := false;
+        undefine expiry_key;
+      else
+        for i: 0..FIFO_DEPTH-1 do
+          if i + 1 < fifo_count then
+            fifo[i] := fifo[i+1];
           end;
-          undefine fifo[fifo_count-1];
-          fifo_count := fifo_count - 1;
         end;
+        undefine fifo[fifo_count-1];
+        fifo_count := fifo_count - 1;
       end;
     end;
+  end;
 
-    -- S1 arrival, when the input FIFO has room after S2
-    if arrive & fifo_count < FIFO_DEPTH then
-      d.key := k;
-      d.frag := f;
-      fifo[fifo_count] := d;
-      fifo_count := fifo_count + 1;
-      status[k][f] := ACCEPTED;
+  -- S1 arrival, when the input FIFO has room after S2
+  if arrive & fifo_count < FIFO_DEPTH then
+    if arrival.reserved then
+      reserved_outstanding := reserved_outstanding + 1;
+    else
+      status[arrival.key][arrival.frag] := ACCEPTED;
       outstanding := outstanding + 1;
     end;
+    fifo[fifo_count] := arrival;
+    fifo_count := fifo_count + 1;
+  end;
 
-    odd := !odd;
+  cover "S2 yields to a waiting walker" OUTSTANDING <= WORDS & RESERVED = 0 | yielded;
+  cover "kind 2 or 3 claims past a waiting walker" RESERVED = 0 | WORDS < 2 | past_walker;
+
+  odd := !odd;
+end;
+
+-- Pick the credit return and the action of a cycle
+function cycle_allowed(credit_back: boolean; action: 0..2): boolean;
+begin
+  return (stopped ? credit_back = (credits_due > 0) : (!credit_back | credits_due > 0))
+         & (stopped ? action = drain_action() : action_useful(action));
+end;
+
+ruleset k: key_t; f: frag_t; credit_back: boolean; action: 0..2 do
+  rule "clock with a fragment"
+    !stopped & outstanding < OUTSTANDING & status[k][f] = UNSENT
+    & (f != EXTRA | (DUPLICATES = 1 & status[k][FIRST] != UNSENT
+                     & status[k][MIDDLE] != UNSENT & status[k][LAST] != UNSENT))
+    & cycle_allowed(credit_back, action)
+  ==>
+  var
+    d: desc_t;
+  begin
+    undefine d;
+    d.reserved := false;
+    d.key := k;
+    d.frag := f;
+    clock(true, d, credit_back, action);
+  end;
+end;
+
+-- Under pressure a descriptor of kind 2 or 3 arrives whenever one may
+function reserved_limit(): 0..RELEASE_DEPTH;
+begin
+  return (pressure ? RELEASE_DEPTH : RESERVED);
+end;
+
+ruleset reserved: boolean; credit_back: boolean; action: 0..2 do
+  rule "clock"
+    (!reserved | ((!stopped | pressure) & reserved_outstanding < reserved_limit()))
+    & (!pressure | reserved = (reserved_outstanding < reserved_limit()))
+    & cycle_allowed(credit_back, action)
+  ==>
+  var
+    d: desc_t;
+  begin
+    undefine d;
+    d.reserved := true;
+    clock(reserved, d, credit_back, action);
   end;
 end;
 
@@ -968,6 +1119,14 @@ rule "stop inputs"
 ==>
 begin
   stopped := true;
+end;
+
+rule "stop fragments"
+  WALKER_CHECK = 1 & !stopped
+==>
+begin
+  stopped := true;
+  pressure := true;
 end;
 
 startstate
@@ -1015,9 +1174,11 @@ begin
     end;
   end;
   outstanding := 0;
+  reserved_outstanding := 0;
   stopped := false;
+  pressure := false;
   just_left := false;
-  parked_behind_walk := false;
+  walker_popped := false;
   late_write := false;
   late_delay := false;
   undefine late_way;
@@ -1026,13 +1187,22 @@ end;
 
 -- Properties
 
--- Find every descriptor once, on a list or in a stage
-function note(var found: array [key_t] of array [frag_t] of boolean; d: desc_t): boolean;
+-- Find every fragment once, on a list or in a stage, and count kinds 2 and 3
+function note(var found: array [key_t] of array [frag_t] of boolean;
+              var total: 0..KEYS*4; var reserved: 0..RELEASE_DEPTH; d: desc_t): boolean;
 begin
+  if d.reserved then
+    if reserved = RELEASE_DEPTH then
+      return false;
+    end;
+    reserved := reserved + 1;
+    return true;
+  end;
   if found[d.key][d.frag] | status[d.key][d.frag] != ACCEPTED then
     return false;
   end;
   found[d.key][d.frag] := true;
+  total := total + 1;
   return true;
 end;
 
@@ -1041,6 +1211,7 @@ var
   visited: array [word_t] of boolean;
   found: array [key_t] of array [frag_t] of boolean;
   total: 0..KEYS*4;
+  reserved: 0..RELEASE_DEPTH;
   used: 0..WORDS;
   p: word_t;
   next: word_t;
@@ -1102,6 +1273,7 @@ begin
     visited[w] := false;
   end;
   total := 0;
+  reserved := 0;
   used := 0;
   for h: 0..WAYS+SLOTS+WALK_DEPTH do
     if h < head_count then
@@ -1116,10 +1288,9 @@ begin
         if s6.full & s6.push & s6.word = p then
           next := s6.link;
         else
-          if !note(found, hold[p].desc) then
+          if hold[p].desc.reserved | !note(found, total, reserved, hold[p].desc) then
             return false;
           end;
-          total := total + 1;
           next := hold[p].link;
         end;
         if next = p then
@@ -1149,54 +1320,51 @@ begin
   if fifo_count > 0 then
     for i: 0..FIFO_DEPTH-1 do
       if i < fifo_count then
-        if !note(found, fifo[i]) then
+        if !note(found, total, reserved, fifo[i]) then
           return false;
         end;
-        total := total + 1;
       end;
     end;
   end;
   if s3.full & !s3.request.expiry then
-    if !note(found, s3.request.desc) then
+    if !note(found, total, reserved, s3.request.desc) then
       return false;
     end;
-    total := total + 1;
   end;
   if s4.full & !s4.request.expiry then
-    if !note(found, s4.request.desc) then
+    if !note(found, total, reserved, s4.request.desc) then
       return false;
     end;
-    total := total + 1;
   end;
   if s5.full & !s5.request.expiry then
-    if !note(found, s5.request.desc) then
+    if !note(found, total, reserved, s5.request.desc) then
       return false;
     end;
-    total := total + 1;
   end;
   if s6.full then
-    if !note(found, s6.desc) then
+    if !note(found, total, reserved, s6.desc) then
       return false;
     end;
-    total := total + 1;
   end;
   if release_count > 0 then
     for i: 0..RELEASE_DEPTH-1 do
       if i < release_count then
-        if !note(found, release_queue[i].desc) then
+        if !note(found, total, reserved, release_queue[i].desc) then
           return false;
         end;
-        total := total + 1;
       end;
     end;
   end;
-  return total = outstanding;
+  return total = outstanding & reserved = reserved_outstanding;
 end;
 
 -- Check on even cycles only, to halve the cost. A lost or doubled descriptor stays that way,
 -- so no fault is missed.
 invariant "every accepted descriptor is in exactly one place"
   odd | accounted();
+
+invariant "release places never exceed the queue"
+  release_count + release_claimed <= RELEASE_DEPTH;
 
 invariant "at most one slot per key"
   forall s: slot_t do forall t: slot_t do
@@ -1262,7 +1430,12 @@ end;
 -- Ask only for the next release or the empty pipeline. Nothing enters once inputs stop, so this
 -- still means that the pipeline drains, and the final pass needs far fewer rounds.
 liveness "drains once inputs stop"
-  !stopped | just_left | drained();
+  !stopped | pressure | just_left | drained();
+
+-- Kinds 2 and 3 may hold the walker back while hold words are not low, so only a low store
+-- asks for the next pop.
+liveness "walker pops while hold words are low"
+  !pressure | walker_popped | walk_count = 0 | !words_low();
 
 -- Scenarios that every run must reach
 
@@ -1272,26 +1445,23 @@ cover "hold store full"
 cover "fragment refused by a full hold store"
   OUTSTANDING <= WORDS | s6.full & !s6.push & s6.code = NO_ENTRY;
 
-cover "release parked with the release queue full"
-  s6.full & s6.push & s6.parked & release_count = RELEASE_DEPTH;
-
-cover "release parked behind a walk of its slot, with a place free"
-  OUTSTANDING < 3 | parked_behind_walk;
-
 cover "parked first fragment on top of its list"
-  OUTSTANDING < 3 | s6.full & s6.push & s6.parked & s6.link != s6.word;
+  RESERVED < 2 | OUTSTANDING < 3
+  | s6.full & s6.push & s6.parked & s6.link != s6.word;
 
 cover "fragment admitted with a claimed release place"
-  OUTSTANDING <= WORDS | s3.full & s3.request.placed;
+  OUTSTANDING <= WORDS | is_fragment(s3) & s3.request.placed;
 
 cover "window full with a request waiting"
   (forall s: slot_t do slots[s].state != FREE end) & (fifo_count > 0 | expiry_pending);
 
 cover "entry freed while its walk runs"
-  exists s: slot_t do slots[s].walks > 0 & slots[s].state = LOADED & !slots[s].copy.valid end;
+  AGER = 0 & OUTSTANDING < 3
+  | exists s: slot_t do slots[s].walks > 0 & slots[s].state = LOADED & !slots[s].copy.valid end;
 
 cover "new list while the slot walks"
-  OUTSTANDING < 3 | exists s: slot_t do slots[s].walks > 0 & slots[s].copy.valid & slots[s].copy.held end;
+  OUTSTANDING < 3 | AGER = 0 & OUTSTANDING < 4
+  | exists s: slot_t do slots[s].walks > 0 & slots[s].copy.valid & slots[s].copy.held end;
 
 cover "two walks queued"
   OUTSTANDING < 3 | walk_count = 2;

@@ -1829,16 +1829,19 @@ the top's scan ports. The top adds 15 ``clk`` chains and one ``tb_clk``
 chain. Most data registers sit behind clock gates, whose test enable is
 ``scan_en``. The interface document gives the chain numbering.
 
-A Murphi model of the slice pipeline, at two slots, one bucket of two ways and
-three hold words, checks that each accepted descriptor leaves once, the first
-fragment's precedence, one way per key and freedom from deadlock, with
-releases parked when the release queue is full or their slot walks. You run
-it with ``make model``, outside CI. The rules that it settled are stated
-above, under Pending window, Fragment table, Hold store and walker, Release
-queue and Parked releases. The design review, section Pipeline model
-counterexamples, lists the first ten broken variants that it rejects and the
-testbench cases that cover them. The model's description, section Broken
-variants and counterexamples, gives all thirteen.
+A Murphi model of the slice pipeline, at two slots, one bucket of two ways,
+three hold words and three release places, checks that each accepted
+descriptor leaves once, the first fragment's precedence, one way per key and
+freedom from deadlock, with releases parked when the release queue is full or
+their slot walks. It has descriptors of kinds 2 and 3 and the claim
+thresholds of the release queue, scaled to three places, and checks that the
+walker still pops while fewer than 8 hold words are free and descriptors of
+kinds 2 and 3 keep arriving. You run it with ``make model``, outside CI. The rules that it settled are stated above, under
+Pending window, Fragment table, Hold store and walker, Release queue and
+Parked releases. The design review, section Pipeline model counterexamples,
+lists the first ten broken variants that it rejects and the testbench cases
+that cover them. The model's description, section Broken variants and
+counterexamples, gives all seventeen.
 
 Revisions
 =========
@@ -1866,9 +1869,10 @@ Open points
   again after the final netlist.
 * Two rules of the RTL are not in the pipeline model: the takeover of a
   freed entry's way, and the hit that becomes a miss because its slot leaves
-  in the same cycle. The model has one release place and no descriptors of
-  kinds 2 and 3, so the claim thresholds of the release queue are not in it
-  either. They are left to the testbench.
+  in the same cycle. The early write-back makes the second case common, so
+  the testbench must cover both. The model checks the claim thresholds of
+  the release queue at 3, 2 and 1 of three places, and the values of 8, 7 and
+  6 are left to the testbench.
 * Parking is bounded by the walk queue and the window, not by the hold store.
   Each parked release holds one walk-queue place and keeps its slot pinned,
   because the 64-bit hold word has no room for the key, the ports or the

@@ -16,12 +16,14 @@ AGEING := OUTSTANDING=3 WORDS=2 DUPLICATES=0 DRAIN_CHECK=0 WALKER_CHECK=0 RESERV
 DRAIN := OUTSTANDING=2 WORDS=2 DUPLICATES=0 RESERVED=0
 RELEASE := AGER=0 OUTSTANDING=3 WORDS=2 DUPLICATES=0 DRAIN_CHECK=0 WALKER_CHECK=0 RESERVED=2
 WALKER := AGER=0 OUTSTANDING=2 WORDS=1 DUPLICATES=0 DRAIN_CHECK=0 RESERVED=0
+STREAM := AGER=0 OUTSTANDING=3 WORDS=3 DUPLICATES=0 DRAIN_CHECK=0 RESERVED=0 WALKER_CHECK=2
 
-CHECKS := pipeline pipeline-ager pipeline-drain pipeline-release pipeline-walker
+CHECKS := pipeline pipeline-ager pipeline-drain pipeline-release pipeline-walker pipeline-stream \
+  pipeline-stream-gap
 VARIANTS := writeback-in-flight writeback-walking append-to-walk walker-first unmask-at-writeback \
   expiry-skips-s2 no-release-credits walk-ports-from-copy no-same-cycle-hit-check early-uncompare \
   park-overtaken park-first-at-bottom park-without-word walker-not-counted s2-takes-s5-place \
-  walker-takes-s2-place reserved-claims-at-s5
+  walker-takes-s2-place reserved-claims-at-s5 walker-no-turn
 
 .NOTPARALLEL:
 .PHONY: all check variants one summary rumur $(CHECKS) $(VARIANTS)
@@ -56,6 +58,12 @@ pipeline-release:
 
 pipeline-walker:
 	-@$(RUN) $@ $(PIPELINE) pass $(WALKER)
+
+pipeline-stream:
+	-@$(RUN) $@ $(PIPELINE) pass $(STREAM)
+
+pipeline-stream-gap:
+	-@$(RUN) $@ $(PIPELINE) pass $(STREAM) CREDIT_GAP=3
 
 # broken variants, each must fail on the named property
 writeback-in-flight:
@@ -99,7 +107,7 @@ park-without-word:
 	-@$(RUN) $@ $(PIPELINE) "neither a queue place nor a hold word" $(FULL) VARIANT=13
 
 walker-not-counted:
-	-@$(RUN) $@ $(PIPELINE) "walker pops while hold words are low" $(WALKER) VARIANT=14
+	-@$(RUN) $@ $(PIPELINE) "walker pops while a walk is queued" $(WALKER) VARIANT=14
 
 s2-takes-s5-place:
 	-@$(RUN) $@ $(PIPELINE) "release places never exceed the queue" $(RELEASE) VARIANT=15
@@ -109,6 +117,9 @@ walker-takes-s2-place:
 
 reserved-claims-at-s5:
 	-@$(RUN) $@ $(PIPELINE) "reserved kind finds no release place" $(RELEASE) VARIANT=17
+
+walker-no-turn:
+	-@$(RUN) $@ $(PIPELINE) "walker pops while a walk is queued" $(STREAM) WALKER_CHECK=3 VARIANT=18
 
 # count results, a missing result counts as a failure
 summary:

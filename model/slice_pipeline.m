@@ -29,9 +29,14 @@ const
   -- 1 checks that the pipeline drains once inputs stop, which costs a slow final pass
   DRAIN_CHECK: 1;
 
-  -- 1 checks that the walker pops while hold words are low, when fragments stop and kinds 2
-  -- and 3 keep arriving at full rate, up to RELEASE_DEPTH of them at a time
+  -- 1 checks that the walker pops once fragments stop and kinds 2 and 3 keep arriving at full
+  -- rate, up to RELEASE_DEPTH of them at a time. 2 also lets the stream alternate them with
+  -- forwarded fragments of a key whose first fragment has left, and 3 keeps only that stream.
   WALKER_CHECK: 1;
+
+  -- 0 lets the stream's credits return in any cycle. A value N returns a credit only after it
+  -- has been due for N cycles.
+  CREDIT_GAP: 0;
 
   -- broken variants, 0 is the design
   VARIANT: 0;
@@ -52,6 +57,7 @@ const
   V_S2_TAKES_S5_PLACE: 15;
   V_WALKER_TAKES_S2_PLACE: 16;
   V_RESERVED_CLAIMS_AT_S5: 17;
+  V_WALKER_NO_TURN: 18;
 
 type
   key_t: scalarset(KEYS);
@@ -59,7 +65,9 @@ type
   word_t: scalarset(WORDS);
   way_t: 0..WAYS-1;
   way_or_none_t: 0..WAYS;
-  frag_t: enum { FIRST, MIDDLE, LAST, EXTRA };
+  -- FURTHER is a middle fragment that overlaps no other, sent only by the walker check's
+  -- stream, and sent again once it has left
+  frag_t: enum { FIRST, MIDDLE, LAST, EXTRA, FURTHER };
   code_t: enum { FORWARDED, TIMEOUT, OVERLAP, NO_ENTRY };
   status_t: enum { UNSENT, ACCEPTED, LEFT };
   slot_state_t: enum { FREE, LOADING, LOADED };
@@ -165,11 +173,15 @@ var
   release_claimed: place_count_t;
   credits: 0..RELEASE_CREDITS;
   credits_due: 0..RELEASE_CREDITS;
+  credit_wait: 0..CREDIT_GAP;
   status: array [key_t] of array [frag_t] of status_t;
-  outstanding: 0..KEYS*4;
+  outstanding: 0..KEYS*5;
   reserved_outstanding: 0..RELEASE_DEPTH;
   stopped: boolean;
   pressure: boolean;
+  stream: boolean;
+  fragment_due: boolean;
+  walker_turn: boolean;
   just_left: boolean;
   walker_popped: boolean;
   late_write: boolean;
@@ -292,7 +304,11 @@ begin
     assert r.ports.known "forwarded without ports";
     assert r.ports.key = r.desc.key "forwarded with the ports of another key";
   end;
-  status[r.desc.key][r.desc.frag] := LEFT;
+  if r.desc.frag = FURTHER then
+    status[r.desc.key][r.desc.frag] := UNSENT;
+  else
+    status[r.desc.key][r.desc.frag] := LEFT;
+  end;
   outstanding := outstanding - 1;
 end;
 
@@ -539,7 +555,9 @@ begin
           walk_ports := e.ports;
         end;
       elsif e.seen[FIRST] then
-        e.seen[d.frag] := true;
+        if d.frag != FURTHER then
+          e.seen[d.frag] := true;
+        end;
         out.code := FORWARDED;
         out.ports := e.ports;
       else
@@ -564,7 +582,9 @@ begin
             e := slots[s].copy;
           end;
         else
-          e.seen[d.frag] := true;
+          if d.frag != FURTHER then
+            e.seen[d.frag] := true;
+          end;
           out.push := true;
           undefine out.code;
           undefine out.ports;
@@ -747,6 +767,10 @@ var
   was_free: array [slot_t] of boolean;
   places: place_count_t;
   walker_waiting: boolean;
+  turn: boolean;
+  counted: boolean;
+  claimed: boolean;
+  popped: boolean;
   low: boolean;
   s2_present: boolean;
   s2_expiry: boolean;
@@ -768,6 +792,7 @@ var
   room: boolean;
   yielded: boolean;
   past_walker: boolean;
+  waited_turn: boolean;
   walker_limit: place_count_t;
   s2_limit: place_count_t;
 begin
@@ -778,6 +803,7 @@ begin
   -- Every claim tests the place count and the walker as they stand at the clock edge.
   places := release_count + release_claimed;
   walker_waiting := walk_count > 0;
+  turn := walker_turn;
   ager := WAYS;
   write_back := false;
   if action != 0 then
@@ -873,6 +899,9 @@ begin
   if credit_back then
     credits := credits + 1;
     credits_due := credits_due - 1;
+    credit_wait := 0;
+  elsif stream & credits_due > 0 & credit_wait < CREDIT_GAP then
+    credit_wait := credit_wait + 1;
   end;
 
   -- S6 push or release, then S5, then the walker. A release of S6 has had its place claimed
@@ -883,10 +912,12 @@ begin
   if VARIANT = V_WALKER_TAKES_S2_PLACE then
     walker_limit := RELEASE_DEPTH - 1;
   end;
+  popped := false;
   if VARIANT = V_WALKER_FIRST & walker_waiting & release_count < RELEASE_DEPTH then
     -- a parked word still at S6 is not in its bank yet
     if !(s6.full & s6.push & s6.word = walk_queue[0].top) then
       walk_step();
+      popped := true;
     end;
   end;
   if s6.full then
@@ -909,11 +940,11 @@ begin
     do_s5(places);
   end;
 
-  walker_popped := false;
   if VARIANT != V_WALKER_FIRST & walker_waiting & places < walker_limit then
     walk_step();
-    walker_popped := pressure;
+    popped := true;
   end;
+  walker_popped := popped & pressure;
 
   -- S4 capture
   if s4.full & !s5.full then
@@ -954,6 +985,8 @@ begin
   -- S2 admission, with a slot for a miss
   yielded := false;
   past_walker := false;
+  waited_turn := false;
+  claimed := false;
   if s2_present & !s3.full then
     alloc := false;
     for s: slot_t do
@@ -963,14 +996,16 @@ begin
       end;
     end;
 
-    -- S2 claims a place below the two that it leaves to S5, and while hold words are low
-    -- it counts a waiting walker as one more place.
+    -- S2 claims a place below the two that it leaves to S5. It counts a waiting walker as one
+    -- more place while hold words are low or the walker has its turn.
     low := words_low();
     s2_limit := RELEASE_DEPTH - 1;
     if VARIANT = V_S2_TAKES_S5_PLACE then
       s2_limit := RELEASE_DEPTH;
     end;
-    if low & walker_waiting & VARIANT != V_WALKER_NOT_COUNTED then
+    counted := walker_waiting & (low | turn & VARIANT != V_WALKER_NO_TURN)
+               & VARIANT != V_WALKER_NOT_COUNTED;
+    if counted then
       room := places + 1 < s2_limit;
     else
       room := places < s2_limit;
@@ -998,10 +1033,12 @@ begin
     end;
     yielded := placed & low & walker_waiting & places + 1 = s2_limit;
     past_walker := admit & s2_reserved & walker_waiting & !low & places + 1 = s2_limit;
+    waited_turn := !admit & s2_reserved & walker_waiting & !low & turn & places + 1 = s2_limit;
 
     if admit then
       if placed then
         release_claimed := release_claimed + 1;
+        claimed := true;
       end;
       undefine r;
       r.expiry := s2_expiry;
@@ -1048,8 +1085,19 @@ begin
     end;
   end;
 
+  -- Give the walker a turn after an S2 claim that it waited behind. The flop is registered,
+  -- so the claim of this cycle counts it from the next edge.
+  if !walker_waiting | popped then
+    walker_turn := false;
+  elsif claimed then
+    walker_turn := true;
+  end;
+
   -- S1 arrival, when the input FIFO has room after S2
   if arrive & fifo_count < FIFO_DEPTH then
+    if stream then
+      fragment_due := arrival.reserved;
+    end;
     if arrival.reserved then
       reserved_outstanding := reserved_outstanding + 1;
     else
@@ -1062,22 +1110,46 @@ begin
 
   cover "S2 yields to a waiting walker" OUTSTANDING <= WORDS & RESERVED = 0 | yielded;
   cover "kind 2 or 3 claims past a waiting walker" RESERVED = 0 | WORDS < 2 | past_walker;
+  cover "kind 2 or 3 waits for the walker's turn"
+    WORDS < 2 | RESERVED = 0 & WALKER_CHECK = 0 | VARIANT = V_WALKER_NO_TURN | waited_turn;
 
   odd := !odd;
 end;
 
 -- Pick the credit return and the action of a cycle
 function cycle_allowed(credit_back: boolean; action: 0..2): boolean;
+var
+  credit_ok: boolean;
 begin
-  return (stopped ? credit_back = (credits_due > 0) : (!credit_back | credits_due > 0))
-         & (stopped ? action = drain_action() : action_useful(action));
+  if stopped & !stream then
+    credit_ok := credit_back = (credits_due > 0);
+  elsif stream & CREDIT_GAP > 0 then
+    credit_ok := credit_back = (credits_due > 0 & credit_wait = CREDIT_GAP);
+  else
+    credit_ok := !credit_back | credits_due > 0;
+  end;
+  return credit_ok & (stopped ? action = drain_action() : action_useful(action));
+end;
+
+-- A key whose entry keeps its first fragment and never completes, so that a further
+-- fragment is forwarded
+function forwardable(k: key_t): boolean;
+begin
+  return status[k][FIRST] = LEFT & status[k][FURTHER] = UNSENT
+         & (status[k][LAST] = UNSENT | status[k][MIDDLE] = UNSENT & status[k][EXTRA] = UNSENT);
+end;
+
+function stream_fragment_due(): boolean;
+begin
+  return stream & fragment_due & exists k: key_t do forwardable(k) end;
 end;
 
 ruleset k: key_t; f: frag_t; credit_back: boolean; action: 0..2 do
   rule "clock with a fragment"
-    !stopped & outstanding < OUTSTANDING & status[k][f] = UNSENT
-    & (f != EXTRA | (DUPLICATES = 1 & status[k][FIRST] != UNSENT
-                     & status[k][MIDDLE] != UNSENT & status[k][LAST] != UNSENT))
+    (!stopped & outstanding < OUTSTANDING & status[k][f] = UNSENT & f != FURTHER
+     & (f != EXTRA | (DUPLICATES = 1 & status[k][FIRST] != UNSENT
+                      & status[k][MIDDLE] != UNSENT & status[k][LAST] != UNSENT))
+     | f = FURTHER & stream_fragment_due() & forwardable(k))
     & cycle_allowed(credit_back, action)
   ==>
   var
@@ -1100,7 +1172,7 @@ end;
 ruleset reserved: boolean; credit_back: boolean; action: 0..2 do
   rule "clock"
     (!reserved | ((!stopped | pressure) & reserved_outstanding < reserved_limit()))
-    & (!pressure | reserved = (reserved_outstanding < reserved_limit()))
+    & (!pressure | reserved = (reserved_outstanding < reserved_limit()) & !stream_fragment_due())
     & cycle_allowed(credit_back, action)
   ==>
   var
@@ -1121,12 +1193,17 @@ begin
   stopped := true;
 end;
 
-rule "stop fragments"
-  WALKER_CHECK = 1 & !stopped
-==>
-begin
-  stopped := true;
-  pressure := true;
+ruleset forwarded: boolean do
+  rule "stop fragments"
+    WALKER_CHECK >= 1 & !stopped
+    & (forwarded ? WALKER_CHECK >= 2 & exists k: key_t do forwardable(k) end : WALKER_CHECK <= 2)
+  ==>
+  begin
+    stopped := true;
+    pressure := true;
+    stream := forwarded;
+    fragment_due := forwarded;
+  end;
 end;
 
 startstate
@@ -1168,6 +1245,7 @@ begin
     credits := RELEASE_CREDITS;
   end;
   credits_due := 0;
+  credit_wait := 0;
   for k: key_t do
     for f: frag_t do
       status[k][f] := UNSENT;
@@ -1177,6 +1255,9 @@ begin
   reserved_outstanding := 0;
   stopped := false;
   pressure := false;
+  stream := false;
+  fragment_due := false;
+  walker_turn := false;
   just_left := false;
   walker_popped := false;
   late_write := false;
@@ -1189,7 +1270,7 @@ end;
 
 -- Find every fragment once, on a list or in a stage, and count kinds 2 and 3
 function note(var found: array [key_t] of array [frag_t] of boolean;
-              var total: 0..KEYS*4; var reserved: 0..RELEASE_DEPTH; d: desc_t): boolean;
+              var total: 0..KEYS*5; var reserved: 0..RELEASE_DEPTH; d: desc_t): boolean;
 begin
   if d.reserved then
     if reserved = RELEASE_DEPTH then
@@ -1210,7 +1291,7 @@ function accounted(): boolean;
 var
   visited: array [word_t] of boolean;
   found: array [key_t] of array [frag_t] of boolean;
-  total: 0..KEYS*4;
+  total: 0..KEYS*5;
   reserved: 0..RELEASE_DEPTH;
   used: 0..WORDS;
   p: word_t;
@@ -1432,10 +1513,8 @@ end;
 liveness "drains once inputs stop"
   !stopped | pressure | just_left | drained();
 
--- Kinds 2 and 3 may hold the walker back while hold words are not low, so only a low store
--- asks for the next pop.
-liveness "walker pops while hold words are low"
-  !pressure | walker_popped | walk_count = 0 | !words_low();
+liveness "walker pops while a walk is queued"
+  !pressure | walker_popped | walk_count = 0;
 
 -- Scenarios that every run must reach
 

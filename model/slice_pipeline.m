@@ -1111,7 +1111,8 @@ begin
   cover "S2 yields to a waiting walker" OUTSTANDING <= WORDS & RESERVED = 0 | yielded;
   cover "kind 2 or 3 claims past a waiting walker" RESERVED = 0 | WORDS < 2 | past_walker;
   cover "kind 2 or 3 waits for the walker's turn"
-    WORDS < 2 | RESERVED = 0 & WALKER_CHECK = 0 | VARIANT = V_WALKER_NO_TURN | waited_turn;
+    WORDS < 2 | RESERVED = 0 & WALKER_CHECK = 0
+    | VARIANT = V_WALKER_NO_TURN | VARIANT = V_NO_RELEASE_CREDITS | waited_turn;
 
   odd := !odd;
 end;

@@ -1834,14 +1834,16 @@ three hold words and three release places, checks that each accepted
 descriptor leaves once, the first fragment's precedence, one way per key and
 freedom from deadlock, with releases parked when the release queue is full or
 their slot walks. It has descriptors of kinds 2 and 3 and the claim
-thresholds of the release queue, scaled to three places, and checks that the
-walker still pops while fewer than 8 hold words are free and descriptors of
-kinds 2 and 3 keep arriving. You run it with ``make model``, outside CI. The rules that it settled are stated above, under
-Pending window, Fragment table, Hold store and walker, Release queue and
-Parked releases. The design review, section Pipeline model counterexamples,
-lists the first ten broken variants that it rejects and the testbench cases
-that cover them. The model's description, section Broken variants and
-counterexamples, gives all seventeen.
+thresholds of the release queue, scaled to three places, with the walker's
+turn. It checks that the walker still pops while descriptors of kinds 2 and 3
+keep arriving, alone or alternating with forwarded fragments, with fewer than
+8 hold words free or more. You run it with ``make model``, outside CI. The
+rules that it settled are stated above, under Pending window, Fragment table,
+Hold store and walker, Release queue and Parked releases. The design review,
+section Pipeline model counterexamples, lists the first ten broken variants
+that it rejects and the testbench cases that cover them. The model's
+description, section Broken variants and counterexamples, gives all
+eighteen.
 
 Revisions
 =========
@@ -1872,7 +1874,9 @@ Open points
   in the same cycle. The early write-back makes the second case common, so
   the testbench must cover both. The model checks the claim thresholds of
   the release queue at 3, 2 and 1 of three places, and the values of 8, 7 and
-  6 are left to the testbench.
+  6 are left to the testbench. Its walker progress covers two streams, kinds
+  2 and 3 alone and alternating with forwarded fragments, and other loads are
+  left to the testbench as well.
 * Parking is bounded by the walk queue and the window, not by the hold store.
   Each parked release holds one walk-queue place and keeps its slot pinned,
   because the 64-bit hold word has no room for the key, the ports or the

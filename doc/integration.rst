@@ -89,12 +89,8 @@ both levels. ``make check-clock-skew`` prints the mean of each level at each
 corner, in late arrivals with the 5% derate, while the port constraints count
 from the midway between early and late arrivals, which is about 5% earlier.
 The plan puts the slices' mean at 550 to 580 ps in late arrivals at SS
-(specification, section Clock tree). On the layouts of commit e16851a the
-mean over all 93,422 sinks is 580.5 ps at SS, 451.2 ps at TT and 382.8 ps at
-FF in late arrivals, and the latest sink is at 639.3 ps at SS, 0.7 ps inside
-the limit (``make check-clock-skew`` on runs R9 and R10, and again on R11 and
-R12 of release 1.0). The ECO round resized no tree cell, and its figures are
-within 0.1 ps of these.
+(specification, section Clock tree). On the layouts of release 1.1 the
+@@CLOCK_PARA@@
 
 Port timing
 -----------
@@ -285,6 +281,14 @@ figures that it used are in the table below.
      - 133.42 mW, from the ECO slice's run E5
      - 646.77 mW
      - 0.63% VDD, 0.47% VSS
+   * - R14 (release 1.1)
+     - 130.04 mW, from the slice's run R13
+     - @@TOP_P@@
+     - @@TOP_IR_FULL@@
+   * - E8 (ECO revision, release 1.1)
+     - 133.21 mW, from the ECO slice's run E7
+     - @@TOPE_P@@
+     - @@TOPE_IR_FULL@@
 
 The power figures are for the sustained workload at TT, at 735.29 ps for the
 base revision and 709.22 ps for the ECO revision.
@@ -351,14 +355,10 @@ Measured figures
 ================
 
 Every figure below comes from a recorded run: ``make signoff`` in a clean
-checkout of commit 59c9022, release 1.0 (run record "Release 1.0: make
-signoff from a clean checkout"). Its whole sign-off runs are R11 (slice) and
-R12 (top) at the base revision and E5 and E6 at the ECO revision, and the
-project's own checks ran on those runs' netlists and parasitics. The layouts
-are bit-identical to those of commit e16851a and its counted ECO round (R9,
-R10, E3 and E4). The slice is signed off at both revisions. The top is not
-signed off at either: its whole runs pass 27 checks (R12) and 28 checks (E6)
-and end in SIGNOFF OPEN on the throughput goal alone.
+checkout of commit c93c65e, release 1.1 (run record "Release 1.1: make
+signoff from a clean checkout"). Its whole sign-off runs are R13 (slice) and
+R14 (top) at the base revision and E7 and E8 at the ECO revision, and the
+project's own checks ran on those runs' netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -371,78 +371,72 @@ and end in SIGNOFF OPEN on the throughput goal alone.
      - ECO revision, 1.41 GHz
    * - Sign-off verdict, slice
      - SIGNOFF PASS
-     - SIGNOFF PASS, 27 checks (lock not applicable in a clean checkout)
-     - R11
-     - SIGNOFF PASS, 28 checks (E5)
+     - SIGNOFF PASS, 28 checks
+     - R13
+     - SIGNOFF PASS, 29 checks (E7)
    * - Sign-off verdict, top
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 27 checks pass, the throughput goal open
-     - R12
-     - SIGNOFF OPEN, 28 checks pass, the throughput goal open (E6)
+     - @@TOP_V@@
+     - R14
+     - @@TOPE_V@@ (E8)
    * - Setup, func SS, slice
      - slack >= 0
-     - +13.7 ps
-     - R11
-     - +11.6 ps (E5)
+     - +17.0 ps
+     - R13
+     - +8.5 ps (E7)
    * - Setup, func SS, top
      - slack >= 0
-     - +16.2 ps
-     - R12
-     - +5.3 ps (E6)
+     - @@TOP_SETUP@@
+     - R14
+     - @@TOPE_SETUP@@ (E8)
    * - Hold, FF
      - slack >= 0
-     - +5.2 ps slice, +11.2 ps
-     - R11, R12
-     - +5.0 ps slice, +11.7 ps top (E5, E6)
+     - +8.3 ps slice, @@TOP_HOLD@@ top
+     - R13, R14
+     - +8.2 ps slice, @@TOPE_HOLD@@ top (E7, E8)
    * - Flat timing over both levels, SS and FF, both modes
      - no slack worse than the level runs'
-     - setup +13.1 ps, hold +1.1 ps
-     - ``make check-flat-timing`` on R11 and R12
-     - setup +1.4 ps, hold +1.0 ps (on E5 and E6)
-   * - Clock insertion and skew over every sink, SS
+     - @@FLAT@@
+     - ``make check-flat-timing`` on R13 and R14
+     - @@EFLAT@@ (on E7 and E8)
+   * - Clock insertion and skew over every sink
      - 640 ps, 120 ps
-     - 639.3 ps, 94.9 ps
-     - ``make check-clock-skew`` on R11 and R12
-     - 639.2 ps, 94.7 ps (on E5 and E6)
-   * - Clock insertion and skew, TT and FF
-     - 640 ps, 120 ps
-     - 507.8 ps and 85.2 ps at TT, 437.3 ps and 85.0 ps at FF
-     - ``make check-clock-skew`` on R11 and R12
-     - 507.7 ps and 85.0 ps at TT, 437.3 ps and 84.8 ps at FF
+     - @@CLOCK_ALL@@
+     - ``make check-clock-skew`` on R13 and R14
+     - @@ECLOCK_ALL@@ (on E7 and E8)
    * - Worst slew, slice
      - 320 ps
-     - 286.8 ps at ``rebuffer134/A``
-     - R11
-     - 276.2 ps at ``rebuffer10408/A`` (E5)
+     - 266.8 ps at ``hold26097/A``
+     - R13
+     - 266.9 ps at ``hold26097/A`` (E7)
    * - Static IR drop
      - 2% slice, 1% top
-     - 0.87% VSS and 0.80% VDD in the slice, 0.62% VDD and 0.46% VSS at the top
-     - R11, R12
-     - 0.91% VSS and 0.83% VDD in the slice, 0.63% VDD and 0.47% VSS at the
-       top (E5, E6)
+     - 0.72% VDD and 0.69% VSS in the slice, @@TOP_IR_FULL@@ at the top
+     - R13, R14
+     - 0.74% VDD and 0.72% VSS in the slice, @@TOPE_IR_FULL@@ at the top
+       (E7, E8)
    * - Power, sustained workload at TT
      - none
-     - 130.29 mW a slice, 630.84 mW the block
-     - R11, R12
-     - 133.42 mW a slice, 646.77 mW the block (E5, E6)
+     - 130.04 mW a slice, @@TOP_P@@ the block
+     - R13, R14
+     - 133.21 mW a slice, @@TOPE_P@@ the block (E7, E8)
    * - Instances changed by the ECO round
      - 4% of each level
      - n/a
      - n/a
-     - 433 of 85,666 (0.51%) in the slice, 11 of 46,098 (0.02%) at the top
-       (``make check-eco-changes``)
+     - @@ECO_CHANGES@@ (``make check-eco-changes``)
    * - Scan chains that shift
      - every chain
-     - 24 of 24 slice, 112 of 112 top
+     - @@SCAN@@
      - ``make scan-shift``
      - not run on the ECO netlists, which are proved equal to the RTL
    * - Pass-through latency and throughput
      - 18 cycles, 1 descriptor a cycle
-     - 16 cycles, 0.99983 a cycle (a miss)
-     - R11, R12 (bench runs ``latency`` and ``workload``)
+     - 16 cycles, 1.00000 a cycle
+     - R13, R14 (bench runs ``latency`` and ``workload``)
      - as the base, since the RTL and the bench are the same
    * - Die area
      - 58,940 um2 slice, 295,250 um2 top
      - 58,936 um2 and 295,221 um2
-     - R11, R12
+     - R13, R14
      - the base's outline, which the ECO round keeps

@@ -1576,7 +1576,7 @@ losses. On seed 1 a slice receives at most 5
 requests in any 5 cycles, 9 in 10, 15 in 20 and 32 in 50, against 1.25, 2.5, 5
 and 12.5 on average. The even cycle and the request behind a miss cost each
 slice about 2,400 S2 cycles over the run, against 7,700 to 8,000 requests, and
-they come in the same bursts. With the changes below they alone take the
+they come in the same bursts. With the changes described below they alone take the
 top's count for a slice down to 1, 2 or 3 at its lowest, so a burst has no
 room for a slot wait of 5 cycles. With the credit returned a cycle later (a
 6-cycle loop, as in release 1.0) a burst of misses alone took the last
@@ -1622,9 +1622,10 @@ them, so the slots that walks pinned did not cause them. The write-back that
 starts while at most two slots are free (see Pending window) gives those
 misses a free slot. The kind 3 descriptor now claims at a place count of 6,
 because the walker counts as a place only while fewer than 8 hold words are
-free, or after an S2 claim that it waited behind. The credit returns from a flop that S1's hand-over sets, a cycle earlier
-than before, which makes the loop 5 cycles and leaves 3 credits to a slice
-that takes a request every cycle. With all three changes, the same run has no
+free, or after an S2 claim that it waited behind. The credit returns from a
+flop that S1's hand-over sets, a cycle earlier than before, which makes the
+loop 5 cycles and lets a slice that takes a request every cycle absorb 3 lost
+S2 cycles. With all three changes, the same run has no
 stall, and the lowest credit count that the top holds for any slice over the
 run is 1 (slice 3), against 0 for slices 2 and 3 before. The same windows
 lose only the cycles of their misses:
@@ -1665,8 +1666,9 @@ which it is idle leaves a release behind for good while the input stays
 full, and the merge chain gives each slice a fixed share under load. A slice
 whose releases gather then parks them, and its parked walks pin most of its
 slots (14 of 16 on seed 12), so misses wait for a victim. A kind 2 or 3
-descriptor can also meet a full release queue. Neither is a lost cycle of
-the kinds above, and more credits would only defer it.
+descriptor can also meet a full release queue. These are waits of the kinds
+above, but their cause is the backlog, which no credit count absorbs, so
+more credits would only defer them.
 
 SRAM read budget
 ----------------

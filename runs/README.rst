@@ -319,9 +319,48 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,498
-
+   * - R13
+     - fre_slice
+     - GDS, release 1.1 RTL, release register by its pins, whole sign-off run (clean checkout of c93c65e)
+     - +17.0 (sign-off), +8.0 (flow extraction)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 57.0%
+     - 13,410
+   * - R14
+     - fre_top
+     - GDS against R13's views, slices' own clock trunk, output strip, whole sign-off run (clean checkout of c93c65e)
+     - @@R14_SETUP@@ (sign-off), +22.1 (flow extraction)
+     - 0
+     - @@R14_HOLD@@ (sign-off)
+     - 0
+     - @@R14_DRC@@
+     - n/a
+     - @@R14_AREA@@
+   * - E7
+     - fre_slice
+     - ECO round on R13, whole sign-off run, release 1.1
+     - +8.5 (sign-off), +9.4 (flow extraction)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 57.0%
+     - 13,411
+   * - E8
+     - fre_top
+     - ECO round on R14, whole sign-off run against E7, release 1.1
+     - @@E8_SETUP@@ (sign-off), +6.4 (flow extraction)
+     - 0
+     - @@E8_HOLD@@ (sign-off)
+     - 0
+     - @@E8_DRC@@
+     - n/a
+     - @@E8_AREA@@
 Synthesis slack (S1 to S3) is by ideal clocks and wires by fan-out alone,
-before any repair. The ECO rows E1 to E6 are timed at 709.22 ps, all others
+before any repair. The ECO rows E1 to E8 are timed at 709.22 ps, all others
 at 735.29 ps. The top's utilisation counts the four slices as macros, so
 it is not a target figure. DRC is not run before detailed routing.
 
@@ -342,10 +381,13 @@ Records
 - `Counted ECO round at 1.41 GHz <eco_rounds.rst>`_ (E3, E4)
 - `Final slew repairs and the whole sign-off runs <closure_final.rst>`_ (R9, R10, and the whole runs of E3 and E4)
 - `Release 1.0: make signoff from a clean checkout <release_1_0.rst>`_ (R11, R12, E5, E6)
-- `Flow after release 1.0: clock insertion, outputs, threads <flow_rel11.rst>`_ (top layout and its slack and
-  electrical run, branch flow-rel11)
-- Sign-off excerpts of the release runs: `slice <signoff/fre_slice.txt>`_, `top <signoff/fre_top.txt>`_, `ECO slice
-  <signoff/fre_slice_eco.txt>`_, `ECO top <signoff/fre_top_eco.txt>`_
+- `Flow after release 1.0: clock insertion, outputs, threads <flow_rel11.rst>`_ (top layout on release 1.0's
+  slice, and its slack and electrical run)
+- `Throughput: the five stalls of release 1.0 <throughput_1_1.rst>`_ (trials on workload seeds 1 to 17)
+- `Release 1.1: the layouts <layout_1_1.rst>`_ (slice trials, the top's routing)
+- `Release 1.1: make signoff from a clean checkout <release_1_1.rst>`_ (R13, R14, E7, E8)
+- Sign-off excerpts of the release 1.1 runs, made by ``signoff/excerpt.sh``: `slice <signoff/fre_slice.txt>`_, `top
+  <signoff/fre_top.txt>`_, `ECO slice <signoff/fre_slice_eco.txt>`_, `ECO top <signoff/fre_top_eco.txt>`_
 
 ``signoff.csv`` is generated: each whole sign-off run made with ``--record``
 writes its level's main figures there, and later runs compare theirs with it.

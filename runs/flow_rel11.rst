@@ -2,7 +2,7 @@
 Flow after release 1.0: clock insertion, outputs, threads
 =========================================================
 
-This record gives the flow changes of branch ``flow-rel11``, made on the
+This record gives the flow changes of commits a14efbc to d141d27, made on the
 layouts of release 1.0 (commit 13cae02). Each was judged at the stage that
 it changes, and the top was then laid out to its final stage and checked.
 The figures marked "flow" come from the layout's own estimates or
@@ -148,7 +148,7 @@ SS unless named:
 
    * - Figure
      - Release 1.0
-     - flow-rel11
+     - New flow (d141d27)
    * - Insertion over every sink, SS/TT/FF, sign-off extraction
      - 639.3/507.8/437.3 ps
      - 572.2/465.3/409.0 ps
@@ -213,7 +213,7 @@ pin of the out_* paths, from the register's output to the port.
 
    * - Figure
      - Release 1.0
-     - flow-rel11
+     - New flow (d141d27)
    * - Worst slew on the out_* paths, flow's extraction
      - 253.8 ps (input of ``rebuffer7894``, ``out_data[42]``); 180.4 ps at a
        BUFx2's output on ``out_data[163]``

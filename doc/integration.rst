@@ -90,7 +90,11 @@ corner, in late arrivals with the 5% derate, while the port constraints count
 from the midway between early and late arrivals, which is about 5% earlier.
 The plan puts the slices' mean at 550 to 580 ps in late arrivals at SS
 (specification, section Clock tree). On the layouts of release 1.1 the
-@@CLOCK_PARA@@
+mean over each level's sinks at SS is 528.3 ps at the top and 543.1 to
+553.5 ps in the slices, in late arrivals, and the latest sink is at 585.4 ps
+at SS, 54.6 ps inside the limit, 469.9 ps at TT and 409.9 ps at FF (``make
+check-clock-skew`` on runs R13 and R14 of release 1.1). The ECO round adds no
+tree cell, and its figures are within 0.2 ps of these.
 
 Port timing
 -----------
@@ -283,12 +287,12 @@ figures that it used are in the table below.
      - 0.63% VDD, 0.47% VSS
    * - R14 (release 1.1)
      - 130.04 mW, from the slice's run R13
-     - @@TOP_P@@
-     - @@TOP_IR_FULL@@
+     - 631.04 mW
+     - 0.62% VDD and 0.47% VSS
    * - E8 (ECO revision, release 1.1)
      - 133.21 mW, from the ECO slice's run E7
-     - @@TOPE_P@@
-     - @@TOPE_IR_FULL@@
+     - 647.52 mW
+     - 0.63% VDD and 0.49% VSS
 
 The power figures are for the sustained workload at TT, at 735.29 ps for the
 base revision and 709.22 ps for the ECO revision.
@@ -376,9 +380,9 @@ project's own checks ran on those runs' netlists and parasitics.
      - SIGNOFF PASS, 29 checks (E7)
    * - Sign-off verdict, top
      - SIGNOFF PASS
-     - @@TOP_V@@
+     - PASS (29 checks)
      - R14
-     - @@TOPE_V@@ (E8)
+     - PASS (30 checks) (E8)
    * - Setup, func SS, slice
      - slack >= 0
      - +17.0 ps
@@ -386,24 +390,24 @@ project's own checks ran on those runs' netlists and parasitics.
      - +8.5 ps (E7)
    * - Setup, func SS, top
      - slack >= 0
-     - @@TOP_SETUP@@
+     - +22.3 ps
      - R14
-     - @@TOPE_SETUP@@ (E8)
+     - +7.9 ps (E8)
    * - Hold, FF
      - slack >= 0
-     - +8.3 ps slice, @@TOP_HOLD@@ top
+     - +8.3 ps slice, +9.5 ps top
      - R13, R14
-     - +8.2 ps slice, @@TOPE_HOLD@@ top (E7, E8)
+     - +8.2 ps slice, +9.5 ps top (E7, E8)
    * - Flat timing over both levels, SS and FF, both modes
      - no slack worse than the level runs'
-     - @@FLAT@@
+     - setup +1.1 ps, hold -4.5 ps at FF on ``out_data[174]`` (a miss, listed)
      - ``make check-flat-timing`` on R13 and R14
-     - @@EFLAT@@ (on E7 and E8)
+     - setup -13.7 ps, hold -5.2 ps (misses, listed) (on E7 and E8)
    * - Clock insertion and skew over every sink
      - 640 ps, 120 ps
-     - @@CLOCK_ALL@@
+     - 585.4 ps and 79.9 ps at SS, 469.9 ps and 68.0 ps at TT, 409.9 ps and 62.3 ps at FF
      - ``make check-clock-skew`` on R13 and R14
-     - @@ECLOCK_ALL@@ (on E7 and E8)
+     - 585.5 ps and 80.0 ps at SS, 470.1 ps and 68.1 ps at TT, 409.9 ps and 62.3 ps at FF (on E7 and E8)
    * - Worst slew, slice
      - 320 ps
      - 266.8 ps at ``hold26097/A``
@@ -411,23 +415,23 @@ project's own checks ran on those runs' netlists and parasitics.
      - 266.9 ps at ``hold26097/A`` (E7)
    * - Static IR drop
      - 2% slice, 1% top
-     - 0.72% VDD and 0.69% VSS in the slice, @@TOP_IR_FULL@@ at the top
+     - 0.72% VDD and 0.69% VSS in the slice, 0.62% VDD and 0.47% VSS at the top
      - R13, R14
-     - 0.74% VDD and 0.72% VSS in the slice, @@TOPE_IR_FULL@@ at the top
+     - 0.74% VDD and 0.72% VSS in the slice, 0.63% VDD and 0.49% VSS at the top
        (E7, E8)
    * - Power, sustained workload at TT
      - none
-     - 130.04 mW a slice, @@TOP_P@@ the block
+     - 130.04 mW a slice, 631.04 mW the block
      - R13, R14
-     - 133.21 mW a slice, @@TOPE_P@@ the block (E7, E8)
+     - 133.21 mW a slice, 647.52 mW the block (E7, E8)
    * - Instances changed by the ECO round
      - 4% of each level
      - n/a
      - n/a
-     - @@ECO_CHANGES@@ (``make check-eco-changes``)
+     - 244 of 87,042 slice instances (0.28%) and 5 of 49,420 at the top (0.01%) (``make check-eco-changes``)
    * - Scan chains that shift
      - every chain
-     - @@SCAN@@
+     - 24 of 24 (slice), 112 of 112 (top)
      - ``make scan-shift``
      - not run on the ECO netlists, which are proved equal to the RTL
    * - Pass-through latency and throughput

@@ -332,13 +332,13 @@ paths, the causes and the fixes.
    * - R14
      - fre_top
      - GDS against R13's views, slices' own clock trunk, output strip, whole sign-off run (clean checkout of c93c65e)
-     - @@R14_SETUP@@ (sign-off), +22.1 (flow extraction)
+     - +22.3 (sign-off), +22.1 (flow extraction)
      - 0
-     - @@R14_HOLD@@ (sign-off)
+     - +9.5 (sign-off)
      - 0
-     - @@R14_DRC@@
+     - 0
      - n/a
-     - @@R14_AREA@@
+     - 7,848
    * - E7
      - fre_slice
      - ECO round on R13, whole sign-off run, release 1.1
@@ -352,13 +352,14 @@ paths, the causes and the fixes.
    * - E8
      - fre_top
      - ECO round on R14, whole sign-off run against E7, release 1.1
-     - @@E8_SETUP@@ (sign-off), +6.4 (flow extraction)
+     - +7.9 (sign-off), +6.4 (flow extraction)
      - 0
-     - @@E8_HOLD@@ (sign-off)
+     - +9.5 (sign-off)
      - 0
-     - @@E8_DRC@@
+     - 0
      - n/a
-     - @@E8_AREA@@
+     - 7,848
+
 Synthesis slack (S1 to S3) is by ideal clocks and wires by fan-out alone,
 before any repair. The ECO rows E1 to E8 are timed at 709.22 ps, all others
 at 735.29 ps. The top's utilisation counts the four slices as macros, so

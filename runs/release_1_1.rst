@@ -11,21 +11,27 @@ How it ran
 ==========
 
 The checkout was a fresh clone of commit c93c65e in an empty folder, with an
-empty ``build/`` inside it and the locked limits at ``../shared/lock`` beside
-it, so that the lock check had its locked copy to compare with. The command
+empty ``build/`` inside it and the locked copy of the limits in the folder
+beside it where the lock check looks, so that the check had its copy to
+compare with. The command
 ran with a cleared environment that kept only ``PATH``, ``FLOW_HOME``,
 ``PDK_ROOT``, ``PYTHON_EXE``, ``TMPDIR`` and an empty ``HOME``::
 
     make signoff SIGNOFF_FLAGS=--record
 
-It started at 02:42 UTC on 2026-12-26 and ended at @@END@@ UTC, @@DURATION@@ in
-all, with an exit status of @@EXIT@@. ``make signoff`` first built every layout
+It started at 02:42 UTC on 2026-12-26 and ended at 05:28 UTC, 2 h 45 min in
+all, with an exit status of 2, because two of the project's own checks (flat timing at each revision) failed. ``make signoff`` first built every layout
 (10 min 34 s at four threads), then ran the base revision (slice, then top)
 and the ECO revision (slice, then top) as two lanes side by side, each run at
 ``-j 4``, and then the project's checks one at a time.
 
 The clean build repeated the layouts of the work tree bit for bit, the ones
-that runs/layout_1_1.rst describes:
+that runs/layout_1_1.rst describes. The pictures of this run are `the placed
+slice <images/fre_slice_placed_1_1.png>`_, `the routed slice
+<images/fre_slice_routed_1_1.png>`_, `the placed top
+<images/fre_top_placed_1_1.png>`_ and `the routed top
+<images/fre_top_routed_1_1.png>`_, and the README's picture of the top is
+drawn from the same routed top.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +71,8 @@ Results
        57 min 50 s
    * - R14
      - ``fre_top``
-     - @@R14_VERDICT@@
-     - @@R14_FIGURES@@
+     - SIGNOFF PASS, 29 checks, lock included
+     - setup +22.3 ps, hold +9.5 ps, DRC 0, levels against R13, IR 0.62% VDD and 0.47% VSS, 631.04 mW, coverage 99.0% lines and 98.9% branches, mutants 30 of 30 and 20 of 20, workload 1.00000, 93 min 58 s
    * - E7
      - ``fre_slice_eco``
      - SIGNOFF PASS, 29 checks, lock included
@@ -75,8 +81,8 @@ Results
        of 30 and 19 of 20, 56 min 5 s
    * - E8
      - ``fre_top_eco``
-     - @@E8_VERDICT@@
-     - @@E8_FIGURES@@
+     - SIGNOFF PASS, 30 checks, lock included
+     - setup +7.9 ps at 709.22 ps, hold +9.5 ps, DRC 0, levels against E7, frozen 6 of 6, IR 0.63% VDD and 0.49% VSS, 647.52 mW, mutants 30 of 30 and 20 of 20, 94 min 56 s
 
 The slice's mutants that survive are the three of release 1.0 (1, 23 and
 101, argued in ``tb/README.rst``). No mutant of the draw fell in the logic
@@ -87,7 +93,49 @@ bench (``tb/README.rst``, section on the rule runs).
 The project's own checks
 ------------------------
 
-@@OWN_CHECKS@@
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Base, 1.36 GHz
+     - ECO revision, 1.41 GHz
+   * - Flat timing over both levels
+     - FAIL: hold -4.5 ps at FF on ``out_data[174]`` (func and shift),
+       setup +1.1 ps at SS
+     - FAIL: setup -13.7 ps at SS at ``u_ingress.u_skid_data.q[7]``,
+       hold -5.2 ps at FF on ``out_data[174]``
+   * - Clock insertion and skew over every sink
+     - PASS: 585.4 ps and 79.9 ps at SS, 469.9 and 68.0 ps at TT, 409.9
+       and 62.3 ps at FF
+     - PASS: 585.5 ps and 80.0 ps at SS
+   * - SLVT share
+     - PASS: 12.6% slice, 21.5% top
+     - PASS: 12.7% slice, 21.5% top
+   * - Slice outline and channels
+     - PASS: 10.26, 9.83 and 9.83 um
+     - not run (the round keeps the outline)
+   * - Scan shift
+     - PASS: 24 of 24 slice chains, 112 of 112 top chains
+     - not run
+   * - Four-state reset
+     - PASS at both levels
+     - not run
+   * - ECO change count
+     - n/a
+     - PASS: 244 of 87,042 slice instances (0.28%), 5 of 49,420 top
+       instances (0.01%)
+
+The flat misses have one cause. The flat check counts the port budgets from
+the mean clock arrival over every register of the block, and that mean lies
+later than the register that the top's own constraints take as their
+reference, which the top's flow repairs against. The release FIFO's output
+registers now sit by the east edge, so the ``out_*`` paths are short and lose
+the hold margin first, and at the ECO period an ingress input path loses its
+setup margin. The top's own runs read +9.5 ps hold and +7.9 ps setup on the
+same paths. Both rows are in ``signoff/pending``. Mending them needs the
+top's flow to repair its port paths against the flat reference, a new top
+layout and new whole runs, which this release does not have.
 
 What was not run
 ================

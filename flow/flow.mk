@@ -23,6 +23,7 @@ flow_common = $(wildcard $(FLOW_DIR)/lib/*.tcl) $(FLOW_DIR)/$(1)/setup.tcl $($(1
 fre_slice_floorplan_INPUTS = $(fre_slice_NETLIST) $(fre_slice_SDC) $(wildcard constraints/fre_slice.sdc)
 fre_top_floorplan_INPUTS = $(fre_top_NETLIST) $(fre_top_SDC) $(wildcard constraints/fre_top.sdc) \
   $(SLICE_VIEWS)/fre_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).lib)
+fre_top_cts_INPUTS = $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/fre_slice_$(corner).clock)
 
 # Layout runs repeat exactly only at a fixed thread count, so every layout
 # stage of both levels, and the ECO stage, runs at the one count THREADS
@@ -130,6 +131,7 @@ $(SLICE_VIEWS)/fre_slice_%.lib: $(FLOW_BUILD)/fre_slice/$(SLICE_VIEW_STAGE)/fre_
 	  || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(SLICE_VIEWS)/fre_slice.lef: $(SLICE_VIEWS)/fre_slice_ss.lib
+$(SLICE_VIEWS)/fre_slice_%.clock: $(SLICE_VIEWS)/fre_slice_%.lib ;
 
 .PHONY: layout-fre_slice layout-fre_top layout
 layout-fre_slice: place-fre_slice $(FLOW_BUILD)/fre_slice/place/layout.png gds-fre_slice \
@@ -148,7 +150,7 @@ ECO_SLICE_VIEWS ?= $(FLOW_BUILD)/fre_slice/eco/views
 ECO_HOOKS ?= $(FLOW_HOOKS)/eco
 fre_slice_eco_INPUTS = $(ECO_SDC_fre_slice)
 fre_top_eco_INPUTS = $(ECO_SDC_fre_top) $(ECO_SLICE_VIEWS)/fre_slice.lef \
-  $(foreach corner,$(SLICE_VIEW_CORNERS),$(ECO_SLICE_VIEWS)/fre_slice_$(corner).lib)
+  $(foreach corner,$(SLICE_VIEW_CORNERS),$(ECO_SLICE_VIEWS)/fre_slice_$(corner).lib $(ECO_SLICE_VIEWS)/fre_slice_$(corner).clock)
 
 eco_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(FLOW_BUILD)/$(1) FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$(ECO_SDC_$(1)) \
   FLOW_SLICE_VIEWS=$(ECO_SLICE_VIEWS) FLOW_HOOKS=$(ECO_HOOKS) FLOW_ECO_BASE=$(FLOW_BUILD)/$(1)/final
@@ -197,6 +199,7 @@ $(ECO_SLICE_VIEWS)/fre_slice_%.lib: $(FLOW_BUILD)/fre_slice/eco/fre_slice.odb $(
 	  $(PNR_CMD) $(FLOW_DIR)/fre_slice/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 $(ECO_SLICE_VIEWS)/fre_slice.lef: $(ECO_SLICE_VIEWS)/fre_slice_ss.lib
+$(ECO_SLICE_VIEWS)/fre_slice_%.clock: $(ECO_SLICE_VIEWS)/fre_slice_%.lib ;
 
 .PHONY: eco
 eco-fre_slice: $(FLOW_BUILD)/fre_slice/eco/fre_slice.gds \

@@ -53,13 +53,37 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Mean early and late clock latency in ps of the slice's registers from its
+# clock pin, at a pin slew in ps, from the file that the slice's view session
+# writes beside the view
+proc slice_register_latency {corner slew} {
+  set file [open [file rootname [dict get $::block_views $corner]].clock]
+  set points {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^([0-9.]+) ([0-9.]+) ([0-9.]+) [0-9]+$} $line -> at early late]} {
+      lappend points [list $at $early $late]
+    }
+  }
+  close $file
+  if {[llength $points] != 2} {
+    error "flow: [llength $points] clock points in the $corner view's clock file, 2 expected"
+  }
+  lassign $points first second
+  set share [expr {($slew - [lindex $first 0]) / ([lindex $second 0] - [lindex $first 0])}]
+  set result {}
+  foreach index {1 2} {
+    lappend result [expr {[lindex $first $index] + $share * ([lindex $second $index] - [lindex $first $index])}]
+  }
+  return $result
+}
+
 # Clock figures of one corner. Arrivals are midway between early and late,
 # as the port budgets count them. A slice's sinks are placed at its pin's
-# arrival plus the middle of its view's tree insertion. The offset that the
-# tree is balanced by, late_offset, counts late arrivals, as the
-# specification's budget and the flat checks of both levels do: balanced
-# midway, the top came 16 ps after the slices' mean at SS in the flat check,
-# where hold at the ingress registers then failed.
+# arrival plus its registers' mean latency. The offset that the tree is
+# balanced by, late_offset, counts late arrivals, as the specification's
+# budget and the flat checks of both levels do: balanced midway, the top
+# came 16 ps after the slices' mean at SS in the flat check, where hold at
+# the ingress registers then failed.
 proc clock_balance {corner} {
   set figures [dict create corner $corner]
   set slice_means {}
@@ -69,11 +93,13 @@ proc clock_balance {corner} {
   foreach inst [slice_insts] {
     set pin [get_pins [$inst getName]/clk]
     lassign [clock_arrival $pin $corner] early late
-    lassign [slice_tree_insertion $corner [get_property $pin slew_max]] tree_min tree_max
+    set slew [get_property $pin slew_max]
+    lassign [slice_tree_insertion $corner $slew] tree_min tree_max
+    lassign [slice_register_latency $corner $slew] register_early register_late
     set middle [expr {($early + $late) / 2}]
     lappend pin_times $middle
-    lappend slice_means [expr {$middle + ($tree_min + $tree_max) / 2}]
-    lappend slice_late_means [expr {$late + ($tree_min + $tree_max) / 2}]
+    lappend slice_means [expr {$middle + ($register_early + $register_late) / 2}]
+    lappend slice_late_means [expr {$late + $register_late}]
     lappend slice_lasts [expr {$late + $tree_max}]
     dict set figures pins [$inst getName] [list $early $late $tree_min $tree_max]
   }

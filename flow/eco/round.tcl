@@ -152,30 +152,3 @@ proc report_endpoint_counts {label} {
     -slack_max 0]]
   puts "timing: $label $setup endpoints miss setup at ss, $hold miss hold at ff"
 }
-
-# Step hold cells down a size where their paths miss a setup target and keep
-# hold slack above a floor at every corner; returns the steps made
-proc trade_hold_cells {setup_target hold_floor} {
-  set sizes {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
-  set resized 0
-  foreach cell [get_cells -filter "ref_name =~ HB*xp67_ASAP7_75t_*"] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    while {[get_property $output slack_max] < $setup_target} {
-      set master [get_property $cell ref_name]
-      regexp {^(HB\dxp67)_ASAP7_75t_(\w+)$} $master -> size vt
-      set index [lsearch $sizes $size]
-      if {$index < 0 || $index == [llength $sizes] - 1} {
-        break
-      }
-      set setup [get_property $output slack_max]
-      replace_cell $cell [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
-      if {[get_property $output slack_min] < $hold_floor || [get_property $output slack_max] <= $setup} {
-        replace_cell $cell $master
-        break
-      }
-      incr resized
-    }
-  }
-  puts "eco: $resized steps down of hold cells on late paths"
-  return $resized
-}

@@ -56,6 +56,10 @@ unset_clock_uncertainty -setup $slice_clock_pins
 # Hold is repaired to just under zero, so that only the ends that miss get delay cells.
 set eco_hold_margin -0.01
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# bar the delay cells again before the slew repair
+# Left free, the repair sized a slice output's repeater down to an HB1.
+set_dont_use [get_lib_cells $hold_cells]
 repair_design
 
 # legalise the new and resized cells alone

@@ -77,10 +77,27 @@ repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 
+# bar the delay cells again
+# Left free, the later setup and slew repairs took them as buffers, and an
+# HB1 then drove 19 fF of wire from a slice output at 316 ps of slew.
+set_dont_use [get_lib_cells $hold_cells]
+
 # repair setup again around the hold cells
 # Hold repair put delay cells on the parser inputs that sign-off read 3 ps
 # short of setup at SS, where a second setup pass resized them and found 60 ps.
 repair_timing -setup -setup_margin $route_setup_margin
+
+# trade hold delay for setup on the paths that are still short of the margin
+# Hold repair left up to four delay cells on port paths into the merge
+# stages, 54 ps past hold at FF on sign-off's wires, while their setup at SS
+# came to 2.3 ps.
+trade_hold_cells $route_setup_margin $hold_margin
+
+# take loads that need no hold delay off shared hold cells
+# A delay cell on in_valid served a register that needed it and the skid
+# buffer's clock gate, whose enable then met setup by 3.6 ps at SS with 98 ps
+# of hold to spare at FF.
+unshare_hold_cells $route_setup_margin $hold_margin
 
 # repair slew again, with scan_en free
 # Hold repair ends some chains on a weak delay cell that drives the long

@@ -13,6 +13,7 @@ source $flow_lib_dir/query.tcl
 source $flow_lib_dir/scan.tcl
 source $flow_lib_dir/reports.tcl
 source $flow_lib_dir/regions.tcl
+source $flow_lib_dir/repair.tcl
 
 # Liberty of one corner, every threshold voltage
 proc corner_libraries {corner} {

@@ -90,11 +90,12 @@ corner, in late arrivals with the 5% derate, while the port constraints count
 from the midway between early and late arrivals, which is about 5% earlier.
 The plan puts the slices' mean at 550 to 580 ps in late arrivals at SS
 (specification, section Clock tree). On the layouts of release 1.1 the
-mean over each level's sinks at SS is 528.3 ps at the top and 543.1 to
-553.5 ps in the slices, in late arrivals, and the latest sink is at 585.4 ps
-at SS, 54.6 ps inside the limit, 469.9 ps at TT and 409.9 ps at FF (``make
-check-clock-skew`` on runs R13 and R14 of release 1.1). The ECO round adds no
-tree cell, and its figures are within 0.2 ps of these.
+mean over each level's sinks at SS is 551.1 ps at the top and 543.4 to
+553.6 ps in the slices, in late arrivals, and the latest sink, a register of
+the top's merge stage, is at 590.6 ps at SS, 49.4 ps inside the limit,
+471.7 ps at TT and 412.9 ps at FF (``make check-clock-skew`` on runs R15 and
+R16 of release 1.1). The ECO round adds no tree cell, and its figures are
+within 0.1 ps of these.
 
 Port timing
 -----------
@@ -285,14 +286,14 @@ figures that it used are in the table below.
      - 133.42 mW, from the ECO slice's run E5
      - 646.77 mW
      - 0.63% VDD, 0.47% VSS
-   * - R14 (release 1.1)
-     - 130.04 mW, from the slice's run R13
-     - 631.04 mW
-     - 0.62% VDD and 0.47% VSS
-   * - E8 (ECO revision, release 1.1)
-     - 133.21 mW, from the ECO slice's run E7
-     - 647.52 mW
-     - 0.63% VDD and 0.49% VSS
+   * - R16 (release 1.1)
+     - 130.04 mW, from the slice's run R15
+     - 633.22 mW
+     - 0.62% VDD and 0.46% VSS
+   * - E10 (ECO revision, release 1.1)
+     - 133.21 mW, from the ECO slice's run E9
+     - 649.80 mW
+     - 0.63% VDD and 0.47% VSS
 
 The power figures are for the sustained workload at TT, at 735.29 ps for the
 base revision and 709.22 ps for the ECO revision.
@@ -359,9 +360,9 @@ Measured figures
 ================
 
 Every figure below comes from a recorded run: ``make signoff`` in a clean
-checkout of commit c93c65e, release 1.1 (run record "Release 1.1: make
-signoff from a clean checkout"). Its whole sign-off runs are R13 (slice) and
-R14 (top) at the base revision and E7 and E8 at the ECO revision, and the
+checkout of commit be20bc2, release 1.1 (run record "Release 1.1: make
+signoff from a clean checkout"). Its whole sign-off runs are R15 (slice) and
+R16 (top) at the base revision and E9 and E10 at the ECO revision, and the
 project's own checks ran on those runs' netlists and parasitics.
 
 .. list-table::
@@ -376,59 +377,59 @@ project's own checks ran on those runs' netlists and parasitics.
    * - Sign-off verdict, slice
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 checks
-     - R13
-     - SIGNOFF PASS, 29 checks (E7)
+     - R15
+     - SIGNOFF PASS, 29 checks (E9)
    * - Sign-off verdict, top
      - SIGNOFF PASS
-     - PASS (29 checks)
-     - R14
-     - PASS (30 checks) (E8)
+     - SIGNOFF PASS, 29 checks
+     - R16
+     - SIGNOFF PASS, 30 checks (E10)
    * - Setup, func SS, slice
      - slack >= 0
      - +17.0 ps
-     - R13
-     - +8.5 ps (E7)
+     - R15
+     - +8.5 ps (E9)
    * - Setup, func SS, top
      - slack >= 0
-     - +22.3 ps
-     - R14
-     - +7.9 ps (E8)
+     - +21.3 ps
+     - R16
+     - +5.7 ps (E10)
    * - Hold, FF
      - slack >= 0
-     - +8.3 ps slice, +9.5 ps top
-     - R13, R14
-     - +8.2 ps slice, +9.5 ps top (E7, E8)
+     - +8.3 ps slice, +10.2 ps top
+     - R15, R16
+     - +8.2 ps slice, +10.2 ps top (E9, E10)
    * - Flat timing over both levels, SS and FF, both modes
      - no slack worse than the level runs'
-     - setup +1.1 ps, hold -4.5 ps at FF on ``out_data[174]`` (a miss, listed)
-     - ``make check-flat-timing`` on R13 and R14
-     - setup -13.7 ps, hold -5.2 ps (misses, listed) (on E7 and E8)
+     - top setup +23.3 ps at SS, hold +5.6 ps at FF on ``out_data[174]``
+     - ``make check-flat-timing`` on R15 and R16
+     - top setup +7.4 ps, hold +5.7 ps (on E9 and E10)
    * - Clock insertion and skew over every sink
      - 640 ps, 120 ps
-     - 585.4 ps and 79.9 ps at SS, 469.9 ps and 68.0 ps at TT, 409.9 ps and 62.3 ps at FF
-     - ``make check-clock-skew`` on R13 and R14
-     - 585.5 ps and 80.0 ps at SS, 470.1 ps and 68.1 ps at TT, 409.9 ps and 62.3 ps at FF (on E7 and E8)
+     - 590.6 ps and 72.2 ps at SS, 471.7 ps and 59.8 ps at TT, 412.9 ps and 58.8 ps at FF
+     - ``make check-clock-skew`` on R15 and R16
+     - 590.7 ps and 72.2 ps at SS, 471.7 ps and 59.8 ps at TT, 412.9 ps and 58.8 ps at FF (on E9 and E10)
    * - Worst slew, slice
      - 320 ps
      - 266.8 ps at ``hold26097/A``
-     - R13
-     - 266.9 ps at ``hold26097/A`` (E7)
+     - R15
+     - 266.9 ps at ``hold26097/A`` (E9)
    * - Static IR drop
      - 2% slice, 1% top
-     - 0.72% VDD and 0.69% VSS in the slice, 0.62% VDD and 0.47% VSS at the top
-     - R13, R14
-     - 0.74% VDD and 0.72% VSS in the slice, 0.63% VDD and 0.49% VSS at the top
-       (E7, E8)
+     - 0.72% VDD and 0.69% VSS in the slice, 0.62% VDD and 0.46% VSS at the top
+     - R15, R16
+     - 0.74% VDD and 0.72% VSS in the slice, 0.63% VDD and 0.47% VSS at the top
+       (E9, E10)
    * - Power, sustained workload at TT
      - none
-     - 130.04 mW a slice, 631.04 mW the block
-     - R13, R14
-     - 133.21 mW a slice, 647.52 mW the block (E7, E8)
+     - 130.04 mW a slice, 633.22 mW the block
+     - R15, R16
+     - 133.21 mW a slice, 649.80 mW the block (E9, E10)
    * - Instances changed by the ECO round
      - 4% of each level
      - n/a
      - n/a
-     - 244 of 87,042 slice instances (0.28%) and 5 of 49,420 at the top (0.01%) (``make check-eco-changes``)
+     - 244 of 87,042 slice instances (0.28%) and 10 of 51,357 at the top (0.02%) (``make check-eco-changes``)
    * - Scan chains that shift
      - every chain
      - 24 of 24 (slice), 112 of 112 (top)
@@ -437,10 +438,10 @@ project's own checks ran on those runs' netlists and parasitics.
    * - Pass-through latency and throughput
      - 18 cycles, 1 descriptor a cycle
      - 16 cycles, 1.00000 a cycle
-     - R13, R14 (bench runs ``latency`` and ``workload``)
+     - R15, R16 (bench runs ``latency`` and ``workload``)
      - as the base, since the RTL and the bench are the same
    * - Die area
      - 58,940 um2 slice, 295,250 um2 top
      - 58,936 um2 and 295,221 um2
-     - R13, R14
+     - R15, R16
      - the base's outline, which the ECO round keeps

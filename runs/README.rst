@@ -359,9 +359,89 @@ paths, the causes and the fixes.
      - 0
      - n/a
      - 7,848
+   * - F1
+     - fre_top
+     - top, tree balanced to the slice registers' mean latency, routed and ECO round
+     - +2.3 (sign-off), -2.1 at the ECO
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - not run
+     - n/a
+     - n/a
+   * - F2
+     - fre_top
+     - F1 with the hold-cell trade at routing, routed and ECO round
+     - +4.6 (sign-off), -13.0 at the ECO (flow extraction)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - not run
+     - n/a
+     - n/a
+   * - F3
+     - fre_top
+     - F2 with the delay cells barred after hold repair, routed and ECO round
+     - +1.6 (sign-off), +5.2 at the ECO
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - not run
+     - n/a
+     - n/a
+   * - F4
+     - fre_top
+     - F3 with loads taken off shared delay cells, routed and ECO round
+     - +21.3 (sign-off), +5.7 at the ECO
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - not run
+     - n/a
+     - n/a
+   * - R15
+     - fre_slice
+     - R13's layout rebuilt bit for bit, whole sign-off run (clean checkout of be20bc2)
+     - +17.0 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 57.0%
+     - 13,410
+   * - R16
+     - fre_top
+     - F4's layout rebuilt bit for bit, whole sign-off run against R15 (clean checkout of be20bc2)
+     - +21.3 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 8,169
+   * - E9
+     - fre_slice
+     - E7's layout rebuilt bit for bit, whole sign-off run (clean checkout of be20bc2)
+     - +8.5 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 57.0%
+     - 13,411
+   * - E10
+     - fre_top
+     - ECO round on R16, whole sign-off run against E9 (clean checkout of be20bc2)
+     - +5.7 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 8,170
 
 Synthesis slack (S1 to S3) is by ideal clocks and wires by fan-out alone,
-before any repair. The ECO rows E1 to E8 are timed at 709.22 ps, all others
+before any repair. The ECO rows E1 to E10, and the F rows' ECO figures, are timed at 709.22 ps, all others
 at 735.29 ps. The top's utilisation counts the four slices as macros, so
 it is not a target figure. DRC is not run before detailed routing.
 
@@ -386,7 +466,9 @@ Records
   slice, and its slack and electrical run)
 - `Throughput: the five stalls of release 1.0 <throughput_1_1.rst>`_ (trials on workload seeds 1 to 17)
 - `Release 1.1: the layouts <layout_1_1.rst>`_ (slice trials, the top's routing)
-- `Release 1.1: make signoff from a clean checkout <release_1_1.rst>`_ (R13, R14, E7, E8)
+- `Release 1.1: make signoff from a clean checkout <release_1_1.rst>`_ (R15, R16, E9, E10, the release
+  bars B1 to B4, and the first clean run R13, R14, E7, E8)
+- `Release 1.1: flat timing and the top <flat_1_1.rst>`_ (F1 to F4)
 - Sign-off excerpts of the release 1.1 runs, made by ``signoff/excerpt.sh``: `slice <signoff/fre_slice.txt>`_, `top
   <signoff/fre_top.txt>`_, `ECO slice <signoff/fre_slice_eco.txt>`_, `ECO top <signoff/fre_top_eco.txt>`_
 

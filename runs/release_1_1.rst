@@ -159,12 +159,12 @@ the tops in the clean checkout after its make signoff.
      - setup +8.5 ps, hold +8.2 ps, mutants 28 of 30 and 18 of 20
    * - B3
      - ``fre_top``
-     - not ended when this record was written
-     - started at 10:39 UTC in the clean checkout
+     - SIGNOFF PASS, 30 checks
+     - setup +21.3 ps, hold +10.2 ps, mutants 30 of 30 and 20 of 20
    * - B4
      - ``fre_top_eco``
-     - not ended when this record was written
-     - started at 10:39 UTC in the clean checkout
+     - SIGNOFF PASS, 31 checks
+     - setup +5.7 ps, hold +10.2 ps, mutants 30 of 30 and 20 of 20
 
 The first clean run
 ===================

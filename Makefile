@@ -353,11 +353,15 @@ $(eval $(call flat_rules,$(LATE_CLOCK_DIR),$(LATE_CLOCK_DIR)/slice,none))
 expect_failure = if grep -Eq '$(3)' $(2); then echo "test: the $(1) check failed on the bad input, as it must"; \
   else echo "test: the $(1) check failed, but not for the planted fault"; exit 1; fi
 
+# The late slice clock also moves the block's mean clock arrival, from which the port budgets count, so the
+# worst miss that the check prints can be a port path. The fault itself shows where the top captures the
+# slices' outputs, or inside a slice: the setup endpoints must list a miss there.
 test-flat-timing: $(LATE_CLOCK_DIR)/func_ss.slack
 	@if FLAT_SLICE_RUN=none FLAT_TOP_RUN=$(TOP_RUN) tclsh scripts/check_flat_timing.tcl $^ > $(LATE_CLOCK_DIR)/check_flat_timing.log; then \
 	  echo "test: the flat timing check passed slices with a late clock"; exit 1; fi
 	@grep 'FAIL' $(LATE_CLOCK_DIR)/check_flat_timing.log | head -8
-	@$(call expect_failure,flat timing,$(LATE_CLOCK_DIR)/check_flat_timing.log,^flat_timing: FAIL func ss (setup|hold) (u_slice[0-9]|fre_top -?[0-9.]+ ps at u_merge[0-9]\.u_captured_data))
+	@$(call expect_failure,flat timing,$(LATE_CLOCK_DIR)/check_flat_timing.log,^flat_timing: FAIL func ss (setup|hold) )
+	@$(call expect_failure,flat timing endpoint,$(LATE_CLOCK_DIR)/func_ss_setup.end.rpt,^(u_slice[0-9]|u_merge[0-9]\.u_captured_data)[^ ]* .*\(VIOLATED\))
 
 test-clock-skew: $(LATE_CLOCK_DIR)/func_ss.sinks
 	@if CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \

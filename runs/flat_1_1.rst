@@ -127,6 +127,15 @@ R14). The ECO round changed 10 of 51,357 top instances.
 
 The late-slice-clock case of ``make test-flat-timing`` still fails as it
 must on F4 (``u_slice1 -6.1 ps`` among three misses).
+In a clean checkout of commit 5ad459a, where no level run stands beside it,
+the same case printed its worst misses on port paths (setup -76.5 ps at a
+``scan_in`` path into a merge stage, hold -59.1 ps at ``scan_out[109]``),
+because the late slices also move the block's mean clock arrival from which
+the port budgets count. The test accepted only a printed miss inside a slice
+or at a merge stage's capture register, so the landing checks failed on it.
+The test now also reads the check's setup endpoint report, which lists
+``u_merge0.u_captured_data`` at -61.1 ps, and passes on that (see the case's
+README); on the unchanged layouts that report lists no miss.
 
 What was left
 =============

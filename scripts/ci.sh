@@ -56,9 +56,11 @@ step synth-fre_slice make synth-fre_slice
 step layout-fre_slice make layout-fre_slice
 
 # The slice's own checks run while the top is synthesized and laid out against the slice's views.
+# The routed checks set the landing time, so the early checks run beside them.
+step early-fre_slice signoff run signoff/fre_slice.toml --early build/fre_slice/place/fre_slice.def \
+  --out build/signoff/ci.fre_slice.early &
+jobs_running+=($!)
 {
-  step early-fre_slice signoff run signoff/fre_slice.toml --early build/fre_slice/place/fre_slice.def \
-    --out build/signoff/ci.fre_slice.early
   step routed-fre_slice signoff run signoff/fre_slice.toml --only "$LAYOUT_CHECKS" -j 4 \
     --out build/signoff/ci.fre_slice.routed
   step floorplan-fre_slice make check-floorplan-fre_slice

@@ -24,11 +24,14 @@ module fre_release_queue
 
   // Arm the checks after eight cycles in reset. Before the first reset the state
   // is random, and a copy of the reset can read low by chance for a few cycles.
+  // Scan shift loads every register with scan data, so the checks stay off
+  // from the first cycle of scan_en until the next reset.
   logic [3:0] reset_cycles = '0;
   logic       checks_armed = 1'b0;
   always @(posedge clk) begin
-    reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'(!reset_cycles[3]);
-    if (reset_cycles[3]) checks_armed <= 1'b1;
+    reset_cycles <= (rst_n || scan_en) ? 4'd0 : reset_cycles + 4'(!reset_cycles[3]);
+    if (scan_en) checks_armed <= 1'b0;
+    else if (reset_cycles[3]) checks_armed <= 1'b1;
   end
 
   localparam int PTR_W = $clog2(DEPTH);

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 open_stage place
 run_hook cts
-apply_output_limits
 set reports [report_dir cts]
 
 # build the trees of the top's own sinks on clk and tb_clk

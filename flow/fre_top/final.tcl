@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 open_stage route
 set_clock_uncertainty -hold $macro_hold_margin [macro_clock_pins]
 run_hook final
-apply_output_limits
 set reports [report_dir final]
 
 # check the placement and the wires

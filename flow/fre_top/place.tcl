@@ -12,7 +12,6 @@ keep_in_region {*}[spine_region]
 # keep the registers that drive the lookup outputs, and the cells between,
 # beside the out_* pins, which get a slew limit of their own
 keep_insts_in_region {*}[output_region]
-apply_output_limits
 
 # Find the chains' scan ports before placement, which may buffer the ports
 # that lead straight to a slice.

@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 open_stage cts
 set_clock_uncertainty -hold $macro_hold_margin [macro_clock_pins]
 run_hook route
-apply_output_limits
 set reports [report_dir route]
 
 # cover the edge strips of the FIFO macros on M4

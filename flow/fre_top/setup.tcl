@@ -50,21 +50,13 @@ set m9_resistance 8.9e-3
 # placement
 set place_density 0.60
 
-# The output ports are repaired to this slew in ps. They have no limit of
-# their own, so with the library's 320 ps alone repair left the long nets to
-# the east-edge ports on BUFx2 stages, with 155 ps of slew before the pin and
-# up to 370 ps at it.
-set max_output_slew 80
-
 # The lookup outputs' registers, and the cells between them and the out_*
-# pins, stand in a strip this many microns wide along the east edge, and
-# those pins are repaired to a slew of their own in ps. Placed by timing
-# alone, the release FIFO's output register spread over the FIFO row, up to
-# 200 um from the pins, and its nets ran through BUFx2 stages at up to 180 ps
-# of slew. In the band above the whole east half of the FIFO, 108 um wide,
-# the registers still drove up to 65 um of wire at 182 ps.
+# pins, stand in a strip this many microns wide along the east edge. Placed by
+# timing alone, the release FIFO's output register spread over the FIFO row,
+# up to 200 um from the pins, and its nets ran through BUFx2 stages at up to
+# 180 ps of slew. In the band above the whole east half of the FIFO, 108 um
+# wide, the registers still drove up to 65 um of wire at 182 ps.
 set output_region_width 30
-set lookup_output_slew 50
 
 # Repair on routed wires keeps this share of the library's slew limit in
 # hand, because the nets that it changes are routed again and some long ones
@@ -187,11 +179,6 @@ set scan_enable_fanout 24
 # ports
 set clock_ports {clk tb_clk}
 set port_buffer BUFx4_ASAP7_75t_R
-
-# Slew limit of the lookup outputs, tighter than that of the other outputs
-proc apply_output_limits {} {
-  set_max_transition $::lookup_output_slew [get_ports out_*]
-}
 
 # Slice instances, west to east
 proc slice_insts {} {

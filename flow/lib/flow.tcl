@@ -63,9 +63,6 @@ proc read_layout_libraries {} {
 # Settings of every stage after the netlist is linked
 proc apply_design_settings {} {
   read_sdc $::sdc_file
-  if {[info exists ::max_output_slew]} {
-    set_max_transition $::max_output_slew [all_outputs]
-  }
   source $::platform_dir/setRC.tcl
   if {[info exists ::signal_wire_layers]} {
     set_wire_rc -signal -layers $::signal_wire_layers

@@ -37,6 +37,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tb/seeds.mk
 -include tb/rules.mk
+-include tb/ports.mk
 -include model/model.mk
 -include sim/sim.mk
 
@@ -53,6 +54,7 @@ help:
 	@echo "make check-design        check design.json, the bench and the lock"
 	@echo "make workload-seeds      the workload run on seeds 1 to 9, or on SEEDS=\"N ...\", outside sign-off"
 	@echo "make rules-bench         the directed runs of release 1.1's slice rules, outside sign-off"
+	@echo "make ports-bench         the port runs: out-of-order throughput and scan shift, outside sign-off"
 	@echo "make signoff-LEVEL       run every sign-off check of one level"
 	@echo "make signoff             sign off the slice, then the top, of both revisions side by side,"
 	@echo "                         then run the checks below"

@@ -57,3 +57,13 @@ files = ["rtl/common/fre_rf_128x64.sv", "rtl/common/fre_sync.sv", "rtl/common/fr
          "tb/fre_ref_pkg.sv", "tb/fre_stim_pkg.sv", "tb/fre_rules_tb.sv"]
 plusargs = ["+test=release_full_walks", "+test=code3_walker_waits", "+test=miss_burst_walks", "+test=credit_loop"]
 timescale = "1ns/1ps"
+
+# The out-of-order throughput run of the interface's Latency and throughput: fragments of 64
+# datagrams in progress, in random order, long datagrams among them, with one descriptor offered
+# and out_ready high in every cycle. It fails on any cycle in which in_ready is low.
+[[extra_bench]]
+top = "fre_port_tb"
+files = ["rtl/common/fre_rf_128x64.sv", "rtl/common/fre_sync.sv", "rtl/common/fre_reset_sync.sv", "rtl/top/*.sv",
+         "tb/fre_ref_pkg.sv", "tb/fre_stim_pkg.sv", "tb/fre_port_tb.sv"]
+plusargs = ["+test=ooo_throughput"]
+timescale = "1ns/1ps"

@@ -103,3 +103,12 @@ reason = "in_data[26:0] is the descriptor's reserved field and in_data[30:27] it
 what = "constant_output"
 names = ["out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]", "out_data[4]", "out_data[5]", "out_data[6]", "out_data[7]", "out_data[8]", "out_data[9]", "out_data[10]", "out_data[11]", "out_data[12]", "out_data[13]", "out_data[14]", "out_data[15]", "out_data[16]", "out_data[17]", "out_data[18]", "out_data[19]", "out_data[20]", "out_data[21]", "out_data[22]", "out_data[23]", "out_data[24]", "out_data[25]", "out_data[26]"]
 reason = "out_data[26:0] is the descriptor's reserved field, which the block drives to zero on every release"
+
+# The out-of-order throughput run of the interface's Latency and throughput: fragments of 64
+# datagrams in progress, in random order, long datagrams among them, with one descriptor offered
+# and out_ready high in every cycle. It fails on any cycle in which in_ready is low.
+[[extra_bench]]
+top = "fre_port_tb"
+files = ["tb/fre_ref_pkg.sv", "tb/fre_stim_pkg.sv", "tb/fre_port_tb.sv"]
+plusargs = ["+test=ooo_throughput"]
+timescale = "1ns/1ps"

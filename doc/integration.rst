@@ -171,9 +171,10 @@ At power-up:
 #. Send a configuration packet if the reset settings don't suit you.
 
 ``in_ready`` can rise 3 cycles after ``rst_n`` is released. The block then
-takes a few descriptors and waits while each slice clears its table, so full
-rate starts about 265 ``clk`` cycles after the release. Descriptors accepted
-in that time are held, not lost.
+takes up to 3 descriptors and waits while each slice clears its table.
+Counted from the first ``clk`` edge that samples ``rst_n`` high, each slice
+sends its first request credit at edge 262, so full rate starts at edge 266.
+Descriptors accepted in that time are held, not lost.
 
 A core reset alone drops everything the block holds, without releasing it, and
 restores the reset configuration. A timebase reset alone only pauses ageing.
@@ -434,7 +435,8 @@ project's own checks ran on those runs' netlists and parasitics.
      - every chain
      - 24 of 24 (slice), 112 of 112 (top)
      - ``make scan-shift``
-     - not run on the ECO netlists, which are proved equal to the RTL
+     - not run on the ECO netlists. The ECO configurations' frozen check
+       keeps the base's logic, and with it the chains.
    * - Pass-through latency and throughput
      - 18 cycles, 1 descriptor a cycle
      - 16 cycles, 1.00000 a cycle

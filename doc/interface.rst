@@ -307,18 +307,18 @@ Where requests meet
        leave in turn, as in Walks above.
    * - One bucket
      - Keys get ways in stream order. While four entries of other keys are
-       valid, a new key leaves with code 3. A way freed by a completion is
-       free for every fragment accepted after the one that completed the
+       valid, a new key leaves with code 3. While fewer than four entries of
+       other keys are valid, a new key gets a way. A way freed by a completion
+       is free for every fragment accepted after the one that completed the
        entry. A way freed by expiry becomes free at a point that the ports
        don't show, so for a fragment that arrives around an expiry in its
        bucket, code 3 and a new entry are both correct. Two kinds of fragment
-       can still leave with code 3 after a way frees, for as long as their
-       key keeps its slot: those that closely follow a fragment of the same
-       key that met a full bucket, and those of a key whose freed way another
-       key has taken over, until the walk of the freed entry has ended. While
-       the key's earlier releases are parked in its slice, the first kind goes
-       on for as long as its fragments keep arriving before those releases
-       have left.
+       can still leave with code 3 after a way frees: those that closely
+       follow a fragment of the same key that met a full bucket, and those of
+       a key whose freed way another key has taken over. For both, code 3 and
+       a new entry are correct until the key has had no descriptor in the
+       block for 64 cycles, counted from the cycle its last release leaves on
+       ``out_*``.
    * - One way
      - A way belongs to one key at a time. A fragment that meets its entry
        while the entry is written back to the table, or a miss that reads
@@ -329,9 +329,10 @@ Where requests meet
    * - The last free hold-store words
      - A fragment is refused with code 3 only when no word is free. Words that
        hold parked releases count as taken. A word that the walker has just
-       popped may count as taken for a few cycles, so a fragment that would
-       be held in those cycles may leave with code 3 or be held. Both outcomes
-       are correct.
+       popped may count as taken for at most 3 cycles after the pop, which end
+       before its fragment leaves on ``out_*``. A fragment that would be held
+       in those cycles may leave with code 3 or be held. Both outcomes are
+       correct.
    * - A slice's release path
      - A release that finds the slice's release queue full is parked and
        leaves later, and the slice goes on taking requests. A parked release
@@ -397,14 +398,19 @@ and nothing else in the block.
 A miss is a fragment whose key holds no window slot, so the slice reads the
 table for it. A miss waits for its table cycle when its read would fall on an
 odd cycle. The specification's limit of 18 cycles is a maximum, which the
-worst case of slice 0 meets with 2 cycles to spare.
+worst case of slice 0 meets with 2 cycles to spare. Under load no bound in
+cycles is given; with ``out_ready`` high every release that is due leaves.
 
-The block accepts one descriptor a cycle while lookup takes one a cycle and the
-keys spread over the slices. A slice takes one request a cycle into its
-pipeline, and a table operation every second cycle, so it handles at least 15
-misses in 32 cycles while the ager takes its reserved cycle. Window hits need no
-table operation. Each slice's input FIFO of 8 entries absorbs short bursts to
-one slice.
+The block accepts one descriptor a cycle while lookup takes one a cycle, the
+keys spread over the slices, and each slice's releases fall due no faster than
+the merge chain takes them. In-order fragments of datagrams of any size meet
+this. Fragments out of order can make a slice's releases fall due faster,
+since a first fragment releases its held fragments at once, and the input then
+stalls: the README lists these stalls, with their traffic and figures. A slice
+takes one request a cycle into its pipeline, and a table operation every
+second cycle, so it handles at least 15 misses in 32 cycles while the ager
+takes its reserved cycle. Window hits need no table operation. Each slice's
+input FIFO of 8 entries absorbs short bursts to one slice.
 
 Under full load the merge chain gives each slice a quarter of the output,
 while walks can make one slice release more than that for a while. The slice
@@ -419,8 +425,8 @@ slice stops its requests only in these cases:
 - fewer than 8 of its hold-store words are free, and a fragment then finds no
   release place, or its key has a walk or another fragment in flight.
 
-A fragment that arrives while a walk of its key is queued or running leaves
-after that walk, so its latency includes the walk's.
+A fragment that arrives while a walk of its key is queued or running can
+leave after that walk, and its latency then includes the walk's.
 
 Reset at the ports
 ==================
@@ -436,11 +442,11 @@ the first ``clk`` edge that samples ``rst_n`` low (edge R):
 Counted from the first edge that samples ``rst_n`` high (edge D):
 
 * ``in_ready`` can rise after edge D+2, and the first transfer can happen at
-  edge D+3. The top then holds a few descriptors until the slices grant
+  edge D+3. The top then holds up to 3 descriptors until the slices grant
   credits.
-* Each slice grants credits at least 256 cycles after edge D+5, when it has
+* Each slice sends its first request credit at edge D+262, when it has
   cleared its table and freed its hold-store words, so full-rate traffic
-  starts about 265 cycles after edge D.
+  starts at edge D+266.
 * Nothing accepted before the reset leaves after it.
 
 A timebase reset changes nothing at the ports, apart from pausing the ageing.

@@ -300,12 +300,13 @@ again. When the bucket has no free way, the slot gets none, and every fragment
 of its key that reaches the slot leaves with code 3 until the slot writes
 back.
 
-A miss on a full bucket takes over the way of a resident slot whose entry has
-been freed but not yet written back. The freed slot then writes nothing back,
-unless its write-back was captured in the cycle of the takeover. It then
+A miss on a full bucket takes over the way of a resident slot whose copy holds
+no valid entry (freed, or never created). The freed slot then writes nothing
+back, unless its write-back was captured in the cycle of the takeover. It then
 writes its invalid copy into the way, which the new owner masks until its own
-write-back. Fragments that still hit the freed slot leave with code 3. A miss takes over only when
-the bucket has no free way, and then the freed way with the lowest number.
+write-back. Fragments that still hit the freed slot leave with code 3. A miss
+takes over only when the bucket has no free way, and then the freed way with
+the lowest number.
 
 The takeover is required. Requests are applied in S2 order (see Entry update
 and outcomes), and a freed entry leaves its way free, so a miss behind the
@@ -929,10 +930,10 @@ key K and E the entry of K, in the window or the table.
 
 When K has no valid entry, the slice allocates a free way of the bucket. If
 the bucket has no free way, F leaves at once with code 3 and all fields as
-received. The same holds when F would have to be held (it is not first) and
-the hold store has no free word, and then no entry is created. A new entry
-starts with ``valid`` set, the key, ``stamp`` set to ``time_now`` and all
-other fields zero. F is then applied to it as below.
+received. The same holds when F would have to be held (it is not first and
+poisons nothing) and the hold store has no free word, and then no entry is
+created. A new entry starts with ``valid`` set, the key, ``stamp`` set to
+``time_now`` and all other fields zero. F is then applied to it as below.
 
 #. If E is poisoned, F leaves with code 2 and E's ports. E is not changed.
 #. The slice computes the new byte count without wrapping (19 bits signed are
@@ -1663,12 +1664,18 @@ documentation.
 Stalls remain where a slice's release path is the bottleneck. The output
 takes one release a cycle, as many as the input brings, so every cycle in
 which it is idle leaves a release behind for good while the input stays
-full, and the merge chain gives each slice a fixed share under load. A slice
-whose releases gather then parks them, and its parked walks pin most of its
-slots (14 of 16 on seed 12), so misses wait for a victim. A kind 2 or 3
+full, and the merge chain gives each slice a fixed share under load. A first
+fragment that arrives after its held fragments releases them all at once, up
+to 44 in one walk, so on out-of-order traffic a slice's releases fall due
+faster than its share takes them. The slice parks each release that then
+finds its release queue full as a one-word walk, which takes one of its 32
+walk-queue places and pins the slot of its key. Once the walk queue is
+reserved in full, or parked walks pin the slots that misses need (14 of 16
+on workload seed 12), S2 waits and request credits run out. A kind 2 or 3
 descriptor can also meet a full release queue. These are waits of the kinds
-above, but their cause is the backlog, which no credit count absorbs, so
-more credits would only defer them.
+above, but their cause is the backlog, which no credit count absorbs, and
+each parked release costs a walk-queue place and a slot, so more credits or
+places would only defer them. The README gives the traffic and the figures.
 
 SRAM read budget
 ----------------
@@ -1825,11 +1832,10 @@ Test
 ====
 
 Both domains are fully scanned. Chains hold at most 1,000 flops and one clock
-each, and no chain ends on the first stage of a synchroniser. The reset
-synchronisers' flops are not on chains. Each slice has 24 chains, which go to
-the top's scan ports. The top adds 15 ``clk`` chains and one ``tb_clk``
-chain. Most data registers sit behind clock gates, whose test enable is
-``scan_en``. The interface document gives the chain numbering.
+each, and no chain ends on the first stage of a synchroniser. Each slice has
+24 chains, which go to the top's scan ports. The top adds 15 ``clk`` chains
+and one ``tb_clk`` chain. Most data registers sit behind clock gates, whose
+test enable is ``scan_en``. The interface document gives the chain numbering.
 
 A Murphi model of the slice pipeline, at two slots, one bucket of two ways,
 three hold words and three release places, checks that each accepted
@@ -1883,3 +1889,5 @@ Open points
   Each parked release holds one walk-queue place and keeps its slot pinned,
   because the 64-bit hold word has no room for the key, the ports or the
   code. When parked releases pin most slots, misses wait in S2 for a victim.
+  On out-of-order traffic of long datagrams this stops the input (Request
+  credits).

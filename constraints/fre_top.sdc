@@ -12,9 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# output slews given to the parser's and lookup's owners
+# slews given to the parser's and lookup's owners: every output within 80 ps,
+# and every port of the lookup interface (out_*) within 50 ps
 set_max_transition 80 [all_outputs]
-set_max_transition 50 [get_ports {out_valid out_data*}]
+set_max_transition 50 [get_ports out_*]
 
 # on-chip variation
 set_timing_derate -early 0.95

@@ -224,3 +224,14 @@ test-check-floorplan: $(FLOW_BUILD)/fre_slice/place/fre_slice.odb
 
 .PHONY: FORCE
 FORCE:
+
+# worst slew at the top's output ports on each revision's extracted wires (a
+# report; sign-off judges the limits)
+.PHONY: report-port-slews
+report-port-slews: $(FLOW_BUILD)/fre_top/final/fre_top.odb $(FLOW_BUILD)/fre_top/eco/fre_top.odb
+	@cd $(CURDIR) && $(call flow_env,fre_top) FLOW_SLEW_STAGE=final $(PNR_CMD) $(FLOW_DIR)/fre_top/port_slews.tcl \
+	  > $(FLOW_BUILD)/fre_top/final/port_slews.log 2>&1 || { tail -20 $(FLOW_BUILD)/fre_top/final/port_slews.log; exit 1; }
+	@grep '^slews:' $(FLOW_BUILD)/fre_top/final/port_slews.log
+	@cd $(CURDIR) && $(call eco_env,fre_top) FLOW_SLEW_STAGE=eco $(PNR_CMD) $(FLOW_DIR)/fre_top/port_slews.tcl \
+	  > $(FLOW_BUILD)/fre_top/eco/port_slews.log 2>&1 || { tail -20 $(FLOW_BUILD)/fre_top/eco/port_slews.log; exit 1; }
+	@grep '^slews:' $(FLOW_BUILD)/fre_top/eco/port_slews.log

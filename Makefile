@@ -52,6 +52,7 @@ help:
 	@echo "make early-LEVEL         check the level's constraints before routing"
 	@echo "make check-config        validate the sign-off configurations and the locked limits"
 	@echo "make check-design        check design.json, the bench and the lock"
+	@echo "make check-output-slews  check that the top's constraints carry the output slew limits"
 	@echo "make workload-seeds      the workload run on seeds 1 to 9, or on SEEDS=\"N ...\", outside sign-off"
 	@echo "make rules-bench         the directed runs of release 1.1's slice rules, outside sign-off"
 	@echo "make ports-bench         the port runs: out-of-order throughput and scan shift, outside sign-off"
@@ -414,8 +415,27 @@ test-handoff:
 	@$(call expect_failure,hand-off view,$(HANDOFF_CASE_DIR)/check.log,^handoff: FAIL eco lib/fre_slice_tt.lib is not in the manifest)
 	@$(call expect_failure,hand-off period,$(HANDOFF_CASE_DIR)/check.log,^handoff: FAIL eco sdc/fre_top.func.sdc sets a clk period of 735.29 ps)
 
+# The top's constraints carry the integration notes' output slews: 80 ps on every output and 50 ps on out_*.
+TOP_MODE_SDCS := constraints/fre_top.func.sdc constraints/fre_top.eco.func.sdc constraints/fre_top.shift.sdc
+SLEWS_CASE_DIR := $(TESTS_DIR)/output_slews_missing
+
+.PHONY: check-output-slews test-output-slews
+check-output-slews:
+	python3 scripts/check_output_slews.py $(TOP_MODE_SDCS)
+
+# the same constraints without their slew limits, as they were before the limits were set
+test-output-slews:
+	@rm -rf $(SLEWS_CASE_DIR) && mkdir -p $(SLEWS_CASE_DIR)
+	@cp $(TOP_MODE_SDCS) constraints/fre_top.sdc $(SLEWS_CASE_DIR)/
+	@sed -i '/^set_max_transition/d' $(SLEWS_CASE_DIR)/fre_top.sdc
+	@if python3 scripts/check_output_slews.py $(addprefix $(SLEWS_CASE_DIR)/,$(notdir $(TOP_MODE_SDCS))) \
+	    > $(SLEWS_CASE_DIR)/check.log 2>&1; then \
+	  echo "test: the output slew check passed constraints without slew limits"; exit 1; fi
+	@grep -E '^slews: (FAIL|pass)' $(SLEWS_CASE_DIR)/check.log
+	@$(call expect_failure,output slew,$(SLEWS_CASE_DIR)/check.log,^slews: FAIL .*fre_top.func.sdc: all outputs limited to None ps)
+
 test-signoff-scripts: test-flat-timing test-clock-skew test-slvt-share test-slice-outline \
-  test-eco-changes test-handoff
+  test-eco-changes test-handoff test-output-slews
 
 # checks of every landing
 ci:

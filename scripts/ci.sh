@@ -42,6 +42,7 @@ LAYOUT_CHECKS=placement,macros,grid,routing,slack,constrained,exceptions,sdc
 
 # configuration
 step config make check-config
+step output-slews make check-output-slews
 
 # The testbench and mutant checks of each level run beside the flow, on their own threads.
 step bench-fre_top signoff run signoff/fre_top.toml --only lock,design,bench,mutants -j 3 \

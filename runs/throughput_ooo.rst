@@ -1,0 +1,174 @@
+==============================================
+Throughput on out-of-order traffic: still open
+==============================================
+
+The requirements ask for one descriptor a cycle into the block. The port run
+``ooo_throughput`` (tb/README.rst, Port runs) offers a descriptor and holds
+``out_ready`` high in every cycle, with the fragments of 64 datagrams in
+progress in random order and long datagrams among them, and fails on any
+cycle of its count in which ``in_ready`` is low. The block fails it. This
+change mends the two other faults found at the ports (the checks in scan
+shift and the output slews) and leaves this one open.
+
+Figures
+=======
+
+Runs of ``build/ports/obj/Vfre_port_tb`` built by ``make ports-build`` on the
+RTL of commit 3a4357e, whose function is that of commit fea5f4a. Stall
+cycles are cycles with ``in_valid`` high and ``in_ready`` low; the traffic
+of the last three rows is that of ``ooo_throughput`` with the plusargs given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 9 9 9 9 18
+
+   * - Traffic
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Count
+   * - ``ooo_throughput``: up to 45 pieces, half out of order
+     - 538
+     - 763
+     - 919
+     - 1,140
+     - 30,000 accepted
+   * - ``ooo_throughput_last_first``: up to 16 pieces, all last first
+     - 144
+     - 123
+     - 0
+     - 46
+     - 20,000 accepted
+   * - All in order (``+in_order_percent=100 +reversed_percent=0``)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 30,000 accepted
+   * - Up to 8 pieces (``+max_pieces=8``)
+     - 11
+     - 31
+     - 13
+     - 7
+     - 30,000 accepted
+   * - Up to 16 pieces (``+max_pieces=16``)
+     - 145
+     - 147
+     - 168
+     - 188
+     - 30,000 accepted
+
+``ooo_throughput`` on seed 1 takes 0.98238 descriptors a cycle, and seed 4
+0.96339. The locked bench's workload takes 1.00000 on seed 1 on the same RTL.
+Nothing is lost or wrong in any run: every descriptor leaves once with the
+model's code.
+
+Cause
+=====
+
+A first fragment that arrives after its held fragments releases them all at
+once, up to 44 in one walk, while under load the merge chain gives each
+slice a fixed share of the output. The slice parks each release that finds
+its release queue full as a one-word walk, which takes one of its 32
+walk-queue places and pins the window slot of its key (specification,
+Parked releases). On this traffic the walk queue fills, S2 stops at the
+``walk_reserved`` test, the slice's request credits run out, and decode
+holds ``in_ready`` low for the whole block.
+
+The backlog is a property of the traffic. The output takes one release a
+cycle, as many as the input brings, so a backlog that a first fragment
+creates shrinks only in cycles in which nothing else is due.
+``scripts/ooo_backlog.py`` models the traffic (its own generator, not the
+bench's) and two blocks that never stall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Seed
+     - Block backlog, ideal
+     - Walks in a slice, fixed shares
+     - Keys among them
+     - Walks in a slice, most walks first
+     - Keys among them
+   * - 1
+     - 512
+     - 188
+     - 33
+     - 91
+     - 22
+   * - 2
+     - 287
+     - 120
+     - 23
+     - 49
+     - 19
+   * - 3
+     - 323
+     - 131
+     - 25
+     - 47
+     - 19
+   * - 4
+     - 308
+     - 140
+     - 29
+     - 51
+     - 20
+
+An ideal block that sends one release a cycle whenever one is due, from one
+pool, holds up to 287 to 512 due releases at once. Split over four slices,
+the releases that must wait as walks reach 120 to 188 in one slice, of 23
+to 33 keys, with fixed shares, and 47 to 91, of 19 to 22 keys, if the output
+always served the slice with the most walks first. The design has 32
+walk-queue places and 16 window slots a slice, and each parked release holds
+a place and a slot because the 64-bit hold word has no room for the key, the
+ports or the code.
+
+Changes tried in simulation
+===========================
+
+Four changes were built as RTL variants in a scratch folder, run on the four
+seeds of both throughput runs and on seed 1 of the workload, and not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 24 16 12
+
+   * - Run
+     - Change
+     - ``ooo_throughput`` stalls, seeds 1 to 4
+     - ``..._last_first``
+     - Workload seed 1
+   * - P1
+     - The merge chain serves first the slice whose walk queue is reserved
+       to the higher quarter (a 2-bit grade beside each release)
+     - 513, 763, 852, 1,024
+     - 2, 3, 0, 0
+     - 0.99970
+   * - P2
+     - As P1, but only a grade of three quarters or more counts
+     - 162, 459, 518, 620
+     - 144, 123, 0, 46
+     - 1.00000
+   * - P3
+     - A walk queue of 64 places (and the window's walk counts widened)
+     - 197, 256, 416, 473
+     - 144, 123, 0, 46
+     - 1.00000
+   * - P4
+     - P2 and P3 together
+     - 8, 77, 15, 425
+     - 144, 123, 0, 46
+     - 1.00000
+
+None reaches one descriptor a cycle, as the model predicts: more places or a
+better share move the stall, and the slots that parked releases pin stop the
+rest. P1 also costs the workload 9 stall cycles. A mend needs parking that
+holds neither a walk-queue place nor a window slot for each release, so that
+the hold store, with 1,024 words a slice, can hold the backlog; the key of a
+parked release then has to be kept outside the slot. That is a change of the
+slice's architecture, not made here. The item stays open: the README lists
+it, and signoff/pending lists the mutant checks, which judge no mutant while
+``ooo_throughput`` fails in the extra bench.

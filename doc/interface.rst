@@ -335,7 +335,9 @@ Where requests meet
        correct.
    * - A slice's release path
      - A release that finds the slice's release queue full is parked and
-       leaves later, and the slice goes on taking requests. A parked release
+       leaves later, and the slice goes on taking requests until parked
+       releases fill its walk queue or pin its slots (Latency and
+       throughput). A parked release
        may leave after later releases of other keys, which is free as between
        any two keys. Releases of one key keep the order given under Walks.
    * - The walker

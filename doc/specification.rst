@@ -456,8 +456,9 @@ When the release queue has no free place, S5 doesn't wait. It parks the
 release in the hold store, and a walk sends it on when there is room. A
 fragment therefore leaves S2 without a release place while the hold store has
 at least 8 free words, and a slice whose releases come faster than the merge
-chain takes them keeps accepting requests. The backlog waits in the hold store
-instead of in the input FIFO.
+chain takes them keeps accepting requests until its walk queue is reserved in
+full or parked walks pin the slots that misses need (Request credits). The
+backlog waits in the hold store instead of in the input FIFO.
 
 A parked release takes the hold word on offer, as a held fragment does. S6
 writes the word with the fragment's handle, offset, length and ``mf``, and S5

@@ -21,15 +21,14 @@ in the session's environment::
 
     make signoff SIGNOFF_FLAGS=--record
 
-The level runs started at 02:51 UTC on 2026-12-27, the base revision
-(slice, then top) and the ECO revision (slice, then top) as two lanes side
-by side, each run at ``-j 4``. The slices' runs took 110 min 11 s and 107
-min 46 s. When this release landed, both tops' runs had passed or held
-open every check but DRC, which for the two tops side by side went through
-the top's 601 windows at about five a minute, and the project's own checks,
-which follow, had not started; the runs stopped with the session. The
-project's checks ran by hand in the same checkout beside the tops' runs,
-each with its own make target (the results below).
+The level runs started at 02:51 UTC on 2026-12-27, the base revision (slice,
+then top) and the ECO revision (slice, then top) as two lanes side by side,
+each run at ``-j 4``. The slices' runs took 110 min 11 s and 107 min 46 s, and
+the tops' 185 min 41 s and 190 min 21 s, most of it DRC, which for the two
+tops side by side went through the 601 windows of each at about five a minute.
+The project's own checks, which follow, had not ended when this release
+landed. They ran by hand in the same checkout beside the tops' runs, each with
+its own make target (the results below).
 
 The layouts are release 1.1's, bit for bit: the six files below have the
 SHA-256 that runs/release_1_1.rst gives. The synthesized netlists are the
@@ -85,29 +84,30 @@ Results
        VSS, 133.21 mW, frozen 6 of 6, gatesim 24 of 24, 107 min 46 s
    * - R18
      - ``fre_top``
-     - not ended at landing: 25 checks passed, lock included; coverage and
-       mutants open; DRC running
+     - SIGNOFF FAIL: 26 passed, lock and DRC included; failed: levels
+       (R17 says FAIL); open: coverage, mutants
      - setup +21.3 ps at func SS, hold +10.2 ps, electrical 13 of 13 (the
-       output slews below), gatesim 24 of 24, LVS, IR and power pass
+       output slews below), gatesim 24 of 24, LVS, IR and power pass,
+       633.22 mW
    * - E12
      - ``fre_top_eco``
-     - not ended at landing: 25 checks passed, lock included; coverage and
-       mutants open; DRC running
+     - SIGNOFF FAIL: 27 passed, lock and DRC included; failed: levels
+       (E11 says FAIL); open: coverage, mutants
      - setup +5.7 ps at 709.22 ps, hold +10.2 ps, frozen 8 of 8, electrical
        13 of 13, gatesim 24 of 24
 
 Every figure of the slices' runs is the same as in release 1.1's runs R15
-and E9: ``--record`` left ``runs/signoff.csv`` unchanged. The tops' setup
-and hold figures above, read from their timing reports, are those of R16
-and E10. Coverage
+and E9, and of the tops' the same as in R16 and E10: ``--record`` left
+``runs/signoff.csv`` unchanged. Coverage
 and mutants judge nothing, because the extra bench's ``ooo_throughput``
 fails on the design (runs/throughput_ooo.rst): coverage ends in error on
 that run and the mutant check finds that not every run passes with no mutant
 on. ``signoff/pending`` listed the mutant check from the start and the
 coverage check only from commit 42d8278, which was pulled into the checkout
 after the slices' runs had started; those runs read the list without it and
-so end in SIGNOFF FAIL, and the tops' runs read it with the row and hold
-coverage open.
+so end in SIGNOFF FAIL. The tops' runs read it with the row and hold
+coverage open, and fail their levels check, which takes the slices'
+verdicts.
 
 The project's own checks
 ------------------------

@@ -165,10 +165,113 @@ seeds of both throughput runs and on seed 1 of the workload, and not kept.
 
 None reaches one descriptor a cycle, as the model predicts: more places or a
 better share move the stall, and the slots that parked releases pin stop the
-rest. P1 also costs the workload 9 stall cycles. A mend needs parking that
-holds neither a walk-queue place nor a window slot for each release, so that
-the hold store, with 1,024 words a slice, can hold the backlog; the key of a
-parked release then has to be kept outside the slot. That is a change of the
-slice's architecture, not made here. The item stays open: the README lists
-it, and signoff/pending lists the mutant checks, which judge no mutant while
-``ooo_throughput`` fails in the extra bench.
+rest. P1 also costs the workload 9 stall cycles.
+
+Where the slices wait
+=====================
+
+A second set of runs counted, in every cycle of the count window, why each
+slice's S2 held a request, and what the walker and the output did. The
+counters read the RTL of commit 2f41795 through hierarchical references from
+a monitor instantiated beside the design in a scratch copy of the port bench;
+the design itself was not changed. Each cell gives the cycles in which S2
+held a lookup request that waited for a window slot, then those in which it
+waited for a walk-queue place, for slices 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Run
+     - S2 waits, slot / walk place, slices 0 to 3
+     - Output idle in the window
+     - Of those, with releases waiting in a slice
+   * - Seed 1
+     - 40/0, 72/185, 62/416, 68/772
+     - 697
+     - 219
+   * - Seed 2
+     - 60/0, 52/820, 51/709, 61/662
+     - 918
+     - 251
+   * - Seed 3
+     - 103/988, 52/201, 44/641, 32/169
+     - 989
+     - 276
+   * - Seed 4
+     - 34/148, 131/327, 40/304, 123/1,577
+     - 1,259
+     - 347
+   * - ``..._last_first``, seed 1
+     - 36/0, 52/0, 1,080/0, 125/0
+     - 191
+     - 183
+
+On the long datagrams the walk queue stops S2 most, and with it the input. On
+the last-first traffic no walk queue fills: slice 2 waits 1,080 cycles for a
+slot, since the walks of held lists pin the slots of their keys. The walker
+waited for a release place in 5,474 to 18,487 cycles of a slice's window, so
+the merge chain's share, not the walker's pace, sets how fast a backlog
+drains. Every cycle in which the output idles while a slice still holds
+releases is lost for good, because the input brings one release a cycle.
+
+What a mend needs
+=================
+
+Three more variants of the same scratch RTL bound what a mend must provide.
+They are not designs: Q2 and Q3 keep a full 297-bit key in every walk-queue
+entry, and they drop the rule that a slot with a walk queued or running
+stays resident, so a later release of a key whose slot was reloaded can
+leave before a parked first fragment of that key (the interface allows it,
+the specification's parking rule does not). Every run below ended in BENCH
+PASS apart from the stall count: nothing was lost and every code was right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 26 20
+
+   * - Run
+     - Change from commit 2f41795
+     - ``ooo_throughput`` stalls, seeds 1 to 4
+     - ``..._last_first``, seed 1
+   * - Q1
+     - A walk queue of 256 places; walks pin their slots as before
+     - 93, 64, 62, 343
+     - 144
+   * - Q2
+     - As Q1, and the walk of a parked release carries its key and pins no
+       slot; walks of held lists still pin
+     - 0, 0, 0, 98
+     - 144
+   * - Q3
+     - As Q2, and every walk carries its key and pins no slot
+     - 0, 0, 0, 0
+     - 0
+   * - Q3/32
+     - Q3 with 32 places
+     - 132, 192, 203, 429
+     - 0
+   * - Q3/64
+     - Q3 with 64 places
+     - 0, 0, 0, 0
+     - 0
+
+In Q1 the slots stop S2 instead of the walk queue: 963 waits for a slot in
+slice 3 on seed 4. In Q2 the remaining stalls of seed 4 are slot waits in
+slice 2 (488), behind the walks of held lists. Q3 holds at most 12 to 60
+walks in a slice's queue, of 10 to 28 different keys, and its hold stores
+keep at least 644 of 1,024 words free.
+
+A mend therefore needs walks that carry their own key and pin no slot, and
+room for about 64 walks a slice, or fewer walks by joining the parked
+releases of one key into one walk. The keys of 28 walks are 8,316 bits a
+slice, 3,031 um2 in scan flops alone (SDFHx1, 0.3645 um2 each), while the
+routed slice of release 1.2 has 1,738 um2 left below its 60% limit (cells,
+taps and macros 33,297 of 58,392 um2, ``make check-slice-outline``). The keys
+therefore have to go into the hold store, whose four banks give 256 bits a
+row. That changes the hold store's allocation,
+the walker, the parking rules and their model, and it needs the design
+review of the specification's rules before its RTL. The item stays open:
+the README lists it, and signoff/pending lists the mutant and coverage
+checks, which judge nothing while ``ooo_throughput`` fails in the extra
+bench.

@@ -255,23 +255,34 @@ PASS apart from the stall count: nothing was lost and every code was right.
      - Q3 with 64 places
      - 0, 0, 0, 0
      - 0
+   * - Q4
+     - Q3/32, and a parked release with code 0 joins the last walk of its
+       slot while that walk is queued, has code 0 and the same key and ports
+     - 68, 128, 122, 289
+     - 0
+   * - Q4/64
+     - Q4 with 64 places
+     - 0, 0, 0, 0
+     - 0
 
 In Q1 the slots stop S2 instead of the walk queue: 963 waits for a slot in
 slice 3 on seed 4. In Q2 the remaining stalls of seed 4 are slot waits in
 slice 2 (488), behind the walks of held lists. Q3 holds at most 12 to 60
 walks in a slice's queue, of 10 to 28 different keys, and its hold stores
-keep at least 644 of 1,024 words free.
+keep at least 644 of 1,024 words free. Joining parked releases (Q4) lowers
+that peak to 12 to 47 walks, still too many for 32 places.
 
 A mend therefore needs walks that carry their own key and pin no slot, and
-room for about 64 walks a slice, or fewer walks by joining the parked
-releases of one key into one walk. The keys of 28 walks are 8,316 bits a
-slice, 3,031 um2 in scan flops alone (SDFHx1, 0.3645 um2 each), while the
-routed slice of release 1.2 has 1,738 um2 left below its 60% limit (cells,
-taps and macros 33,297 of 58,392 um2, ``make check-slice-outline``). The keys
-therefore have to go into the hold store, whose four banks give 256 bits a
-row. That changes the hold store's allocation,
-the walker, the parking rules and their model, and it needs the design
-review of the specification's rules before its RTL. The item stays open:
-the README lists it, and signoff/pending lists the mutant and coverage
-checks, which judge nothing while ``ooo_throughput`` fails in the extra
-bench.
+room for 64 walks a slice, with the parked releases of one key joined into
+one walk to leave a margin. Even the 28 different keys of Q3's fullest queue
+are 8,316 bits, 3,031 um2 in scan flops alone (SDFHx1, 0.3645 um2 each),
+while the routed slice of release 1.2 has 1,738 um2 left below its 60% limit
+(cells, taps and macros 33,297 of 58,392 um2, ``make check-slice-outline``).
+The keys therefore have to go into the hold store, whose four banks give 256
+bits a row: a row for the addresses and a word for the identification and
+the ports of each walk, read by the walker before the walk's first
+descriptor. That changes the hold store's allocation, the walker, the parking
+rules and their model, and it needs the design review of the specification's
+rules before its RTL. The item stays open: the README lists it, and
+signoff/pending lists the mutant and coverage checks, which judge nothing
+while ``ooo_throughput`` fails in the extra bench.

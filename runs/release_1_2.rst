@@ -109,6 +109,56 @@ so end in SIGNOFF FAIL. The tops' runs read it with the row and hold
 coverage open, and fail their levels check, which takes the slices'
 verdicts.
 
+The slices again, with the coverage row
+---------------------------------------
+
+The same checkout, brought to commit 2f41795, which changes no input of
+``make``, ran the slices' whole runs again with ``signoff/pending`` as it
+stands, on the same build folder and so on the same layouts, side by side
+at ``-j 4`` from 09:28 UTC on 2026-12-27::
+
+    make signoff-fre_slice SIGNOFF_PREREQUISITES_fre_slice= SIGNOFF_FLAGS=--record
+    make signoff-fre_slice_eco SIGNOFF_PREREQUISITES_fre_slice_eco= SIGNOFF_FLAGS=--record
+
+Each top's levels check then ran alone against them, with an output folder
+of its own (``signoff run signoff/fre_top.toml --only levels --out
+build/signoff/fre_top.levels``, and the same for ``fre_top_eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 38 40
+
+   * - Run
+     - Level
+     - Verdict
+     - Figures
+   * - R19
+     - ``fre_slice``
+     - SIGNOFF OPEN: 26 passed, lock included; open: coverage, mutants
+     - as R17, 109 min 56 s
+   * - E13
+     - ``fre_slice_eco``
+     - SIGNOFF OPEN: 27 passed, lock included; open: coverage, mutants
+     - as E11, about 114 min
+   * - R20
+     - ``fre_top``, levels alone
+     - levels open: R19 says OPEN
+     - 22 s
+   * - E14
+     - ``fre_top_eco``, levels alone
+     - levels open: E13 says OPEN
+     - 23 s
+
+``--record`` left ``runs/signoff.csv`` unchanged again. Coverage now reads
+open with its row, and the tops' levels check reads the slices' OPEN
+verdicts as open. Taken with R18 and E12, every check of the sign-off command
+passes at both levels of both revisions, apart from coverage and mutants,
+which are open for the out-of-order throughput run, and the tops' levels,
+which are open on the slices' verdicts. No level is signed off. The
+excerpts are in ``runs/signoff/`` (``fre_slice.txt`` and
+``fre_slice_eco.txt`` now hold R19 and E13, ``fre_top_levels.txt`` and
+``fre_top_eco_levels.txt`` R20 and E14).
+
 The project's own checks
 ------------------------
 

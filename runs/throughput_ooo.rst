@@ -218,13 +218,13 @@ releases is lost for good, because the input brings one release a cycle.
 What a mend needs
 =================
 
-Three more variants of the same scratch RTL bound what a mend must provide.
-They are not designs: Q2 and Q3 keep a full 297-bit key in every walk-queue
-entry, and they drop the rule that a slot with a walk queued or running
+More variants of the same scratch RTL bound what a mend must provide. They
+are not designs: from Q2 on they keep a full 297-bit key in every walk-queue
+entry, and Q2 to Q4 drop the rule that a slot with a walk queued or running
 stays resident, so a later release of a key whose slot was reloaded can
-leave before a parked first fragment of that key (the interface allows it,
-the specification's parking rule does not). Every run below ended in BENCH
-PASS apart from the stall count: nothing was lost and every code was right.
+leave before a parked first fragment of that key, which the specification's
+parking rule forbids. Every run below ended in BENCH PASS apart from the
+stall count: nothing was lost and every code was right.
 
 .. list-table::
    :header-rows: 1
@@ -264,17 +264,26 @@ PASS apart from the stall count: nothing was lost and every code was right.
      - Q4 with 64 places
      - 0, 0, 0, 0
      - 0
+   * - Q5/64
+     - Q3/64, but a walk topped by a parked first fragment pins its slot
+       until it ends, so that the slot's later releases park behind it
+     - 0, 0, 0, 0
+     - 0
 
 In Q1 the slots stop S2 instead of the walk queue: 963 waits for a slot in
 slice 3 on seed 4. In Q2 the remaining stalls of seed 4 are slot waits in
 slice 2 (488), behind the walks of held lists. Q3 holds at most 12 to 60
 walks in a slice's queue, of 10 to 28 different keys, and its hold stores
 keep at least 644 of 1,024 words free. Joining parked releases (Q4) lowers
-that peak to 12 to 47 walks, still too many for 32 places.
+that peak to 12 to 47 walks, still too many for 32 places. Q5 keeps the
+specification's rule that no later release of a key overtakes its parked
+first fragment, by pinning the slots of those walks alone: at most 4 slots
+of a slice were pinned, and no seed stalled, with up to 63 walks queued.
 
-A mend therefore needs walks that carry their own key and pin no slot, and
-room for 64 walks a slice, with the parked releases of one key joined into
-one walk to leave a margin. Even the 28 different keys of Q3's fullest queue
+A mend therefore needs walks that carry their own key and pin no slot,
+apart from those that a parked first fragment heads, and room for 64 walks a
+slice, with the parked releases of one key joined into one walk to leave a
+margin. Even the 28 different keys of Q3's fullest queue
 are 8,316 bits, 3,031 um2 in scan flops alone (SDFHx1, 0.3645 um2 each),
 while the routed slice of release 1.2 has 1,738 um2 left below its 60% limit
 (cells, taps and macros 33,297 of 58,392 um2, ``make check-slice-outline``).

@@ -290,8 +290,17 @@ while the routed slice of release 1.2 has 1,738 um2 left below its 60% limit
 The keys therefore have to go into the hold store, whose four banks give 256
 bits a row: a row for the addresses and a word for the identification and
 the ports of each walk, read by the walker before the walk's first
-descriptor. That changes the hold store's allocation, the walker, the parking
-rules and their model, and it needs the design review of the specification's
-rules before its RTL. The item stays open: the README lists it, and
+descriptor. Three constraints come with that. Walks are queued in runs: in
+Q4/64, 3 to 8% of a slice's 220 to 515 walks on seeds 1 and 4 came in the
+cycle after another, and five words for each walk do not fit the banks' four
+writes a cycle beside S6's pushes, so the key is better copied from its slot
+a few cycles after the walk is queued, with the slot pinned until then. A row
+needs the same index free in all four banks, while pushes now fill bank 0
+first, so rows need a bank choice that keeps the banks level. And the walker
+can take a walk only once its key is copied, so every walk that S2 admits
+needs a row reserved, or a full hold store stops the walker for good. That
+changes the hold store's allocation, the walker, the parking rules and their
+model, and it needs the design review of the specification's rules before
+its RTL. The item stays open: the README lists it, and
 signoff/pending lists the mutant and coverage checks, which judge nothing
 while ``ooo_throughput`` fails in the extra bench.

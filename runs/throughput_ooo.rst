@@ -210,7 +210,7 @@ waited for a walk-queue place, for slices 0 to 3.
 On the long datagrams the walk queue stops S2 most, and with it the input. On
 the last-first traffic no walk queue fills: slice 2 waits 1,080 cycles for a
 slot, since the walks of held lists pin the slots of their keys. The walker
-waited for a release place in 5,474 to 18,487 cycles of a slice's window, so
+waited for a release place in 3,559 to 10,829 cycles of a slice's window, so
 the merge chain's share, not the walker's pace, sets how fast a backlog
 drains. Every cycle in which the output idles while a slice still holds
 releases is lost for good, because the input brings one release a cycle.

@@ -280,27 +280,33 @@ specification's rule that no later release of a key overtakes its parked
 first fragment, by pinning the slots of those walks alone: at most 4 slots
 of a slice were pinned, and no seed stalled, with up to 63 walks queued.
 
-A mend therefore needs walks that carry their own key and pin no slot,
-apart from those that a parked first fragment heads, and room for 64 walks a
+A mend therefore needs walks that carry their own key and pin no slot, apart
+from those that a parked first fragment heads, and room for 64 walks a
 slice, with the parked releases of one key joined into one walk to leave a
-margin. Even the 28 different keys of Q3's fullest queue
-are 8,316 bits, 3,031 um2 in scan flops alone (SDFHx1, 0.3645 um2 each),
-while the routed slice of release 1.2 has 1,738 um2 left below its 60% limit
-(cells, taps and macros 33,297 of 58,392 um2, ``make check-slice-outline``).
-The keys therefore have to go into the hold store, whose four banks give 256
-bits a row: a row for the addresses and a word for the identification and
-the ports of each walk, read by the walker before the walk's first
-descriptor. Three constraints come with that. Walks are queued in runs: in
-Q4/64, 3 to 8% of a slice's 220 to 515 walks on seeds 1 and 4 came in the
-cycle after another, and five words for each walk do not fit the banks' four
-writes a cycle beside S6's pushes, so the key is better copied from its slot
-a few cycles after the walk is queued, with the slot pinned until then. A row
-needs the same index free in all four banks, while pushes now fill bank 0
-first, so rows need a bank choice that keeps the banks level. And the walker
-can take a walk only once its key is copied, so every walk that S2 admits
-needs a row reserved, or a full hold store stops the walker for good. That
-changes the hold store's allocation, the walker, the parking rules and their
-model, and it needs the design review of the specification's rules before
-its RTL. The item stays open: the README lists it, and
+margin. Even the 28 different keys of Q3's fullest queue are 8,316 bits,
+3,031 um2 in scan flops alone (SDFHx1, 0.3645 um2 each), while the routed
+slice of release 1.2 has 1,738 um2 left below its 60% limit (cells, taps and
+macros 33,297 of 58,392 um2, ``make check-slice-outline``). The keys
+therefore have to go into the hold store, whose four banks give 256 bits a
+row: a row for the addresses and a word for the identification and the ports
+of each walk, read by the walker before the walk's first descriptor. Four
+constraints come with that. Walks are queued in runs: in Q4/64, 3 to 8% of a
+slice's 220 to 515 walks on seeds 1 and 4 came in the cycle after another,
+and five words for each walk do not fit the banks' four writes a cycle
+beside S6's pushes, so the key is better copied from its slot a few cycles
+after the walk is queued, with the slot pinned until then. A row needs the
+same index free in all four banks, while pushes now fill bank 0 first, so
+rows need a bank choice that keeps the banks level. And a walker that could
+take a walk only once its key is copied would stop for good on a full hold
+store, unless every walk that S2 admits had a row reserved. The words of a
+walk key must also never refuse a fragment: the locked bench's reference
+model expects a fragment held whenever the words that it counts (held,
+doubtful and in walks) leave one free, and fails the run on a code 3 there.
+A key may therefore take a row only while many words are free, and a walk
+that gets no row keeps its slot pinned and takes the key from it, as every
+walk does now; that fallback also keeps the walker from waiting on a full
+store. That changes the hold store's allocation, the walker, the parking
+rules and their model, and it needs the design review of the specification's
+rules before its RTL. The item stays open: the README lists it, and
 signoff/pending lists the mutant and coverage checks, which judge nothing
 while ``ooo_throughput`` fails in the extra bench.
